@@ -13,6 +13,8 @@ all: place-tile
 
 include flow/vrs_tile.mk
 -include flow/vrs_top.mk
+-include flow/checks_scan.mk
+-include flow/checks_block.mk
 
 # top-level placeholders
 # The top's targets live in flow/vrs_top.mk. Without it they fail.
