@@ -15,6 +15,7 @@ include flow/vrs_tile.mk
 -include flow/vrs_top.mk
 -include flow/checks_scan.mk
 -include flow/checks_block.mk
+include flow/handoff.mk
 
 # top-level placeholders
 # The top's targets live in flow/vrs_top.mk. Without it they fail.
