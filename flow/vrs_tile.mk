@@ -113,15 +113,57 @@ final-tile: route-tile
 	     $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
 	  -- $(TILE_FULL_ORFS) $(TILE_OVERRIDES) do-finish do-gds
 
+# timing ECO on the routed tile
+# The ECO reads the routed tile with its own extraction and writes
+# 6_1_fill.odb of the flow variant eco, from which ORFS writes the final
+# netlist, SPEF and GDS. The stage hashes 6_final.odb by content and does
+# not ask for final-tile, so make signoff runs final-tile ahead of it.
+TILE_ECO_CORES := 4
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/vrs_tile/eco
+TILE_ECO_LOGS := $(TILE_WORK)/logs/asap7/vrs_tile/eco
+TILE_ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TILE_CONFIG) \
+  WORK_HOME=$(TILE_WORK) \
+  FLOW_VARIANT=eco \
+  NUM_CORES=$(TILE_ECO_CORES) \
+  DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_ECO_SETTINGS = $(shell openroad -version 2>&1 | head -1) NUM_CORES=$(TILE_ECO_CORES) ECO_MODE=func DONT_USE=$(TILE_DONT_USE) $(TILE_OVERRIDES)
+TILE_VARS := $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl
+
+.PHONY: eco-tile
+eco-tile: $(TILE_VARS)
+	@$(TILE_STAGE) eco-tile $(TILE_STAMPS)/eco \
+	  -s "$(TILE_ECO_SETTINGS)" \
+	  -i $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef \
+	     $(TILE_SDC) flow/vrs_tile/eco.tcl $(TILE_VARS) $(TILE_FLOW_SCRIPTS) \
+	  -o $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.sdc \
+	     $(TILE_ECO_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_final.gds \
+	  -- $(MAKE) --no-print-directory run-eco-tile
+	@grep -E "^eco (before|edited):" $(TILE_ECO_LOGS)/6_0_eco.log
+
+.PHONY: run-eco-tile
+run-eco-tile:
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
+	env TILE_VARS=$(TILE_VARS) TILE_SDC=$(TILE_SDC) \
+	  ECO_INPUT=$(TILE_RESULTS)/6_final.odb ECO_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  ECO_OUTPUT=$(TILE_ECO_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -exit -threads $(TILE_ECO_CORES) flow/vrs_tile/eco.tcl \
+	  > $(TILE_ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(TILE_ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ECO_ORFS) $(TILE_OVERRIDES) do-6_report do-gds
+
 # routed timing at each corner
+# The timing, views and sign-off read the ECO's database. Its wiring is the
+# full pass's, so the routing figures come from that pass's logs.
 TILE_ROUTED_REPORT := $(TILE_WORK)/routed_timing.log
 
 .PHONY: report-tile
-report-tile: final-tile $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl
+report-tile: eco-tile $(TILE_VARS)
 	@$(TILE_STAGE) report-tile $(TILE_STAMPS)/report \
-	  -s "$(TILE_FULL_SETTINGS)" \
-	  -i $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc \
-	     $(TILE_SDC) flow/vrs_tile/routed_timing.tcl $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl \
+	  -s "$(TILE_ECO_SETTINGS)" \
+	  -i $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_final.sdc \
+	     $(TILE_SDC) flow/vrs_tile/routed_timing.tcl $(TILE_VARS) \
 	  -o $(TILE_ROUTED_REPORT) \
 	  -- $(MAKE) --no-print-directory run-report-tile
 	@grep -E "^routed:" $(TILE_ROUTED_REPORT)
@@ -130,9 +172,10 @@ report-tile: final-tile $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl
 run-report-tile:
 	rm -f $(TILE_ROUTED_REPORT)
 	for mode in shift func; do \
-	  env TILE_VARS=$(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl SIGNOFF_MODE=$$mode \
-	    TILE_RESULTS=$(TILE_RESULTS) TILE_LOGS=$(TILE_LOGS) TILE_SDC=$(TILE_SDC) TILE_REPORT=$(TILE_ROUTED_REPORT) \
-	    openroad -no_init -exit -threads $(TILE_FULL_CORES) flow/vrs_tile/routed_timing.tcl \
+	  env TILE_VARS=$(TILE_VARS) SIGNOFF_MODE=$$mode \
+	    TILE_RESULTS=$(TILE_ECO_RESULTS) TILE_GRT_LOG=$(TILE_LOGS)/5_1_grt.log TILE_DRT_LOG=$(TILE_LOGS)/5_2_route.log \
+	    TILE_SDC=$(TILE_SDC) TILE_REPORT=$(TILE_ROUTED_REPORT) \
+	    openroad -no_init -exit -threads $(TILE_ECO_CORES) flow/vrs_tile/routed_timing.tcl \
 	    > $(TILE_WORK)/routed_timing_$$mode.log 2>&1 || { tail -20 $(TILE_WORK)/routed_timing_$$mode.log; exit 1; }; \
 	done
 
@@ -142,22 +185,23 @@ run-report-tile:
 TILE_VIEWS := $(TILE_WORK)/views
 
 .PHONY: views-tile
-views-tile: final-tile $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl
+views-tile: eco-tile $(TILE_VARS)
 	@$(TILE_STAGE) views-tile $(TILE_STAMPS)/views \
-	  -s "$(TILE_FULL_SETTINGS)" \
-	  -i $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
-	     flow/vrs_tile/views.tcl $(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl \
+	  -s "$(TILE_ECO_SETTINGS)" \
+	  -i $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef $(TILE_SDC) \
+	     flow/vrs_tile/views.tcl $(TILE_VARS) \
 	  -o $(TILE_VIEWS)/vrs_tile.lef $(TILE_VIEWS)/vrs_tile_slow.lib $(TILE_VIEWS)/vrs_tile_fast.lib \
 	  -- $(MAKE) --no-print-directory run-views-tile
+	@grep -h "^views:" $(TILE_WORK)/views_slow.log $(TILE_WORK)/views_fast.log
 
 .PHONY: run-views-tile
 run-views-tile:
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow fast; do \
-	  env TILE_VARS=$(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl \
-	    TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_VIEWS) TILE_SDC=$(TILE_SDC) \
+	  env TILE_VARS=$(TILE_VARS) \
+	    TILE_RESULTS=$(TILE_ECO_RESULTS) TILE_VIEWS=$(TILE_VIEWS) TILE_SDC=$(TILE_SDC) \
 	    VIEW_CORNER=$$corner VIEW_NO_DRIVERS=1 \
-	    openroad -no_init -exit -threads $(TILE_FULL_CORES) flow/vrs_tile/views.tcl \
+	    openroad -no_init -exit -threads $(TILE_ECO_CORES) flow/vrs_tile/views.tcl \
 	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -171,16 +215,34 @@ image-tile: final-tile
 	  -- env TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_IMAGE=doc/images/vrs_tile_routed.png \
 	       QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 1 flow/vrs_tile/routed_image.tcl
 
+# supply sources for the tile's drop analysis
+# The block's M7 straps meet the tile's M6 straps at the same places over
+# every tile. feed_points.tcl lists those vias in tile coordinates from a
+# copy of the block's placed database, because the block's flow rewrites
+# its own, and feed_sources.tcl turns them into sign-off's [power] sources.
+TILE_FEED := $(TILE_WORK)/feed
+TILE_FEED_SOURCE ?= build/vrs_top/results/asap7/vrs_top/base/3_place.odb
+
+.PHONY: feed-tile
+feed-tile:
+	mkdir -p $(TILE_FEED)
+	cp $(TILE_FEED_SOURCE) $(TILE_FEED)/vrs_top_placed.odb
+	env FEED_ODB=$(TILE_FEED)/vrs_top_placed.odb FEED_POINTS=$(TILE_FEED)/feed_points.csv \
+	  openroad -no_init -exit -threads 1 flow/vrs_top/feed_points.tcl \
+	  > $(TILE_FEED)/feed_points.log 2>&1 || { tail -20 $(TILE_FEED)/feed_points.log; exit 1; }
+	@grep "^feed_points:" $(TILE_FEED)/feed_points.log
+	tclsh flow/vrs_tile/feed_sources.tcl $(TILE_FEED)/feed_points.csv signoff/vrs_tile.sources.toml
+
 # sign-off of the whole tile
 .PHONY: signoff-tile
 signoff-tile: report-tile views-tile
-	signoff run signoff/vrs_tile.toml --out build/signoff/tile_full -j $(TILE_FULL_CORES)
+	signoff run signoff/vrs_tile.toml --out build/signoff/tile_full -j $(TILE_ECO_CORES)
 
 .PHONY: full-tile
 full-tile: report-tile views-tile image-tile
 
 # flow settings for the checks
-$(TILE_WORK)/objects/asap7/vrs_tile/base/vars.tcl: flow/vrs_tile/config.mk flow/vrs_tile.mk
+$(TILE_VARS): flow/vrs_tile/config.mk flow/vrs_tile.mk
 	@$(TILE_ORFS) vars >/dev/null
 
 # floorplan and log checks

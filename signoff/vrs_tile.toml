@@ -1,12 +1,12 @@
 # Render tile sign-off
 
-include = "signoff/vrs_tile.limits.toml"
+include = ["signoff/vrs_tile.limits.toml", "signoff/vrs_tile.sources.toml"]
 design = "designs/vrs_tile.json"
 
 [files]
 synth = "build/vrs_tile/results/asap7/vrs_tile/base/1_2_yosys.v"
-odb = "build/vrs_tile/results/asap7/vrs_tile/base/6_final.odb"
-gds = "build/vrs_tile/results/asap7/vrs_tile/base/6_final.gds"
+odb = "build/vrs_tile/results/asap7/vrs_tile/eco/6_final.odb"
+gds = "build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

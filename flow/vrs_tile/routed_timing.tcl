@@ -37,8 +37,7 @@ if {$mode ne "func"} {
   close $report
   exit
 }
-set logs $::env(TILE_LOGS)
-set channel [open $logs/5_1_grt.log]
+set channel [open $::env(TILE_GRT_LOG)]
 set overflow ""
 while {[gets $channel line] >= 0} {
   if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> value]} {
@@ -46,7 +45,7 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-set channel [open $logs/5_2_route.log]
+set channel [open $::env(TILE_DRT_LOG)]
 set violations ""
 while {[gets $channel line] >= 0} {
   if {[regexp {Number of violations = (\d+)} $line -> value]} {
