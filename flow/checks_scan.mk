@@ -5,7 +5,7 @@ CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # The netlists are make variables, so that an ECO's renamed result can be
 # checked with CHECKS_TILE_NETLIST=... or CHECKS_TOP_NETLIST=...
-CHECKS_TILE_NETLIST ?= build/vrs_tile/results/asap7/vrs_tile/base/6_final.v
+CHECKS_TILE_NETLIST ?= build/vrs_tile/results/asap7/vrs_tile/eco/6_final.v
 CHECKS_TOP_NETLIST ?= build/vrs_top/results/asap7/vrs_top/base/6_final.v
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-slvt check-gated \
