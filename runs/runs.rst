@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that reached a stage and was read. Slack is at the SS
-corner in mode ``func`` with 5% derates, 28 ps setup uncertainty and ideal
-clocks, since no clock tree has been built yet. Hold is at the FF corner.
+corner in mode ``func`` with 5% derates and 28 ps setup uncertainty, with
+ideal clocks before the clock tree and propagated clocks and extracted
+parasitics after it. Hold is at the FF corner.
 Area is the cell area of the stage's netlist. A dash means the stage did not
 produce the figure.
 
@@ -91,6 +92,16 @@ produce the figure.
      - 0
      - 5,955
      - tile full pass
+   * - tile 6 ECO
+     - tile
+     - sign-off (routed, ECO), SIGNOFF PASS
+     - +8.2
+     - 0.0
+     - +3.0
+     - 0
+     - 0
+     - 5,955
+     - tile ECO
    * - top 1
      - top
      - placement (legal)
