@@ -38,9 +38,9 @@ signoff_check() {
 # function checks at both levels
 (
   check top_function signoff_check "$out/top_function.signoff" signoff/vrs_top.toml \
-    --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top_function
+    --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_top_function
   check tile_function signoff_check "$out/tile_function.signoff" signoff/vrs_tile.toml \
-    --only lock,design,bench,mutants -j 6 --out build/signoff/ci_tile_function
+    --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_tile_function
 ) &
 
 # tile flow through placement, floorplan checks and early sign-off
