@@ -445,10 +445,9 @@ RTL freeze
 The RTL is frozen as it stands in ``rtl/`` after the change "Give the strip
 and each tile port a reset register of its own". The first full pass of the
 tile, and of the top through its clock tree, called for no RTL change. From
-the freeze on, the
-line and branch coverage of the sign-off command runs in CI with the bench
-and the mutants, and an RTL change needs a reason from a report, a review or
-a failing test.
+the freeze on, the line and branch coverage of the sign-off command runs in
+CI with the bench and the mutants, and an RTL change needs a reason from a
+report, a review or a failing test.
 
 The mutant check of the sign-off command leaves two kinds of survivor that
 no test at the ports can catch. A lost reset term in a queue entry's gate
