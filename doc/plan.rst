@@ -451,9 +451,11 @@ report, a review or a failing test.
 
 The mutant check of the sign-off command leaves two kinds of survivor that
 no test at the ports can catch. A lost reset term in a queue entry's gate
-enable can change only the data outputs while their valid is low, which
-the interface leaves undefined. An inverted test enable on a clock
-gate holds the gate open, which changes only power.
+enable can change only the data outputs while their valid is low, which the
+interface leaves undefined. An inverted test enable on a tile's root clock
+gate holds that gate open, which changes only power. The gates below it also
+act as their registers' load enables, so holding one of them open changes
+the function.
 
 Power
 -----
