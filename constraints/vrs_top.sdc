@@ -113,7 +113,17 @@ set_port_budget clk $clk_scan_budget $clk_scan_in $clk_scan_out
 set_port_budget clk $clk_scan_budget [get_ports scan_en] {}
 
 # core reset
-set_port_budget clk $clk_scan_budget [get_ports rst_n] {}
+# rst_n is asynchronous and enters a synchronizer. Outside shift mode its
+# delay counts from the clock's edge at the port and names no register,
+# because referenced to the tree's mean arrival (730 ps at the slow corner)
+# it would use up most of its one-period bound below before leaving the
+# port. Shift mode keeps the budget of every port.
+if {$mode eq "shift"} {
+  set_port_budget clk $clk_scan_budget [get_ports rst_n] {}
+} else {
+  set_input_delay -clock clk -max $clk_scan_budget [get_ports rst_n]
+  set_input_delay -clock clk -min 0 [get_ports rst_n]
+}
 
 # APB
 set_port_budget pclk $apb_budget \
@@ -125,7 +135,13 @@ set_port_budget pclk $pclk_scan_budget [get_ports {scan_in[79]}] [get_ports {sca
 set_port_budget pclk $pclk_scan_budget [get_ports scan_en] {} -add_delay
 
 # APB reset
-set_port_budget pclk $pclk_scan_budget [get_ports presetn] {}
+# presetn is asynchronous like rst_n.
+if {$mode eq "shift"} {
+  set_port_budget pclk $pclk_scan_budget [get_ports presetn] {}
+} else {
+  set_input_delay -clock pclk -max $pclk_scan_budget [get_ports presetn]
+  set_input_delay -clock pclk -min 0 [get_ports presetn]
+}
 
 # clock crossings
 # clk and pclk are asynchronous. Every path between them ends in a vrs_sync2

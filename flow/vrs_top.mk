@@ -4,13 +4,17 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_CONFIG := $(TOP_ROOT)/flow/vrs_top/config.mk
 TOP_WORK := $(TOP_ROOT)/build/vrs_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/vrs_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/vrs_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_VIEWS := $(TOP_WORK)/tile_views
 TOP_STAGE := $(TOP_ROOT)/flow/scripts/stage.sh
 
-# The placed tile comes from the tile's own flow.
-TOP_TILE_ODB ?= $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/base/3_place.odb
+# The routed tile and its views come from the tile's own flow (views-tile).
+TOP_VIEWS := $(TOP_ROOT)/build/vrs_tile/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/vrs_tile.lef $(TOP_VIEWS)/vrs_tile_slow.lib $(TOP_VIEWS)/vrs_tile_fast.lib
+TOP_TILE_ODB ?= $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.odb
 TOP_TILE_SDC := $(TOP_ROOT)/constraints/vrs_tile.sdc
+# The tile is closed by an ECO in its own flow variant.
+TOP_TILE_GDS := $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is
 # extended on the command line.
@@ -18,27 +22,35 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The top runs on its own pinned thread count, so that its runs repeat.
 TOP_NUM_CORES ?= 8
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_OVERRIDES)
 TOP_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_CORES=$(TOP_NUM_CORES) DONT_USE=$(TOP_DONT_USE) $(TOP_OVERRIDES)
 
 # Each stage reruns only when the SHA-256 of its inputs' contents, the tool
 # versions and the settings differs from its stamp under build/vrs_top/stamps,
-# or when an output is missing (flow/scripts/stage.sh).
+# or when an output is missing (flow/scripts/stage.sh). This file is no
+# input, so the settings that its recipes pass carry the stage's make
+# variables. The clock tree's and later stages' settings and hooks are
+# inputs of those stages alone.
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk
-TOP_HOOKS = $(sort $(wildcard $(TOP_ROOT)/flow/vrs_top/*.tcl)) $(TOP_ROOT)/flow/scripts/scan_swap.tcl
+TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl \
+    place_repair.tcl spine.tcl stitch.tcl tiles.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
+TOP_ROUTE_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl tile_clock.tcl post_cts.tcl layer_rc.tcl) $(TOP_ROOT)/flow/scripts/corner_slack.tcl \
+  $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 
-.PHONY: synth-top ci-top-synth top-views place-top top-timing early-ir \
+.PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
   check-top-floorplan check-top-floorplan-bad top-grt top-feed-points top-tile-power \
-  top-image
+  top-image top-routed-image
 
 # synthesis, tile as a black box
 synth-top:
 	@$(TOP_STAGE) synth-top $(TOP_STAMPS)/synth \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_RTL) $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/blackbox.tcl \
-	     $(TOP_ROOT)/flow/vrs_top.mk $(TOP_FLOW_SCRIPTS) \
+	     $(TOP_FLOW_SCRIPTS) \
 	  -o $(TOP_WORK)/synth.v \
 	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-synth-top
 	@grep -E "Chip area for top|cells$$" $(TOP_WORK)/reports/asap7/vrs_top/base/synth_stat.txt | tail -2
@@ -53,31 +65,36 @@ run-synth-top:
 ci-top-synth: synth-top
 	@echo "ci-top-synth: netlist for signoff run --early: build/vrs_top/synth.v"
 
-# tile views, one corner per session
+# tile views
+# Every top stage hashes the views, so a new view reruns what depends on it.
 top-views:
-	@test -f $(TOP_TILE_ODB) || { echo "top-views: no tile database $(TOP_TILE_ODB)" >&2; exit 1; }
-	@$(TOP_STAGE) top-views $(TOP_STAMPS)/views \
-	  -s "$(TOP_SETTINGS)" \
-	  -i $(TOP_TILE_ODB) $(TOP_TILE_SDC) $(TOP_ROOT)/flow/vrs_top/tile_views.tcl \
-	  -o $(TOP_VIEWS)/vrs_tile.lef $(TOP_VIEWS)/vrs_tile_slow.lib $(TOP_VIEWS)/vrs_tile_fast.lib \
-	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-top-views
-
-.PHONY: run-top-views
-run-top-views:
-	@for view in lef slow fast; do \
-	  echo "top-views: writing the tile's $$view view"; \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$view \
-	    TILE_VIEW=$$view TILE_VIEWS=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) \
-	    > $(TOP_WORK)/tile_views_$$view.log 2>&1 || { tail -20 $(TOP_WORK)/tile_views_$$view.log; exit 1; }; \
+	@for view in $(TOP_VIEW_FILES); do \
+	  test -f $$view || { echo "top-views: no tile view $$view (make views-tile)" >&2; exit 1; }; \
 	done
+	@echo "top-views: $(TOP_VIEWS)"
+
+# tile view at the typical corner, for sign-off
+# The tile's cells include SLVT, so its libraries are read too.
+TOP_TILE_SPEF := $(patsubst %.odb,%.spef,$(TOP_TILE_ODB))
+TOP_TILE_VT := LVT RVT SLVT
+TOP_TYPICAL_VIEW := $(TOP_WORK)/tile_views/vrs_tile_typical.lib
+
+.PHONY: top-typical-view
+top-typical-view:
+	@$(TOP_STAGE) top-typical-view $(TOP_STAMPS)/typical_view \
+	  -s "$(TOP_SETTINGS) VT=$(TOP_TILE_VT)" \
+	  -i $(TOP_TILE_ODB) $(TOP_TILE_SPEF) $(TOP_TILE_SDC) $(TOP_ROOT)/flow/vrs_top/tile_typical_view.tcl \
+	  -o $(TOP_TYPICAL_VIEW) \
+	  -- $(TOP_ORFS) ASAP7_USE_VT='$(TOP_TILE_VT)' run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/tile_typical_view.tcl RUN_LOG_NAME_STEM=tile_typical_view \
+	       TILE_ODB=$(TOP_TILE_ODB) TILE_SPEF=$(TOP_TILE_SPEF) TILE_SDC=$(TOP_TILE_SDC) TILE_VIEW=$(TOP_TYPICAL_VIEW)
 
 # floorplan, placement and setup repair, tile as a macro
 # The repaired database replaces the flow's 3_place.odb.
 place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
 	  -s "$(TOP_SETTINGS)" \
-	  -i $(TOP_WORK)/synth.v $(TOP_VIEWS)/vrs_tile.lef $(TOP_VIEWS)/vrs_tile_slow.lib $(TOP_VIEWS)/vrs_tile_fast.lib \
-	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top.mk $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
+	  -i $(TOP_WORK)/synth.v $(TOP_VIEW_FILES) \
+	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
 	  -o $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-place-top
 
@@ -89,6 +106,32 @@ run-place-top:
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+
+# clock tree, with setup and hold repair in its POST_CTS hook
+cts-top: place-top
+	@$(TOP_STAGE) cts-top $(TOP_STAMPS)/cts \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_INPUTS) \
+	  -o $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  -- $(TOP_ORFS) do-cts
+	@grep -h "^post_cts" $(TOP_LOGS)/4_1_cts.log
+
+# global and detailed routing, then fill cells
+route-top: cts-top
+	@$(TOP_STAGE) route-top $(TOP_STAMPS)/route \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_INPUTS) \
+	  -o $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  -- $(TOP_ORFS) do-route
+
+# final database, netlist, parasitics and GDS with the tile's merged
+final-top: route-top
+	@$(TOP_STAGE) final-top $(TOP_STAMPS)/final \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_INPUTS) $(TOP_TILE_GDS) \
+	  -o $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
+	     $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds \
+	  -- $(TOP_ORFS) do-finish do-gds
 
 # placed timing in mode func at both corners
 top-timing: place-top
@@ -102,6 +145,23 @@ top-image: place-top
 	convert $(TOP_WORK)/vrs_top_placed_raw.png -resize 1400x -colors 32 $(TOP_ROOT)/doc/images/vrs_top_placed.png
 	@echo "top-image: wrote doc/images/vrs_top_placed.png ($$(stat -c %s $(TOP_ROOT)/doc/images/vrs_top_placed.png) bytes)"
 
+# picture of the routed block for the documents
+top-routed-image: final-top
+	@$(TOP_STAGE) top-routed-image $(TOP_STAMPS)/routed_image \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/vrs_top/routed_image.tcl \
+	  -o $(TOP_ROOT)/doc/images/vrs_top_routed.png \
+	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-top-routed-image
+
+.PHONY: run-top-routed-image
+run-top-routed-image:
+	env IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_RAW=$(TOP_WORK)/vrs_top_routed_raw.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 1 $(TOP_ROOT)/flow/vrs_top/routed_image.tcl
+	convert $(TOP_WORK)/vrs_top_routed_raw.png -resize 1400x -colors 64 $(TOP_ROOT)/doc/images/vrs_top_routed.png
+	@size=$$(stat -c %s $(TOP_ROOT)/doc/images/vrs_top_routed.png); \
+	  echo "top-routed-image: wrote doc/images/vrs_top_routed.png ($$size bytes)"; \
+	  test $$size -lt 300000 || { echo "top-routed-image: picture over 300 KB" >&2; exit 1; }
+
 # floorplan check on the placed database
 check-top-floorplan: place-top
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
@@ -109,13 +169,14 @@ check-top-floorplan: place-top
 
 # The check must fail on a floorplan with planted faults, naming each one.
 TOP_BAD_FAULTS = 'u_tile_5 is R0, expected MX' \
-  'u_tile_1 outer edge is not on the south die edge' \
+  'u_tile_1 outer edge is not' \
   'channel between u_tile_6 and u_tile_7 is' \
   'port bank_data[0] is not on the east edge' \
   'port bank_valid[6] is not beside the queue of bank 6' \
   'crossbar: 1 of' \
   'bank_2: 1 of' \
   'port exp_data[0] is not on the die edge over its pin' \
+  'port scan_out[70] is neither at the west end nor on a die edge beside the tiles' \
   'region arbiters' \
   '1 instances unplaced'
 
@@ -129,6 +190,26 @@ check-top-floorplan-bad: place-top
 	  grep -qF "FAIL: $$fault" $(TOP_WORK)/check_top_floorplan_bad.log || { echo "check-top-floorplan-bad: not reported: $$fault" >&2; exit 1; }; \
 	  echo "check-top-floorplan-bad: reported: $$fault"; \
 	done
+
+# spine scan chains of the placed block
+# Chains 64 to 78 are on clk and 79 on pclk. Each fault must fail its own
+# check of the chain script.
+TOP_SCAN_CHECK = env CHAIN_DB=$(TOP_RESULTS)/3_place.odb CHAIN_PORTS=16 \
+  CHAIN_LIST="$(shell seq 64 79)" CHAIN_CLOCKS="$(foreach chain,$(shell seq 64 78),clk) pclk" CHAIN_MAX=1000 \
+  openroad -no_init -exit -threads $(TOP_NUM_CORES) $(TOP_ROOT)/flow/scripts/check_scan_chains.tcl
+TOP_SCAN_FAULTS := break swap enable clock length
+
+.PHONY: check-scan-top
+check-scan-top: place-top
+	$(TOP_SCAN_CHECK) > $(TOP_WORK)/check_scan_placed.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL)" $(TOP_WORK)/check_scan_placed.log; exit 1)
+	@grep -E "^(PASS|FAIL)" $(TOP_WORK)/check_scan_placed.log
+	@status=0; \
+	for fault in $(TOP_SCAN_FAULTS); do \
+	  CHAIN_FAULT=$$fault $(TOP_SCAN_CHECK) > $(TOP_WORK)/check_scan_$$fault.log 2>&1 || status=1; \
+	  grep -E "^(SEEN|MISS)" $(TOP_WORK)/check_scan_$$fault.log || { echo "MISS  fault $$fault: no verdict"; status=1; }; \
+	done; \
+	exit $$status
 
 # global route of the placed block, to confirm the band height
 top-grt: place-top

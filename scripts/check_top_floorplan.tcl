@@ -44,6 +44,12 @@ proc um {value} {
 }
 
 # tiles: orientation and outer edge
+# Each row of tiles stands TOP_EDGE_MARGIN in from its die edge.
+if {![info exists ::env(TOP_EDGE_MARGIN)]} {
+  puts "FAIL: no edge margin (TOP_EDGE_MARGIN) to check the tiles against"
+  exit 1
+}
+set margin [expr {round($::env(TOP_EDGE_MARGIN) * $units)}]
 set tiles {}
 for {set tile 0} {$tile < 8} {incr tile} {
   set inst [$block findInst u_tile_$tile]
@@ -56,11 +62,11 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set orientation [$inst getOrient]
   if {$tile < 4} {
     set expected R0
-    set outer_ok [expr {[$box yMin] == [$die yMin]}]
+    set outer_ok [expr {[$box yMin] == [$die yMin] + $margin}]
     set edge south
   } else {
     set expected MX
-    set outer_ok [expr {[$box yMax] == [$die yMax]}]
+    set outer_ok [expr {[$box yMax] == [$die yMax] - $margin}]
     set edge north
   }
   if {$orientation ne $expected} {
@@ -69,9 +75,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
     pass "u_tile_$tile is $orientation"
   }
   if {!$outer_ok} {
-    fail "u_tile_$tile outer edge is not on the $edge die edge (box [um [$box yMin]] to [um [$box yMax]])"
+    fail "u_tile_$tile outer edge is not [um $margin] um from the $edge die edge (box [um [$box yMin]] to [um [$box yMax]])"
   } else {
-    pass "u_tile_$tile outer edge on the $edge die edge"
+    pass "u_tile_$tile outer edge [um $margin] um from the $edge die edge"
   }
 }
 if {[llength $tiles] != 8} {
@@ -134,7 +140,7 @@ proc bank_of_port {name} {
 
 # signal ports: sides and layers
 set tile_master [[lindex $tiles 0] getMaster]
-set counts [dict create over_tile 0 east 0 west 0]
+set counts [dict create over_tile 0 east 0 west 0 scan 0]
 set port_failures $failures
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
@@ -166,11 +172,30 @@ foreach bterm [$block getBTerms] {
     set pin_box [[lindex $tile_pins 0] getBBox]
     set tile_index [string range [[[lindex $tile_pins 0] getInst] getName] 7 end]
     set on_edge [expr {$tile_index < 4 ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
-    set over [expr {[$box xMin] <= [$pin_box xMax] && [$box xMax] >= [$pin_box xMin]}]
+    set over [expr {[$box xMin] <= [$pin_box xMax] && [$box xMax] >= [$pin_box xMin]
+      && [$box yMin] <= [$pin_box yMax] && [$box yMax] >= [$pin_box yMin]}]
     if {!$on_edge || !$over} {
       fail "port $name is not on the die edge over its pin of u_tile_$tile_index"
     } else {
       dict incr counts over_tile
+    }
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 64} {
+    # The spine's chains may end beside their ports on a die edge that no
+    # tile covers, as well as at the west end.
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set on_end [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+    set covered 0
+    foreach tile $tiles {
+      set tile_box [$tile getBBox]
+      if {$x >= [$tile_box xMin] && $x <= [$tile_box xMax]} {
+        set covered 1
+      }
+    }
+    set on_west [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}]
+    if {!($on_end && !$covered) && !$on_west} {
+      fail "port $name is neither at the west end nor on a die edge beside the tiles"
+    } else {
+      dict incr counts scan
     }
   } elseif {[string match bank_* $name]} {
     set bank [bank_of_port $name]
@@ -193,7 +218,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$failures == $port_failures} {
-  pass "ports: [dict get $counts over_tile] over tile pins, [dict get $counts east] east, [dict get $counts west] west"
+  pass "ports: [dict get $counts over_tile] over tile pins, [dict get $counts east] east, [dict get $counts west] west, [dict get $counts scan] spine scan"
 }
 
 # routing layers

@@ -20,8 +20,8 @@ sdc = ["constraints/vrs_top.sdc"]
 [[macro]]
 name = "vrs_tile"
 lef = "build/vrs_tile/views/vrs_tile.lef"
-gds = "build/vrs_tile/results/asap7/vrs_tile/base/6_final.gds"
-lib = { slow = "build/vrs_tile/views/vrs_tile_slow.lib", fast = "build/vrs_tile/views/vrs_tile_fast.lib" }
+gds = "build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds"
+lib = { slow = "build/vrs_tile/views/vrs_tile_slow.lib", fast = "build/vrs_tile/views/vrs_tile_fast.lib", typical = "build/vrs_top/tile_views/vrs_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

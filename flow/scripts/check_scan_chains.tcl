@@ -74,8 +74,9 @@ proc chain_targets {net parity depth} {
 }
 
 # Find the input port behind a pin, through buffers, inverters and clock gates.
+# The block's scan enable reaches the east strip through about 70 repeaters.
 proc source_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
@@ -120,8 +121,8 @@ proc apply_fault {block fault} {
     }
     swap {
       # exchange the nets of two scan outputs
-      set first [$block findBTerm {scan_out[1]}]
-      set second [$block findBTerm {scan_out[2]}]
+      set first [$block findBTerm "scan_out\[[lindex $::chain_list 1]\]"]
+      set second [$block findBTerm "scan_out\[[lindex $::chain_list 2]\]"]
       set first_net [$first getNet]
       set second_net [$second getNet]
       $first disconnect
@@ -167,6 +168,25 @@ set clock_port clk
 if {[info exists ::env(CHAIN_CLOCK)]} {
   set clock_port $::env(CHAIN_CLOCK)
 }
+
+# chain ports and their clocks
+# CHAIN_LIST names the chains' port indices (0 to CHAIN_PORTS - 1 by
+# default), and CHAIN_CLOCKS the clock port of each, in the same order.
+set chain_list {}
+for {set chain 0} {$chain < $ports} {incr chain} {
+  lappend chain_list $chain
+}
+if {[info exists ::env(CHAIN_LIST)] && $::env(CHAIN_LIST) ne ""} {
+  set chain_list $::env(CHAIN_LIST)
+}
+set chain_clocks [lrepeat [llength $chain_list] $clock_port]
+if {[info exists ::env(CHAIN_CLOCKS)] && $::env(CHAIN_CLOCKS) ne ""} {
+  set chain_clocks $::env(CHAIN_CLOCKS)
+}
+if {[llength $chain_list] != $ports || [llength $chain_clocks] != $ports} {
+  puts "FAIL  inputs     CHAIN_LIST and CHAIN_CLOCKS must name $ports chains"
+  exit 1
+}
 set enable_port scan_en
 set block [ord::get_db_block]
 puts "check_scan_chains: $db_file, $ports chains"
@@ -193,7 +213,7 @@ set broken {}
 set misrouted {}
 set lengths {}
 set parities {}
-for {set chain 0} {$chain < $ports} {incr chain} {
+foreach chain $chain_list {
   set input [$block findBTerm "scan_in\[$chain\]"]
   if {$input eq "NULL"} {
     lappend broken "scan_in\[$chain\] missing"
@@ -219,7 +239,7 @@ for {set chain 0} {$chain < $ports} {incr chain} {
       lappend broken "chain $chain meets $name twice"
       break
     }
-    dict set scan_flops $name [expr {$chain + 1}]
+    dict set scan_flops $name [expr {[lsearch -exact $chain_list $chain] + 1}]
     incr count
     # QN inverts each stage.
     set parity [expr {$parity ^ 1}]
@@ -247,6 +267,8 @@ report_check length [expr {$longest <= $limit && [llength $lengths] == $ports}] 
   "flops per chain {$lengths}, limit $limit; chains {$parities}"
 
 # enable and clock of every scan flop
+# A flop on a chain must be clocked from its chain's clock, and one off the
+# chains (already a failure above) from the first chain's.
 set off_enable {}
 set off_clock {}
 foreach inst [$block getInsts] {
@@ -254,14 +276,16 @@ foreach inst [$block getInsts] {
   if {[source_port [$inst findITerm SE]] ne $enable_port} {
     lappend off_enable [$inst getName]
   }
-  if {[source_port [$inst findITerm CLK]] ne $clock_port} {
+  set position [dict get $scan_flops [$inst getName]]
+  set expected_clock [lindex $chain_clocks [expr {max($position, 1) - 1}]]
+  if {[source_port [$inst findITerm CLK]] ne $expected_clock} {
     lappend off_clock [$inst getName]
   }
 }
 report_check enable [expr {![llength $off_enable]}] \
   "[llength $off_enable] scan flops not on $enable_port [lrange $off_enable 0 2]"
 report_check clock [expr {![llength $off_clock]}] \
-  "[llength $off_clock] scan flops not clocked from $clock_port [lrange $off_clock 0 2]"
+  "[llength $off_clock] scan flops not clocked from their chain's clock ([lsort -unique $chain_clocks]) [lrange $off_clock 0 2]"
 
 # verdict
 if {$fault ne ""} {

@@ -2,7 +2,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(PROJECT_ROOT)/flow/vrs_top
-TOP_VIEWS ?= $(PROJECT_ROOT)/build/vrs_top/tile_views
+TOP_VIEWS ?= $(PROJECT_ROOT)/build/vrs_tile/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = vrs_top
@@ -62,21 +62,25 @@ export SETUP_SLACK_MARGIN = 0
 # taking 350 of the wires near the strip, 48.6 um. The north row snaps to a
 # 2.16 um grid above that.
 #
-# Strip: the crossbar selects take its middle, centred on the band, one
-# column for each bank, and each bank's queue, counter and ports a quarter
-# of the strip above or below (geometry.tcl, spine.tcl). The selects map to
-# 2,246 um2 of small two-input gates, which at 52% over the strip's 60.6 um
-# of rows need 71.28 um of height. Their own wiring still overflows the
-# columns' vertical tracks at global route. Spread to 40% (92.88 um tall),
-# they overflowed more in all, and placed in the band's east end they
-# overflowed horizontally, because the launch words and the eight bank words
-# then share about 2,100 tracks there. The queues and counters hold
-# 2,834 um2 after the scan swap, 36% of their quarters.
+# Strip: the crossbar selects take its middle, 71.28 um tall and centred on
+# the band, one column for each bank, and each bank's queue, counter and
+# ports a quarter of the strip above or below (geometry.tcl, spine.tcl). Its
+# width is set by the crossbar's wiring, not by its cells. Spread to 40%
+# (92.88 um tall), the selects overflowed more in all, and placed in the
+# band's east end they overflowed horizontally, because the launch words and
+# the eight bank words then share about 2,100 tracks there. The queues and
+# counters hold 2,834 um2 after the scan swap, 36% of their quarters.
 export TOP_BAND_HEIGHT ?= 48.6
 export TOP_STRIP_WIDTH ?= 64.8
 export TOP_CROSSBAR_HEIGHT ?= 71.28
+# Edge margin: the tile's scan_en pin lies on its outer edge, 2.8 um inside
+# the abstract's obstruction, and it is the only outer-edge pin that no port
+# feeds directly. Each row of tiles stands two rows in from its die edge, so
+# that scan_en reaches the pin along the margin. The ports over the other
+# outer-edge pins reach across it.
+export TOP_EDGE_MARGIN ?= 0.54
 TOP_TILE_LEF = $(filter %/vrs_tile.lef,$(ADDITIONAL_LEFS))
-TOP_GEOMETRY = $(if $(and $(1),$(TOP_TILE_LEF)),$(shell tclsh $(TOP_FLOW)/geometry.tcl $(1) $(TOP_TILE_LEF) $(TOP_BAND_HEIGHT) $(TOP_STRIP_WIDTH)))
+TOP_GEOMETRY = $(if $(and $(1),$(TOP_TILE_LEF)),$(shell tclsh $(TOP_FLOW)/geometry.tcl $(1) $(TOP_TILE_LEF) $(TOP_BAND_HEIGHT) $(TOP_STRIP_WIDTH) $(TOP_EDGE_MARGIN)))
 export DIE_AREA := $(call TOP_GEOMETRY,die)
 export CORE_AREA := $(call TOP_GEOMETRY,core)
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -94,6 +98,9 @@ export MAX_ROUTING_LAYER = M7
 # Synchronizer stages keep plain flops and stay off the chains.
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/spine.tcl
 export SCAN_SWAP_EXCLUDE = *_sync/*
+# The ports are placed with the floorplan, so the flow skips its placement
+# without them, and the chains are stitched after global placement.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
 export TOP_REGION_DENSITY = 0.52
 # New buffers join only the arbiters' and the west end's fences. With the
 # speed-mapped netlist, resizing and those buffers took the arbiters' fence
@@ -123,3 +130,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {20 40}
 
 # The placement optimizer after legalization moves cells across fence edges.
 export ENABLE_DPO = 0
+
+# Settings of the clock tree and later stages live apart, so that the
+# placement's hash leaves them out.
+include $(TOP_FLOW)/config_route.mk

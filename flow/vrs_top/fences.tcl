@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach tile $tiles {
     if {$x <= [$tile xMin] || $x >= [$tile xMax] || $y <= [$tile yMin] || $y >= [$tile yMax]} continue
-    if {[$tile yMin] > [$die yMin]} {
+    if {[$tile yMin] > [$die dy] / 2} {
       set places [list [list [expr {$y - [$tile yMin]}] [$box xMin] [expr {[$tile yMin] - $halo_y - [$box getDY]}]]]
     } else {
       set places [list [list [expr {[$tile yMax] - $y}] [$box xMin] [expr {[$tile yMax] + $halo_y}]]]

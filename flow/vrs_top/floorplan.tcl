@@ -10,7 +10,7 @@ if {$tile_master eq "NULL"} {
 }
 set tile_width [expr {double([$tile_master getWidth]) / $units}]
 set tile_height [expr {double([$tile_master getHeight]) / $units}]
-set plan [geometry_plan $tile_width $tile_height $::env(TOP_BAND_HEIGHT) $::env(TOP_STRIP_WIDTH)]
+set plan [geometry_plan $tile_width $tile_height $::env(TOP_BAND_HEIGHT) $::env(TOP_STRIP_WIDTH) $::env(TOP_EDGE_MARGIN)]
 set die_width [dict get $plan die_width]
 set die_height [dict get $plan die_height]
 
@@ -62,7 +62,9 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $tile_pins] == 1 && $other_pins == 0} {
     set box [[lindex $tile_pins 0] getBBox]
-    if {[$box yMin] == 0 || [$box yMax] == [$die yMax]} {
+    set tile_box [[[lindex $tile_pins 0] getInst] getBBox]
+    set outer [expr {[$tile_box yMin] < [$die dy] / 2 ? [$box yMin] == [$tile_box yMin] : [$box yMax] == [$tile_box yMax]}]
+    if {$outer} {
       lappend edge_ports [list $name [lindex $tile_pins 0]]
       continue
     }
@@ -85,14 +87,16 @@ foreach entry $edge_ports {
       set layer [[$shape getTechLayer] getName]
     }
   }
-  # Round the depth up to an even count of database units, so that the
+  # The port reaches from the die edge across the margin onto the tile pin.
+  # Its depth is rounded up to an even count of database units, so that the
   # centred pin ends exactly on the die edge.
   set width [expr {double([$box dx]) / $units}]
-  set depth [expr {2 * ceil([$box dy] / 2.0) / $units}]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
-  if {[$box yMin] == 0} {
+  if {[$box yMin] < [$die dy] / 2} {
+    set depth [expr {2 * ceil([$box yMax] / 2.0) / $units}]
     set y [expr {$depth / 2}]
   } else {
+    set depth [expr {2 * ceil(([$die yMax] - [$box yMin]) / 2.0) / $units}]
     set y [expr {$die_height - $depth / 2}]
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]

@@ -42,8 +42,9 @@ proc geometry_tile_size {lef} {
   return $size
 }
 
-# Return a dict of the outline, tile places, band and strip.
-proc geometry_plan {tile_width tile_height band_target strip_target} {
+# Return a dict of the outline, tile places, band and strip. Each row of
+# tiles stands EDGE_MARGIN in from its die edge.
+proc geometry_plan {tile_width tile_height band_target strip_target edge_margin} {
   global geometry_x_grid geometry_y_grid geometry_strap_period
   global geometry_min_channel geometry_max_channel
 
@@ -53,15 +54,16 @@ proc geometry_plan {tile_width tile_height band_target strip_target} {
     error "geometry: channel $channel um exceeds $geometry_max_channel um"
   }
 
-  set north_y [geometry_ceil [expr {$tile_height + $band_target}] $geometry_y_grid]
-  set die_height [geometry_round [expr {$north_y + $tile_height}]]
+  set south_y [geometry_round $edge_margin]
+  set north_y [geometry_round [expr {$south_y + [geometry_ceil [expr {$tile_height + $band_target}] $geometry_y_grid]}]]
+  set die_height [geometry_round [expr {$north_y + $tile_height + $edge_margin}]]
   set strip_x [geometry_round [expr {3 * $pitch + $tile_width}]]
   set die_width [geometry_ceil [expr {$strip_x + $strip_target}] $geometry_x_grid]
 
   set places {}
   for {set column 0} {$column < 4} {incr column} {
     set x [geometry_round [expr {$column * $pitch}]]
-    lappend places u_tile_$column [list $x 0.0 R0]
+    lappend places u_tile_$column [list $x $south_y R0]
     lappend places u_tile_[expr {$column + 4}] [list $x $north_y MX]
   }
 
@@ -69,8 +71,9 @@ proc geometry_plan {tile_width tile_height band_target strip_target} {
     tile_width $tile_width tile_height $tile_height \
     pitch $pitch channel $channel \
     die_width $die_width die_height $die_height \
-    band_bottom $tile_height band_top $north_y \
-    band_height [geometry_round [expr {$north_y - $tile_height}]] \
+    edge_margin $south_y \
+    band_bottom [geometry_round [expr {$south_y + $tile_height}]] band_top $north_y \
+    band_height [geometry_round [expr {$north_y - $south_y - $tile_height}]] \
     strip_x $strip_x strip_width [geometry_round [expr {$die_width - $strip_x}]] \
     places $places]
 }
@@ -109,15 +112,15 @@ proc geometry_strip_spans {core_low core_high band_low band_high crossbar_height
 }
 
 # Print the die or core area for the flow settings:
-# tclsh geometry.tcl die|core LEF BAND STRIP
+# tclsh geometry.tcl die|core LEF BAND STRIP EDGE_MARGIN
 # The core stops one row short of the south and north die edges. Rows on the
 # die edge would carry a rail whose vias fall outside the die, and without
 # them the row grid no longer starts at the core's edge, which puts the
 # legalizer's own region check one row off.
 if {[info exists argv0] && [file tail $argv0] eq "geometry.tcl"} {
-  lassign $argv area lef band_target strip_target
+  lassign $argv area lef band_target strip_target edge_margin
   lassign [geometry_tile_size $lef] tile_width tile_height
-  set plan [geometry_plan $tile_width $tile_height $band_target $strip_target]
+  set plan [geometry_plan $tile_width $tile_height $band_target $strip_target $edge_margin]
   set width [dict get $plan die_width]
   set height [dict get $plan die_height]
   switch -- $area {

@@ -32,10 +32,13 @@ add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::geometr
   -pitch [expr {2 * $::geometry_bump_column}] -offset $m9_first -starts_with POWER
 
 # The spine's rails reach M7 through via stacks where the straps cross them.
+# Each stack is capped at two cuts across. At the strap's full width, its
+# M3 and M5 pads at every rail blocked about 45% of the vertical tracks in
+# the band and the strip, and global route overflowed by 5,134 there.
 # M8 to M9 needs a wider cut pitch than pdngen's default to keep the deck's
 # spacing, and its arrays are capped to keep the drop analysis small.
 add_pdn_connect -grid block -layers {M1 M2}
-add_pdn_connect -grid block -layers {M2 M7}
+add_pdn_connect -grid block -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid block -layers {M7 M8}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 12 -max_columns 12
 

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster vrs_tile]
 set plan [geometry_plan [expr {double([$tile_master getWidth]) / $units}] \
-  [expr {double([$tile_master getHeight]) / $units}] $::env(TOP_BAND_HEIGHT) $::env(TOP_STRIP_WIDTH)]
+  [expr {double([$tile_master getHeight]) / $units}] $::env(TOP_BAND_HEIGHT) $::env(TOP_STRIP_WIDTH) $::env(TOP_EDGE_MARGIN)]
 
 dict for {name place} [dict get $plan places] {
   lassign $place x y orientation

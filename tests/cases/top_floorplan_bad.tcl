@@ -16,7 +16,7 @@ $tile setPlacementStatus PLACED
 $tile setOrient R0
 $tile setLocation [$box xMin] [$box yMin]
 
-# south tile lifted off the die edge: "u_tile_1 outer edge is not on the south die edge"
+# south tile lifted off its edge margin: "u_tile_1 outer edge is not"
 set tile [$block findInst u_tile_1]
 set box [$tile getBBox]
 $tile setPlacementStatus PLACED
@@ -44,6 +44,16 @@ set pin [lindex [[$block findBTerm {exp_data[0]}] getBPins] 0]
 set pin_box [lindex [$pin getBoxes] 0]
 set layer [$pin_box getTechLayer]
 set x [expr {[$pin_box xMin] + 20 * $units}]
+set width [$pin_box getDX]
+set height [$pin_box getDY]
+odb::dbBox_destroy $pin_box
+odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
+
+# spine scan port over a tile: "port scan_out[70] is neither at the west end nor on a die edge beside the tiles"
+set pin [lindex [[$block findBTerm {scan_out[70]}] getBPins] 0]
+set pin_box [lindex [$pin getBoxes] 0]
+set layer [$pin_box getTechLayer]
+set x [expr {150 * $units}]
 set width [$pin_box getDX]
 set height [$pin_box getDY]
 odb::dbBox_destroy $pin_box

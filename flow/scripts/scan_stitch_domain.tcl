@@ -1,0 +1,220 @@
+# Scan chain stitching by location, one clock at a time
+
+# The tile's flow stitches with scan_stitch, whose chains start at port 0
+# and take every scan flop. This variant serves a block with chains of
+# several clocks on ports further up. It shares the tracing helpers.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Stitch the scan flops of clock port DOMAIN into CHAINS chains on the
+# ports scan_in[FIRST] and scan_out[FIRST] onwards. Scan flops of other
+# clocks are left for their own call.
+proc scan_stitch_domain {chains first domain} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Band height of the serpentine inside a chain's column, four rows.
+  set band [expr {round(1.08 * $units)}]
+  set clock_port $domain
+
+  # collect the scan flops
+  set flops {}
+  set foreign {}
+  set skipped 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set source [scan_clock_source [$inst findITerm CLK]]
+    if {$source ne $clock_port} {
+      if {$source ne ""} {
+        incr skipped
+        continue
+      }
+      lappend foreign "[$inst getName] ($source)"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  if {[llength $foreign]} {
+    error "scan_stitch: [llength $foreign] scan flops are not clocked from $clock_port: [lrange $foreign 0 9]"
+  }
+  if {[llength $flops] < $chains} {
+    error "scan_stitch: [llength $flops] scan flops for $chains chains"
+  }
+
+  # find the scan ports
+  set inputs {}
+  set outputs {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [expr {$first + $chain}]
+    foreach kind {scan_in scan_out} {
+      set bterm [$block findBTerm "${kind}\[$port\]"]
+      if {$bterm eq "NULL"} {
+        error "scan_stitch: no port ${kind}\[$port\]"
+      }
+      if {$kind eq "scan_in"} {
+        lappend inputs $bterm
+      } else {
+        lappend outputs $bterm
+      }
+    }
+  }
+
+  # order the chains by their pins when the pins are placed
+  set order {}
+  set pins_placed 1
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set bpins [[lindex $inputs $chain] getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] in {NONE UNPLACED}} {
+      set pins_placed 0
+      break
+    }
+    lappend order [list $chain [[[lindex $bpins 0] getBBox] xMin]]
+  }
+  if {$pins_placed} {
+    set order [lmap entry [lsort -integer -index 1 $order] {lindex $entry 0}]
+  } else {
+    set order {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      lappend order $chain
+    }
+  }
+
+  # cut the flops into columns of equal count, west to east
+  set flops [lsort -integer -index 1 [lsort -dictionary -index 0 $flops]]
+  set total [llength $flops]
+  set base [expr {$total / $chains}]
+  set extra [expr {$total % $chains}]
+  set start 0
+  set columns [dict create]
+  foreach chain $order {
+    set count [expr {$base + ($chain < $extra ? 1 : 0)}]
+    dict set columns $chain [lrange $flops $start [expr {$start + $count - 1}]]
+    incr start $count
+  }
+
+  # order each column as a serpentine
+  # The chain climbs the west half of its column and comes back down the
+  # east half, so both of its ends lie at the south edge with its pins.
+  set sequences [dict create]
+  dict for {chain column} $columns {
+    set middle [expr {[llength $column] / 2}]
+    set halves [list [lrange $column 0 [expr {$middle - 1}]] [lrange $column $middle end]]
+    set sequence {}
+    foreach half $halves direction {up down} {
+      set keyed {}
+      foreach flop $half {
+        set row [expr {[lindex $flop 2] / $band}]
+        set x [lindex $flop 1]
+        if {$row % 2} {
+          set x [expr {-$x}]
+        }
+        if {$direction eq "down"} {
+          set row [expr {-$row}]
+          set x [expr {-$x}]
+        }
+        lappend keyed [list $row $x {*}$flop]
+      }
+      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend sequence [lrange $entry 2 end]
+      }
+    }
+    dict set sequences $chain $sequence
+  }
+
+  # free the scan outputs from the tie cells
+  # Before buffer removal a port buffer stands between the tie cell and the
+  # port. It is removed too, because the pin placer would put every scan
+  # output beside it, and the flow buffers the ports again.
+  foreach bterm $outputs {
+    set net [$bterm getNet]
+    set driver [scan_driver $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set input [$inst findITerm A]
+      if {[string match BUF* $master] && $input ne "NULL"} {
+        set tie [scan_driver [$input getNet]]
+        if {$tie eq "" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+          error "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master), not by a tie cell"
+        }
+        set tie_net [$input getNet]
+        odb::dbInst_destroy $inst
+        if {![llength [$tie_net getITerms]] || [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+          odb::dbInst_destroy [$tie getInst]
+          odb::dbNet_destroy $tie_net
+        }
+      } elseif {[string match TIE* $master]} {
+        odb::dbInst_destroy $inst
+      } else {
+        error "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master), not by a tie cell"
+      }
+    }
+    $bterm disconnect
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # connect each chain
+  set report {}
+  foreach chain [lsort -integer [dict keys $sequences]] {
+    set sequence [dict get $sequences $chain]
+    set input [lindex $inputs $chain]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$input getName]]
+      $input connect $previous
+    }
+    set length 0
+    set last_x ""
+    foreach flop $sequence {
+      lassign $flop name x y inst
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "${name}_scan_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+      if {$last_x ne ""} {
+        incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      }
+      set last_x $x
+      set last_y $y
+    }
+    [lindex $outputs $chain] connect $previous
+    set count [llength $sequence]
+    set parity [expr {$count % 2 ? "inverting" : "non-inverting"}]
+    set port [expr {$first + $chain}]
+    puts [format "scan_stitch: chain %d, %d flops, %s, %.0f um between flops, %s to %s" \
+      $port $count $parity [expr {double($length) / $units}] \
+      [lindex $sequence 0 0] [lindex $sequence end 0]]
+    lappend report [list $port $count $parity [lmap flop $sequence {lindex $flop 0}]]
+  }
+
+  # write the chain list
+  # Every SDFH flop feeds QN to the next SI, so each stage inverts. A bit
+  # shifted in at scan_in reaches flop j (from 0) inverted j times and
+  # leaves at scan_out inverted once per flop of the chain.
+  if {[info exists ::env(REPORTS_DIR)]} {
+    set path [file join $::env(REPORTS_DIR) scan_chains_$clock_port.txt]
+    set channel [open $path w]
+    puts $channel "# scan chains of [$block getName], from scan_in to scan_out"
+    foreach entry $report {
+      lassign $entry chain count parity names
+      puts $channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $count $parity"
+      foreach name $names {
+        puts $channel "  $name"
+      }
+    }
+    close $channel
+    puts "scan_stitch: chain list in $path"
+  }
+  puts "scan_stitch: $total flops on $chains chains, clock $clock_port"
+  if {$skipped} {
+    puts "scan_stitch: $skipped scan flops of other clocks left for their own chains"
+  }
+  return $total
+}

@@ -1,0 +1,25 @@
+# Bogra-VRS block flow settings after placement
+
+# clock tree
+# The tree is built for the spine alone (cts.tcl), and the tiles get a
+# branch of their own in the POST_CTS hook (tile_clock.tcl), which then reads
+# the SDC again with the tree's latency and repairs timing.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# global route
+# Repair after global route is left out of this pass. On the first tree its
+# hold repair moved hold TNS by about 100 ps a minute and was stopped after
+# 35 minutes at -32.8 ps. The cause is the tree's imbalance between the
+# spine's gated branches and the tiles, which the next tree must fix.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# routing and final database
+# M8 and M9 carry the supplies alone (MAX_ROUTING_LAYER in config.mk). The
+# tile's routed GDS is merged into the block's.
+export TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,34 @@
+# Block repair after the clock tree
+
+source [file join [file dirname [info script]] .. scripts corner_slack.tcl]
+
+set ::clock_tree_built 1
+
+# branch to the tiles
+source [file join [file dirname [info script]] tile_clock.tcl]
+
+# read the constraints again
+# Port budgets count from the tree's mean arrival, which exists only now.
+# SDC_FILE is unset in this stage, so the path comes in TOP_SDC_FILE.
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+report_corner_slack post_cts_before_repair $::env(CORNERS)
+
+# report the tree with the tiles' insertion delay
+# The tiles' registers count with the clock tree inside their views, so the
+# latency and skew cover the spine and the tiles together.
+foreach corner $::env(CORNERS) {
+  report_clock_latency -include_internal_latency -clocks clk -scenes $corner
+  report_clock_skew -include_internal_latency -scenes $corner
+}
+
+# repair setup and hold
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+# report the repaired slack
+estimate_parasitics -placement
+report_corner_slack post_cts $::env(CORNERS)
