@@ -172,3 +172,33 @@ produce the figure.
      - -
      - 5,580 (synthesis)
      - top placement
+   * - top p1
+     - top
+     - placement, routed tile's views
+     - -57.2
+     - -343
+     - -
+     - 0
+     - -
+     - -
+     - top full pass
+   * - top p2
+     - top
+     - placement, chain ports moved
+     - +38.5
+     - 0.0
+     - -
+     - 0
+     - -
+     - -
+     - top full pass
+   * - top p3
+     - top
+     - clock tree (estimated parasitics)
+     - -223.9
+     - -224.0
+     - -130.1
+     - 0
+     - -
+     - -
+     - top full pass
