@@ -255,7 +255,11 @@ Resets are synchronous inside each domain, because ASAP7 has no scan flop
 with an asynchronous reset. At least 90% of flops must sit behind a clock
 gate. Skew across tiles and spine must stay within 100 ps, so the top-level
 tree is balanced to the tiles' clock pins with the insertion delay from the
-tile's timing view.
+tile's timing view. The tree builder is given the spine's registers alone,
+and the tiles' clock pins get a branch of their own after it: a trunk to
+the middle of the tile columns, a padding chain for each column, and a
+target at each pin of the spine's mean arrival less the tile's insertion
+delay (the midpoint of the view's shortest and longest clock tree path).
 
 Scan flops replace plain flops after synthesis by a project script. Chains
 hold at most about 1,000 flops, stay inside one clock domain and one level,
@@ -285,9 +289,12 @@ Block floorplan
 
 The block holds two rows of four tiles, mirrored about a horizontal band.
 Tiles 0 to 3 form the south row (R0) and tiles 4 to 7 the north row (MX),
-west to east, each with its outer edge on the die's edge, so the block's
-``exp_``, ``msk_``, ``dpr_``, ``dpw_`` and scan ports stand directly over
-the tile pins they connect to. The tile pitch is 119.232 um, the tile's
+west to east, each with its outer edge 0.54 um (two rows) inside the
+die's edge. The block's ``exp_``, ``msk_``, ``dpr_``, ``dpw_`` and scan
+ports stand on the die's edge directly over the tile pins they connect to
+and reach across that margin onto them. The margin carries ``scan_en``,
+the one outer-edge pin that one block port feeds in all eight tiles, which
+the router could otherwise reach only over the tile. The tile pitch is 119.232 um, the tile's
 width rounded up to a multiple of 5.184 um, so that the M7 straps, which
 repeat every 2.592 um, meet every tile's M6 straps at the same places. The
 channels between tiles are then 6.048 um wide.
@@ -316,10 +323,11 @@ East strip
    below the crossbar, banks 4 to 7 above it, and each bank's ports stand on
    the east edge beside its queue. The strip was first estimated at 35 to
    40 um. Global route showed that its width is set by the crossbar's wiring,
-   not by its cells (see the run record "Top placement"), and it still
-   overflows there, so the strip's width is not final.
+   not by its cells (see the run record "Top placement"). With the spine
+   grid's via stacks two cuts wide, global route of the placed block ends
+   with no overflow at this width (run record "Top full pass").
 
-The die is 535.68 x 200.88 um. APB, the clocks and resets enter at the west
+The die is 535.68 x 201.96 um. APB, the clocks and resets enter at the west
 end of the band.
 
 Tile port budgets
