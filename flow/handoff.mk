@@ -54,3 +54,15 @@ views-top-handoff: $(HANDOFF_TOP_VARS)
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/vrs_top/vrs_top.gds
 	@ls -l $(HANDOFF_DIR)/vrs_top
 
+
+# every level from its sources to GDS, sign-off and the own checks
+.PHONY: signoff tile-signoff-inputs top-signoff-inputs
+tile-signoff-inputs:
+	$(MAKE) --no-print-directory final-tile
+	$(MAKE) --no-print-directory eco-tile report-tile views-tile image-tile
+
+top-signoff-inputs:
+	$(MAKE) --no-print-directory final-top top-typical-view top-routed-image
+
+signoff:
+	scripts/signoff_all.sh
