@@ -8,46 +8,52 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ![Placed block: eight tiles in two mirrored rows, the spine band between them and the bank strip at the east end](doc/images/vrs_top_placed.png)
 
-**The block is not signed off.** Both levels are synthesized at full size
-and placed on their own floorplans. The tile is also routed, with no DRC
-violation, and its whole sign-off run misses only by a few picoseconds of
-slack, port skew and slew. The top level's global route still overflows in
-the east strip, and its clock tree, routing and the hand-off views are the
-next step. Every open item stands in `signoff/pending`.
+**The block is not signed off.** The tile is routed and its whole sign-off
+run gives `SIGNOFF PASS`, after a scripted ECO of eight threshold-voltage
+swaps. The top level is placed, its global route has no overflow, its spine
+scan chains are stitched and its clock tree is built, but hold at FF misses
+by up to 130 ps between the tiles and the spine's input buffers, because the
+top's tree is not balanced to the tiles at both corners. Every open item
+stands in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named in the last column (see `runs/runs.rst`),
-made from the sources of commit 7a16579.
-Slack before the clock tree is at SS, in mode `func`, with 5% derates, 28 ps
-setup uncertainty and ideal clocks. A dash means not measured yet.
+Figures come from the runs named in the last column (see `runs/runs.rst`).
+Tile figures are from its whole sign-off run on the ECO database (run "tile
+6 ECO"), at SS and FF with extracted parasitics and propagated clocks.
+Top figures before the clock tree are at SS with ideal clocks. A dash means
+not measured yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C (tile) | 943 ps, slack 0 or more | +6.1 ps after placement; -6.4 ps routed (sign-off, output ports) | tile 6 |
-| core clock at SS (top level) | 943 ps, slack 0 or more | +20.4 ps after placement | top n |
-| hold at FF | 0 or more | top +6.5 ps after placement; tile -1.5 ps routed (sign-off) | top n, tile 6 |
-| clock skew across tiles and spine | 100 ps | tile alone 69.7 ps; flat skew not measured | tile 6 |
-| port budgets | as specified | early sign-off passes at both levels | CI |
-| tile utilization | 58% | 58.0% at the floorplan, 59.5% placed, 73.7% routed with hold buffers | tile 6 |
-| spine logic utilization | 52% | fences 48.6% to 58.2%; the east strip, sized by routing, 31.0% | top n |
-| channels between tiles | 10 um at most | 6.048 um | top n |
-| routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows; tile checked in CI | |
-| SLVT share | 25% of cells at most | tile 9 of 28,240 placed cells (0.03%); final netlists not measured | tile 5 |
-| static IR at 1.25 times virus power | 3% per rail | estimate at the top level, activity 0.5: VDD 1.74%, VSS 1.77% of a 1.9% share; tile 0.12% of 0.5% (sign-off, fed over its M6 straps) | top n, tile 6 |
-| idle power | 15% of full load at most | - | |
-| flops behind clock gates | 90% at least | tile 99.7%, spine 95.8% of synthesized flops | synthesis |
+| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +8.2 ps (func), +5,378 ps (shift) | tile 6 ECO |
+| hold at FF, tile | 0 or more | +3.0 ps (func and shift) | tile 6 ECO |
+| core clock at SS, top | slack 0 or more at 943 ps | +38.5 ps placed; -223.9 ps after the tree, on the old `rst_n` constraint | top p3 |
+| hold at FF, top | 0 or more | -130.1 ps at 3,961 endpoints after the tree | top p3 |
+| clock skew across tiles and spine | 100 ps | tile alone 64.7 ps; top at SS: tile registers 734 to 744 ps, spine 637 to 844 ps | tile 6 ECO, top p3 |
+| port-register skew, tile | 47.2 ps | 43.6 ps | tile 6 ECO |
+| tile utilization | 58% | 58.0% at the floorplan, 73.7% routed with hold buffers | tile 6 ECO |
+| spine logic utilization | 52% | fences 48.6% to 58.2%, east strip 31.0% (sized by routing) | top n |
+| channels between tiles | 10 um at most | 6.048 um | top p3 |
+| die | | tile 113.184 x 75.6 um, block 535.68 x 201.96 um | tile 6 ECO, top p3 |
+| routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile 6 ECO |
+| SLVT share | 25% of cells at most | tile 2.50% (1,038 of 41,521) | tile 6 ECO, own check |
+| flops behind clock gates | 90% at least | tile 99.73% (8,398 of 8,421) | tile 6 ECO, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.120%, VSS 0.111%, fed at the block grid's vias; top estimate VDD 1.74%, VSS 1.77% at activity 0.5 | tile 6 ECO, top n |
+| static IR at 1.25 times virus power | 3% per rail | - | |
+| idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT); block - | tile 6 ECO, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
-| cells per tile | about 27,000 | 27,210 synthesized, 41,521 routed (25,890 logic) | tile 6 |
-| cells in the spine | about 16,000 | 35,406 synthesized | top n |
+| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile 6 ECO |
+| cells per tile | about 27,000 | 27,210 synthesized, 41,521 placed (25,890 logic) | tile 6 ECO |
+| cells in the spine | about 16,000 | 35,406 synthesized | top p3 |
 
 The spine is larger than first estimated because each stage of a word's
 path holds all 168 bits (see the plan, "Spine size"). The top's IR figure
 is an estimate made on the placed top with each tile's power reported at an
 activity of 0.5 (33.6 mW, against 6.07 mW in the tile's own virus run), not
-a sign-off figure. The gated-flop shares are counted on the synthesized
-netlists.
+a sign-off figure. The tile's idle figure comes from a gate-level
+simulation of the eight tile netlists, with the spine as RTL.
 
 ## Repository
 
@@ -73,23 +79,31 @@ project's sign-off, and only its `SIGNOFF PASS` counts as signed off.
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks at both levels, the tile's flow through placement
-with its floorplan checks, the top's synthesis, `signoff run --early` on
-each level, and the four-state reset check with its bad case. It takes about
-15 minutes.
+bench, mutant and coverage checks at both levels, the tile's flow through
+placement with its floorplan and scan-chain checks, the top's synthesis,
+`signoff run --early` on each level, and the four-state reset check with
+its bad case. It takes about 13 minutes.
+
+The RTL is frozen (see the plan, "RTL freeze"). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | command | what it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make synth-tile`, `make place-tile` | tile synthesis, floorplan and placement |
-| `make full-tile` | tile scan chains, clock tree, routing, GDS, LEF and Liberty views |
-| `make signoff-tile` | the whole sign-off run of the tile |
+| `make final-tile` | tile scan chains, clock tree, routing and GDS |
+| `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
-| `make top-grt` | global route of the placed top |
+| `make cts-top`, `make route-top`, `make final-top` | the top's clock tree, routing, and final database with the tile's GDS merged |
 | `make early-ir` | early IR estimate of the placed top |
 | `make four-state` | four-state reset check and its bad case |
+| `make check-scan-shift`, `check-slvt`, `check-gated` | own checks of the final netlists: scan shift through every chain, SLVT share, flops behind clock gates |
+| `make check-flat-timing`, `check-flat-skew`, `check-idle-power`, `check-ir-1p25` | own checks of the block: flat timing and skew in OpenSTA, idle against full-load power, IR at 1.25 times virus power |
+| `make check-scan-cases`, `check-block-cases` | the own checks on their bad inputs, each of which must fail |
+| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and timing reports |
+| `make signoff` | every level from its sources to GDS, the `signoff` command on each, the own checks and the views, with each step's run time in `build/signoff/times.txt` |
 | `make ci` | the continuous-integration checks |
 
 Stages rerun when the content of their inputs changes, not their dates.
-Build results go to `build/`, which should sit on a disk with about 20 GB
-free.
+Build results go to `build/`, which should sit on a disk with about 30 GB
+free. The top's detailed route needs about 10 GB of memory.
