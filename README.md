@@ -37,7 +37,7 @@ not measured yet.
 | channels between tiles | 10 um at most | 6.048 um | top p3 |
 | die | | tile 113.184 x 75.6 um, block 535.68 x 201.96 um | tile 6 ECO, top p3 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile 6 ECO |
-| SLVT share | 25% of cells at most | tile 2.50% (1,038 of 41,521) | tile 6 ECO, own check |
+| SLVT share | 25% of cells at most | tile 2.51% (1,044 of 41,521) | tile 6 ECO, own check |
 | flops behind clock gates | 90% at least | tile 99.73% (8,398 of 8,421) | tile 6 ECO, own check |
 | static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.120%, VSS 0.111%, fed at the block grid's vias; top estimate VDD 1.74%, VSS 1.77% at activity 0.5 | tile 6 ECO, top n |
 | static IR at 1.25 times virus power | 3% per rail | - | |
