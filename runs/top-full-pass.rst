@@ -170,6 +170,28 @@ balanced, and the tiles' branch and the input buffers' clock gates sharing
 most of their path, so that the paths between them keep their balance at
 both corners.
 
+Detailed route
+--------------
+
+A second route of the same tree (run p4, the stages rerun on the changed
+reset constraint) left out the repair after global route
+(``SKIP_INCREMENTAL_REPAIR``), so that the pass reaches a routed database
+with its hold misses listed rather than stopping in the repair. Global
+route again ended with zero overflow (1,197,649 um of wire, 33.3% of the
+resources). Detailed route then took 34 minutes for its first pass at eight
+threads and about 23 GB of memory, and left 53,370 violations, most of them
+on M2 and M3 (shorts, end-of-line keep-outs and spacing) and 6,858 metal
+spacing violations on M6::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       85    802      0   4124      0   1445      0    532      0   6858      0      5
+    Short                0   3469    170   2887     15   1913     26    233     25    481     10     43
+    eolKeepOut           0   7179      0   1796      0   3250      0    646      0    411      0      0
+
+Global route's zero overflow therefore does not carry over to the detailed
+router, and the band and strip hold more local wiring than its averages
+show.
+
 Figures
 -------
 
