@@ -202,3 +202,13 @@ produce the figure.
      - -
      - -
      - top full pass
+   * - top p4
+     - top
+     - detailed route, second pass (not finished)
+     - -
+     - -
+     - -
+     - 0
+     - 19,734 (router)
+     - -
+     - top full pass

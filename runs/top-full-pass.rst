@@ -188,9 +188,12 @@ spacing violations on M6::
     Short                0   3469    170   2887     15   1913     26    233     25    481     10     43
     eolKeepOut           0   7179      0   1796      0   3250      0    646      0    411      0      0
 
-Global route's zero overflow therefore does not carry over to the detailed
-router, and the band and strip hold more local wiring than its averages
-show.
+The second pass took 39 minutes and left 19,734. Global route's zero
+overflow therefore does not carry over to the detailed router at once, and
+the band and strip hold more local wiring than its averages show. The
+route was still running when this record was written, so the pass has no
+final database, netlist, SPEF or GDS of the top, and no whole sign-off run
+of it.
 
 Figures
 -------
