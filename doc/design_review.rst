@@ -109,8 +109,9 @@ the test or run that covers it.
      - medium
      - Strip first estimated at 35 to 40 um, to be confirmed at global
        route. Route showed 64.8 um and a crossbar in the strip's middle are
-       needed, and it still overflows there (change C4).
-     - top global route (open)
+       needed (change C4), and with the spine grid's via stacks narrowed
+       (change C5) global route ends with no overflow at that width.
+     - top global route (runs p1 to p4); detailed route open
    * - R13
      - The peak of eight words a cycle holds only for conflict-free traffic;
        random addresses give about 4.9.
@@ -168,7 +169,8 @@ the test or run that covers it.
 Changes after the first runs
 ----------------------------
 
-Four changes to the plan came from the first placements. Each was checked
+Four changes to the plan came from the first placements and three from
+the top's first full pass. Each was checked
 in the same way before it was made, with the failing case that the run
 showed.
 
@@ -212,3 +214,32 @@ showed.
        centred on the band, one column for each bank, so only each bank's
        word runs to its queue.
      - top global route
+   * - C5
+     - The spine grid reached the M7 straps through via stacks as wide as the
+       strap, which left a 0.52 um pad on M3 and M5 at every rail crossing
+       and blocked about 45% of the vertical tracks in the band and the
+       strip. Global route overflowed by 5,134.
+     - high
+     - Via stacks two cuts wide between the spine's rails and M7.
+     - top global route with no overflow (runs p1 to p4); ``signoff`` grid
+       and ir at the top (open)
+   * - C6
+     - ``scan_en`` is the one outer-edge tile pin that no block port stands
+       over. With the tile's outer edge on the die's edge, its pin lay inside
+       the abstract's obstruction and could be reached only over the tile.
+     - medium
+     - Each row of tiles stands 0.54 um inside the die's edge, the edge ports
+       reach across that margin onto their pins, and ``scan_en`` runs along
+       it.
+     - top global route with no overflow; top floorplan check
+   * - C7
+     - Given the tiles' clock pins, the tree builder balanced the spine's
+       flops to the tiles' largest insertion delay and hung the spine's clock
+       gates on the tiles' branch, which put the spine's flops at about
+       890 ps at SS, 100 ps after the tiles'.
+     - high
+     - The tree is built for the spine alone, and the tiles get a branch of
+       their own padded to the spine's mean arrival less the view's
+       insertion delay.
+     - flat skew and hold at FF (open: the spine's gated branches still
+       spread over 207 ps, and the two trees scale apart between SS and FF)
