@@ -204,11 +204,11 @@ produce the figure.
      - top full pass
    * - top p4
      - top
-     - detailed route, second pass (not finished)
+     - detailed route, stopped after its third pass
      - -
      - -
      - -
      - 0
-     - 19,734 (router)
+     - 17,392 (router)
      - -
      - top full pass

@@ -188,12 +188,23 @@ spacing violations on M6::
     Short                0   3469    170   2887     15   1913     26    233     25    481     10     43
     eolKeepOut           0   7179      0   1796      0   3250      0    646      0    411      0      0
 
-The second pass took 39 minutes and left 19,734. Global route's zero
-overflow therefore does not carry over to the detailed router at once, and
-the band and strip hold more local wiring than its averages show. The
-route was still running when this record was written, so the pass has no
-final database, netlist, SPEF or GDS of the top, and no whole sign-off run
-of it.
+The second pass took 39 minutes and left 19,734, the third 33 minutes and
+17,392, two thirds of them on M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       26    178      0   2235      0    304      0    304      0    656      0      1
+    Recheck             12    316      0   3675      0     28      0      0      0      0      0      0
+    Short                0    550     38   2242      4    457      6     38      1     32      0      1
+    eolKeepOut           0   2028      0    837      0   1329      0    369      0     37      0      3
+
+The route was stopped there, since the third pass removed only 12% of the
+violations. The router writes the places of its violations only every fifth
+pass, so they were not located. M3 is the lowest vertical layer, and the
+crossbar columns in the strip were the place where global route had run
+short of vertical tracks before (run record "Top placement"), so they are
+the first place to look. Global route's zero overflow did not carry over to
+the detailed router. The pass has no final database, netlist, SPEF or GDS of
+the top, and no whole sign-off run of it.
 
 Figures
 -------

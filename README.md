@@ -12,8 +12,8 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 run gives `SIGNOFF PASS`, after a scripted ECO of eight threshold-voltage
 swaps. The top level is placed, its global route has no overflow, its spine
 scan chains are stitched and its clock tree is built. Its first detailed
-route still had 19,734 violations after two passes when these figures were
-written (run "top p4"), so the top has no GDS or sign-off run yet. Hold at
+route was stopped with 17,392 violations after three passes (run "top
+p4"), so the top has no GDS or sign-off run yet. Hold at
 FF misses by up to 130 ps between the tiles and the spine's input buffers,
 because the top's tree is not balanced to the tiles at both corners. Every
 open item stands in `signoff/pending`.
