@@ -206,6 +206,15 @@ the first place to look. Global route's zero overflow did not carry over to
 the detailed router. The pass has no final database, netlist, SPEF or GDS of
 the top, and no whole sign-off run of it.
 
+A global-route probe on the tree's database supports that. With M3 derated
+to half its tracks (a layer adjustment of 0.5 in place of the flow's 0.25)
+and no overflow-removal iterations, 3,582 of the 5,008 cells of vertical
+overflow (M3, M5 and M7) fall in the crossbar columns, 1,265 in the
+channels and margins beside the tiles and 161 in the band. The crossbar
+columns therefore have less vertical room than global route's averages
+show, and the next pass should give them more width or fewer cells per
+column before it routes again.
+
 Figures
 -------
 
