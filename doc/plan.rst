@@ -256,6 +256,42 @@ with an asynchronous reset. At least 90% of flops must sit behind a clock
 gate. Skew across tiles and spine must stay within 100 ps at the slow and
 the fast corner.
 
+A gate high in the tree fires ahead of its registers by the tree below it,
+110 to 150 ps in the spine. The arbiter's grant comes from up to 360 um away
+and arrives late in the cycle, so it cannot enable a gate. In run "top q1"
+the grant into an input buffer's head gate missed setup by 219.2 ps at SS,
+and balancing the tree cannot give that time back. The input buffers and
+launch registers therefore open their gates on register outputs alone,
+whenever a word could move in, and in the input buffer the grant selects
+load or hold at the registers' inputs (a recirculating multiplexer). A word
+arrives when the tile's registered ``rt_valid`` and the buffer's registered
+``rt_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - registers
+     - gate enable
+     - load, else hold
+   * - input buffer head
+     - the skid holds a word, or a word arrives
+     - the head is empty or dequeued
+   * - input buffer skid
+     - a word arrives while the head holds one
+     - the skid holds a word, or the head is not dequeued
+   * - launch register
+     - the head holds a word
+     - every enabled edge
+
+A grant takes only a held word, so the launch register's gate is open
+whenever a grant can come. The launch register needs no hold, because the
+crossbar reads it only in the cycle after a grant, and it then holds the
+word that was granted. A gate enabled by a registered copy of the grant
+or of a load would open one cycle late, lose the first word after idle and
+launch a stale head, so each enable is formed in the cycle it serves. Every
+register stays behind its gate, and the gated share is unchanged.
+
 The block's tree is drawn by a script before the tree builder runs. A trunk
 of repeaters runs from the ``clk`` port along the middle of the band to the
 point equally far from the first column and the middle of the east strip,
@@ -485,7 +521,9 @@ order of every fine-quad address against export order.
        ``FIGURE fine_quads_per_cycle``
    * - ``+test=idle``
      - no traffic, then a transfer on every input at each offset around the
-       moment the root gate closes
+       moment the root gate closes; then single words from each tile into an
+       idle spine, alone, all eight in one cycle, and close behind one
+       another, each at its bank exactly 8 cycles after its export
 
 RTL freeze
 ~~~~~~~~~~

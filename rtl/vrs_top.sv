@@ -66,6 +66,7 @@ module vrs_top
   logic [BANKS-1:0][TILES-1:0] grant;
   logic [BANKS-1:0][TILES-1:0] grant_q;
   logic [TILES-1:0] dequeue;
+  logic [TILES-1:0] head_valid;
   logic [TILES-1:0][WORD_SOURCE_LSB-1:0] head_data;
   logic [TILES-1:0][WORD_SOURCE_LSB-1:0] launch_data;
   logic [BANKS-1:0] pop_q;
@@ -385,6 +386,7 @@ module vrs_top
       .dequeue(dequeue[tile]),
       .push(push[tile]),
       .push_bank(push_bank[tile]),
+      .head_valid(head_valid[tile]),
       .head_data(head_data[tile])
     );
 
@@ -400,7 +402,7 @@ module vrs_top
     vrs_spine_launch_register u_launch_register (
       .clk(clk),
       .scan_en(scan_en),
-      .load(dequeue[tile]),
+      .head_valid(head_valid[tile]),
       .data_in(head_data[tile]),
       .data_out(launch_data[tile])
     );

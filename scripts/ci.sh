@@ -55,6 +55,7 @@ signoff_check() {
   check four_state scripts/check_four_state.sh
   check four_state_case tests/cases/run_four_state_case.sh
   check virus_count_cases tests/cases/virus_count_cases.sh build/virus_cases
+  check idle_enable_cases tests/cases/idle_enable_cases.sh build/idle_enable_cases
 ) &
 
 # top synthesis and early sign-off
@@ -70,4 +71,4 @@ wait
 passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

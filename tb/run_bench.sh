@@ -34,10 +34,11 @@ if [ $# -gt 0 ]; then
 fi
 
 # build
-echo "building vrs_tb"
-rtl=(rtl/vrs_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/vrs_pkg.sv ] || rtl+=("$file")
+rtl_dir=${BENCH_RTL:-rtl}
+echo "building vrs_tb from $rtl_dir"
+rtl=("$rtl_dir/vrs_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/vrs_pkg.sv" ] || rtl+=("$file")
 done
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" --top-module vrs_tb -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$build/obj" -o vrs_tb \

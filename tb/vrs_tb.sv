@@ -1249,15 +1249,143 @@ module vrs_tb;
     run_full_load(320, 1100, 1'b1, fault);
   endtask
 
-  // idle: wake-up in the cycles around the root gate closing
+  // The spine holds no word once the last one has been taken at its bank port. Its gates are enabled by a word
+  // held or one arriving, so they are closed from the next cycle, and four cycles also cover the credit loop.
+  localparam int SPINE_IDLE_CYCLES = 4;
+  localparam int EXPORT_TO_BANK_CYCLES = 8;
+  localparam int PROBE_ROW = 200;
+
+  // one word of the spine cases
+  typedef struct {
+    int tile;
+    logic [25:0] addr;
+    int first_cycle;
+    int last_cycle;
+  } probe_t;
+
+  probe_t probes [$];
+  int probes_planned;
+
+  // plan a 1x1 export that gives exactly one word
+  task automatic plan_probe(int tile, int bank, int export_cycle, int spread = 0);
+    probe_t probe;
+    probe.tile = tile;
+    probe.addr = board.bank_address(tile, bank, probes_planned, PROBE_ROW);
+    probe.first_cycle = export_cycle + EXPORT_TO_BANK_CYCLES;
+    probe.last_cycle = probe.first_cycle + spread;
+    board.plan_export(tile, board.test_beat(RATE_1X1_CODE, 6'd1, probe.addr, 0, 0), export_cycle, RETURN_WITH_EXPORT);
+    probes.push_back(probe);
+    probes_planned++;
+  endtask
+
+  // Check every word in its window, then leave the spine idle. The scoreboard fails on a lost, changed or
+  // repeated word, so what is left to check here is when each word arrived.
+  task automatic finish_probes(string what);
+    int start;
+    start = board.cycle;
+    while (!board.traffic_done()) begin
+      @(negedge clk);
+      if (board.cycle - start > 200) begin
+        board.fail($sformatf("%s: words still missing at their banks after 200 cycles", what));
+        return;
+      end
+    end
+    foreach (probes[index]) begin
+      int arrival;
+      arrival = board.arrival_cycle[probes[index].addr];
+      if (arrival < probes[index].first_cycle || arrival > probes[index].last_cycle)
+        board.fail($sformatf("%s: the word of tile %0d for fine quad %h reached its bank in cycle %0d, expected %0d to %0d", what,
+                             probes[index].tile, probes[index].addr, arrival, probes[index].first_cycle, probes[index].last_cycle));
+    end
+    probes.delete();
+    wait_cycles(SPINE_IDLE_CYCLES);
+  endtask
+
+  // first words into an idle spine
+  task automatic run_spine_wake();
+    int start;
+    string fault;
+    if (!$value$plusargs("idle_fault=%s", fault)) fault = "";
+    if (fault != "" && fault != "late") board.fail($sformatf("unknown idle fault %s", fault));
+    board.strict_timing = 1'b1;
+    probes_planned = 0;
+
+    board.progress("one word from each tile into an idle spine");
+    for (int tile = 0; tile < TILES; tile++) begin
+      plan_probe(tile, (tile + 3) % BANKS, board.cycle + 2);
+
+      // bench fault that the arrival window must catch
+      if (fault == "late" && tile == 2) begin
+        board.fault_bank = 5;
+        board.fault_bank_cycle = probes[0].first_cycle;
+        board.progress($sformatf("fault: bank_ready of bank 5 held low in cycle %0d", board.fault_bank_cycle));
+      end
+      finish_probes($sformatf("tile %0d alone", tile));
+    end
+
+    board.progress("the eight tiles' words in one cycle, to eight banks");
+    start = board.cycle + 2;
+    for (int tile = 0; tile < TILES; tile++) plan_probe(tile, (tile + 5) % BANKS, start);
+    finish_probes("eight words to eight banks");
+
+    // One bank takes one word a cycle, so the eight words fill the eight cycles from the first arrival.
+    board.progress("the eight tiles' words in one cycle, to one bank");
+    start = board.cycle + 2;
+    for (int tile = 0; tile < TILES; tile++) plan_probe(tile, 6, start, TILES - 1);
+    finish_probes("eight words to one bank");
+
+    // The second word is written into the spine while the first sits in its input buffer (delay 1), launch
+    // register (2) or bank queue (3), or in the first cycle after the first has left the block (4).
+    board.progress("a second tile's word to the same bank in each cycle around the first word leaving");
+    for (int delay = 1; delay <= 6; delay++) begin
+      for (int first = 0; first < TILES; first++) begin
+        int bank;
+        bank = (3 * first + delay) % BANKS;
+        start = board.cycle + 2;
+        plan_probe(first, bank, start);
+        plan_probe((first + delay) % TILES, bank, start + delay);
+        finish_probes($sformatf("tile %0d then tile %0d after %0d cycles", first, (first + delay) % TILES, delay));
+      end
+    end
+
+    // With a delay of 2 the second word arrives in the first cycle after the first has left the input buffer.
+    board.progress("a second word from the same tile in each cycle around the first leaving its input buffer");
+    for (int delay = 1; delay <= 6; delay++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        start = board.cycle + 2;
+        plan_probe(tile, (tile + delay) % BANKS, start);
+        plan_probe(tile, (tile + delay) % BANKS, start + delay);
+        finish_probes($sformatf("tile %0d twice, %0d cycles apart", tile, delay));
+      end
+    end
+
+    board.progress("one word from each tile into the spine idle again");
+    for (int tile = 0; tile < TILES; tile++) begin
+      plan_probe(tile, (tile + 1) % BANKS, board.cycle + 2);
+      finish_probes($sformatf("tile %0d alone after traffic", tile));
+    end
+    board.progress($sformatf("%0d spine words checked, each in its cycle", probes_planned));
+    board.strict_timing = 1'b0;
+  endtask
+
+  // idle: wake-up in the cycles around the root gate closing, then first words into an idle spine
   task automatic run_idle();
     int base;
     int iteration;
+    string part;
+    if (!$value$plusargs("idle_part=%s", part)) part = "all";
+    if (part != "all" && part != "spine") board.fail($sformatf("unknown idle part %s", part));
     board.store_policy = STORE_PASSING;
     board.set_traffic(0, 100);
+    board.keep_arrivals = 1'b1;
     for (int tile = 0; tile < TILES; tile++) board.plan_mask(tile, 6'd1, 16'hFFFF, board.cycle + 2);
     wait_drained(200, "mask setup");
+    if (part == "spine") begin
+      run_spine_wake();
+      return;
+    end
 
+    // The idle-power script takes its window from this quiet stretch, and the sweep must follow it directly.
     board.progress("no traffic for 200 cycles");
     for (int index = 0; index < 200; index++) begin
       @(negedge clk);
@@ -1305,6 +1433,8 @@ module vrs_tb;
     end
     wait_drained(36 * iteration + 500, "wake-up sweep");
     board.strict_timing = 1'b0;
+
+    run_spine_wake();
   endtask
 
   initial begin

@@ -208,6 +208,11 @@ package vrs_tb_pkg;
     bit log_arrivals;
     int arrival_source [BANKS][$];
 
+    // last arrival of each fine quad, kept while keep_arrivals is set
+    bit keep_arrivals;
+    int arrival_cycle [logic [25:0]];
+    word_t delivered_word [logic [25:0]];
+
     // window counts of the full-load runs
     int window_exports [TILES];
     int window_exports_2x2 [TILES];
@@ -428,6 +433,18 @@ package vrs_tb_pkg;
       return 1;
     endfunction
 
+    // describe a wrong word by the words delivered before
+    function string wrong_word_text(word_t word);
+      logic [25:0] addr;
+      addr = word[WORD_ADDR_LSB +: 26];
+
+      // Keep the lookup under its own if. A simulator that reads both sides of an && would add the key first.
+      if (delivered_word.exists(addr)) begin
+        if (delivered_word[addr] === word) return $sformatf("a repeat of the word already delivered for fine quad %h", addr);
+      end
+      return "a word unlike every word delivered before";
+    endfunction
+
     function string word_text(word_t word);
       return $sformatf("mask %h addr %h tag %0d last %0d source %0d color %h", word[WORD_MASK_LSB +: 4],
                        word[WORD_ADDR_LSB +: 26], word[WORD_TAG_LSB +: 6], word[WORD_LAST_BIT],
@@ -569,6 +586,7 @@ package vrs_tb_pkg;
           window_grants[bank]++;
         end
         if (log_arrivals) arrival_source[bank].push_back(source);
+        if (keep_arrivals) arrival_cycle[addr] = cycle;
         while (expected_words[source][bank].size() == 0 && release_index[source] < quads[source].size()) begin
           if (!release_next(source)) begin
             fail($sformatf("bank %0d word from tile %0d arrived before its quad's configuration was settled", bank, source));
@@ -576,10 +594,19 @@ package vrs_tb_pkg;
           end
         end
         if (expected_words[source][bank].size() == 0) begin
-          fail($sformatf("bank %0d unexpected word: %s", bank, word_text(word)));
+          if (keep_arrivals)
+            fail($sformatf("bank %0d got a word from tile %0d with none outstanding, %s: %s", bank, source,
+                           wrong_word_text(word), word_text(word)));
+          else
+            fail($sformatf("bank %0d unexpected word: %s", bank, word_text(word)));
           return;
         end
         expected = expected_words[source][bank].pop_front();
+        if (keep_arrivals && expected.word !== word) begin
+          fail($sformatf("bank %0d tile %0d export %0d word lost, %s arrived in its place: expected %s, got %s", bank, source,
+                         expected.quad.serial, wrong_word_text(word), word_text(expected.word), word_text(word)));
+          return;
+        end
         for (int fold = 0; fold < 4; fold++)
           if (bank_of(addr, 2'(fold)) != 3'(bank)) expected.quad.folds[fold] = 1'b0;
         if (expected.quad.folds == 4'h0)
@@ -594,6 +621,7 @@ package vrs_tb_pkg;
           fail($sformatf("fine quad %h: word of export %0d reached bank %0d after export %0d", addr,
                          expected.quad.serial, bank, last_serial[addr]));
         last_serial[addr] = expected.quad.serial;
+        if (keep_arrivals) delivered_word[addr] = word;
         if (expected.quad.in_window) begin
           window_tile_words[source]++;
           window_colors[source][word[127:0]] = 1'b1;
@@ -888,6 +916,9 @@ package vrs_tb_pkg;
       fault_bank = 0;
       fault_bank_cycle = -1;
       log_arrivals = 1'b0;
+      keep_arrivals = 1'b0;
+      arrival_cycle.delete();
+      delivered_word.delete();
       word_latency.delete();
       depth_write_latency.delete();
       depth_store.delete();
