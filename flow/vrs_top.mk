@@ -35,12 +35,12 @@ TOP_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_C
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
-    place_repair.tcl spine.tcl stitch.tcl tiles.tcl) \
+    place_repair.tcl post_floorplan.tcl ring.tcl ring_place.tcl spine.tcl stitch.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
   $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl post_cts.tcl layer_rc.tcl) $(TOP_ROOT)/flow/scripts/corner_slack.tcl \
   $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
-TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl route_keep.tcl)
+TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl)
 
 .PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
   check-top-floorplan check-top-floorplan-bad top-grt top-feed-points top-tile-power \
@@ -179,7 +179,8 @@ TOP_BAD_FAULTS = 'u_tile_5 is R0, expected MX' \
   'port bank_valid[6] is not beside the queue of bank 6' \
   'crossbar: 1 of' \
   'bank_2: 1 of' \
-  'port exp_data[0] is not on the die edge over its pin' \
+  'port exp_data[0] is not on the die edge beside its pin' \
+  'buffer of port msk_mask[3] is not in the ring under its port' \
   'port scan_out[70] is neither at the west end nor on a die edge beside the tiles' \
   'region arbiters' \
   '1 instances unplaced'
@@ -275,3 +276,22 @@ top-drc-places-cases:
 	@if tclsh $(TOP_ROOT)/flow/vrs_top/drc_places.tcl $(TOP_ROOT)/tests/cases/drc_places_garbled.rpt $(TOP_DRC_ARGS) \
 	  > /dev/null 2>&1; then echo "MISS  garbled report passed"; exit 1; \
 	  else echo "SEEN  garbled report fails"; fi
+
+# ring delay at SS and FF on the placed ring, for the tile's edge budgets
+TOP_RING_ODB ?= $(TOP_RESULTS)/3_place.odb
+.PHONY: top-ring-delay top-ring-trial
+top-ring-delay:
+	@for corner in slow fast; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_delay.tcl RUN_LOG_NAME_STEM=ring_delay_$$corner \
+	    CORNER_NAME=$$corner RING_ODB=$(TOP_RING_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+	    > $(TOP_WORK)/ring_delay_$$corner.txt 2>&1 || { tail -20 $(TOP_WORK)/ring_delay_$$corner.txt; exit 1; }; \
+	  grep "^ring_delay:" $(TOP_WORK)/ring_delay_$$corner.txt; \
+	done
+
+# detailed-route trial of one tile's ring on the placed block
+TOP_RING_TILE ?= u_tile_1
+top-ring-trial:
+	mkdir -p $(TOP_WORK)/ring_trial
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_trial.tcl RUN_LOG_NAME_STEM=ring_trial \
+	  TRIAL_ODB=$(TOP_RING_ODB) TRIAL_TILE=$(TOP_RING_TILE) TRIAL_DIR=$(TOP_WORK)/ring_trial TOP_FLOW_DIR=$(TOP_ROOT)/flow/vrs_top
+	@grep "^ring_trial:\|Number of violations\|Total wire length on LAYER M[1-7] " $(TOP_WORK)/logs/asap7/vrs_top/base/ring_trial.log | tail -20

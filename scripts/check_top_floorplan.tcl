@@ -138,11 +138,19 @@ proc bank_of_port {name} {
   return -1
 }
 
-# signal ports: sides and layers
+# signal ports: sides, layers and buffers
+# Every signal port but the clocks and unread inputs drives or is driven by
+# a buffer of its own. An edge port serves one tile pin on its tile's outer
+# edge: it lies on the die edge within three tracks beside that pin (the
+# floorplan takes the next track unless a stack window or another port holds
+# it), and its buffer stands in the ring between the die edge and the tile,
+# under the port.
 set tile_master [[lindex $tiles 0] getMaster]
-set counts [dict create over_tile 0 east 0 west 0 scan 0]
+set counts [dict create edge 0 east 0 west 0 scan 0]
 set port_failures $failures
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set beside_limit [expr {round(0.15 * $units)}]
+set ring_limit [expr {round(1.0 * $units)}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -156,28 +164,54 @@ foreach bterm [$block getBTerms] {
   if {[$layer getRoutingLevel] > $top_level} {
     fail "port $name is on [$layer getName], above $top_layer"
   }
+  set net [$bterm getNet]
+  set buffer ""
+  set through {}
+  if {$net ne "NULL"} {
+    set iterms [$net getITerms]
+    set through $iterms
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $iterms 0] getInst]
+      set other [$buffer findITerm [expr {[[lindex $iterms 0] getMTerm] eq [[$buffer getMaster] findMTerm A] ? "Y" : "A"}]]
+      set through {}
+      foreach iterm [[$other getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend through $iterm
+        }
+      }
+    }
+  }
+  if {$buffer eq "" && $name ni {clk pclk} && [llength $through]} {
+    fail "port $name has no buffer"
+  }
   set tile_pins {}
   set other 0
-  set net [$bterm getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getMaster] eq $tile_master} {
-        lappend tile_pins $iterm
-      } else {
-        incr other
-      }
+  foreach iterm $through {
+    if {[[$iterm getInst] getMaster] eq $tile_master} {
+      lappend tile_pins $iterm
+    } else {
+      incr other
     }
   }
   if {[llength $tile_pins] == 1 && $other == 0 && ![string match scan_en $name]} {
     set pin_box [[lindex $tile_pins 0] getBBox]
-    set tile_index [string range [[[lindex $tile_pins 0] getInst] getName] 7 end]
+    set tile [[lindex $tile_pins 0] getInst]
+    set tile_box [$tile getBBox]
+    set tile_index [string range [$tile getName] 7 end]
     set on_edge [expr {$tile_index < 4 ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
-    set over [expr {[$box xMin] <= [$pin_box xMax] && [$box xMax] >= [$pin_box xMin]
-      && [$box yMin] <= [$pin_box yMax] && [$box yMax] >= [$pin_box yMin]}]
-    if {!$on_edge || !$over} {
-      fail "port $name is not on the die edge over its pin of u_tile_$tile_index"
+    set offset [expr {abs(([$box xMin] + [$box xMax]) - ([$pin_box xMin] + [$pin_box xMax])) / 2}]
+    if {!$on_edge || $offset == 0 || $offset > $beside_limit} {
+      fail "port $name is not on the die edge beside its pin of u_tile_$tile_index"
+      continue
+    }
+    if {$buffer eq ""} continue
+    set buffer_box [$buffer getBBox]
+    set in_ring [expr {$tile_index < 4 ? [$buffer_box yMax] <= [$tile_box yMin] : [$buffer_box yMin] >= [$tile_box yMax]}]
+    set shift [expr {abs(([$buffer_box xMin] + [$buffer_box xMax]) - ([$box xMin] + [$box xMax])) / 2}]
+    if {!$in_ring || $shift > $ring_limit} {
+      fail "buffer of port $name is not in the ring under its port"
     } else {
-      dict incr counts over_tile
+      dict incr counts edge
     }
   } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 64} {
     # The spine's chains may end beside their ports on a die edge that no
@@ -218,7 +252,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$failures == $port_failures} {
-  pass "ports: [dict get $counts over_tile] over tile pins, [dict get $counts east] east, [dict get $counts west] west, [dict get $counts scan] spine scan"
+  pass "ports: [dict get $counts edge] beside tile pins with their buffers in the ring, [dict get $counts east] east, [dict get $counts west] west, [dict get $counts scan] spine scan"
 }
 
 # routing layers

@@ -76,31 +76,34 @@ export SETUP_SLACK_MARGIN = 0
 export TOP_BAND_HEIGHT ?= 48.6
 export TOP_STRIP_WIDTH ?= 75.168
 export TOP_CROSSBAR_HEIGHT ?= 71.28
-# Edge margin: the tile's scan_en pin lies on its outer edge, 2.8 um inside
-# the abstract's obstruction, and it is the only outer-edge pin that no port
-# feeds directly. Each row of tiles stands two rows in from its die edge, so
-# that scan_en reaches the pin along the margin. The ports over the other
-# outer-edge pins reach across it.
-export TOP_EDGE_MARGIN ?= 0.54
+# Port ring: each row of tiles stands six rows in from the core's edge row
+# (1.89 um from its die edge). Every port on a long edge has a buffer in
+# those rows under the port, and wires on from it to its tile pin
+# (ring.tcl, ring_place.tcl). Sign-off wants a buffer at each switching
+# port and parasitics on every loaded net, and a port drawn over its tile
+# pin had neither. Six rows hold a tile's 1,085 buffers at about 43% with the
+# tap cells.
+export TOP_EDGE_MARGIN ?= 1.89
 TOP_TILE_LEF = $(filter %/vrs_tile.lef,$(ADDITIONAL_LEFS))
 TOP_GEOMETRY = $(if $(and $(1),$(TOP_TILE_LEF)),$(shell tclsh $(TOP_FLOW)/geometry.tcl $(1) $(TOP_TILE_LEF) $(TOP_BAND_HEIGHT) $(TOP_STRIP_WIDTH) $(TOP_EDGE_MARGIN)))
 export DIE_AREA := $(call TOP_GEOMETRY,die)
 export CORE_AREA := $(call TOP_GEOMETRY,core)
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/tiles.tcl
+# The flow cuts rows only beside the tiles, so that the ring's rows reach
+# their outer edges. The band's halo is a placement blockage (tiles.tcl).
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 1.08
-# The flow drops its floorplan settings in later stages, so the halo is
-# kept under a name of its own for fences.tcl.
+export MACRO_ROWS_HALO_Y = 0
 export TOP_TILE_HALO_X = $(MACRO_ROWS_HALO_X)
-export TOP_TILE_HALO_Y = $(MACRO_ROWS_HALO_Y)
+export TOP_TILE_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_trim.tcl
 export MAX_ROUTING_LAYER = M7
 
 # spine scan flops and regions
 # Synchronizer stages keep plain flops and stay off the chains.
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/spine.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/ring_place.tcl
 export SCAN_SWAP_EXCLUDE = *_sync/*
 # The ports are placed with the floorplan, so the flow skips its placement
 # without them, and the chains are stitched after global placement.
@@ -116,8 +119,7 @@ export TOP_REGION_GROWTH = 1.05
 # placed timing instead.
 export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY ?= 0.52
-# The tile slices' ports meet their tile pins on the die edge, where no row
-# leaves room for a port buffer.
+# The ports are buffered with the floorplan (ring.tcl).
 export DONT_BUFFER_PORTS = 1
 # Timing-driven global placement is off. Its repair step crashed (signal 11)
 # on this block at the first timing-driven iteration, also with every change

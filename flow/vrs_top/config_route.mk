@@ -23,10 +23,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 # The router writes its violations after every pass, so that a pass that
 # doesn't converge can be read by place and layer. Run q5 took fourteen
 # passes to reach no violation (37,012, 9,663, 7,970, 192, 26, 12, 8, 8, 2,
-# 1, 1, 1, 1, 0). The POST hook lets the flow accept the ports that meet
-# their tile pins without a wire.
+# 1, 1, 1, 1, 0). Every signal net has a wire since the port ring, so the
+# flow's own check stops the stage on a net without one.
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1 -droute_end_iter 20
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_keep.tcl
 
 # routing and final database
 # M8 and M9 carry the supplies alone (MAX_ROUTING_LAYER in config.mk). The

@@ -41,8 +41,8 @@ dict for {name place} [dict get $plan places] {
 
 # sort the ports
 # A port whose net reaches exactly one tile pin, on that tile's outer edge, is
-# placed on the die edge right over that pin. Bank ports go to the east edge,
-# and the rest to the west end of the band.
+# an edge port. Bank ports go to the east edge, and the rest to the west end
+# of the band.
 set edge_ports {}
 set bank_ports {}
 set west_ports {}
@@ -75,32 +75,66 @@ foreach bterm [$block getBTerms] {
     lappend west_ports $name
   }
 }
-puts "floorplan: [llength $edge_ports] ports over tile pins, [llength $bank_ports] bank ports, [llength $west_ports] west ports"
+puts "floorplan: [llength $edge_ports] edge ports, [llength $bank_ports] bank ports, [llength $west_ports] west ports"
 
-# ports over tile pins
+# Return the layer name and the box of a tile pin's shape in tile coordinates.
+proc tile_pin_shape {mterm} {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      return [list [[$shape getTechLayer] getName] $shape]
+    }
+  }
+  error "floorplan: tile pin [$mterm getName] has no shape"
+}
+
+# stack windows over the ring
+set ring_straps [geometry_ring_straps [geometry_tile_outer_pins $tile_master $units] $tile_width]
+puts "floorplan: [llength $ring_straps] M7 straps a tile kept over the ring: $ring_straps"
+
+# edge ports beside their tile pins
+# Each port lies on the die edge on a track beside its tile pin's, so that
+# the wire from the port to its ring buffer and the one from the buffer to
+# the tile pin run straight across the ring on neighbouring tracks. The
+# track on the east is taken unless it lies in a stack window or another
+# port holds it, and then the nearest free one.
+set used [dict create]
+set shifted 0
 foreach entry $edge_ports {
   lassign $entry name iterm
   set box [$iterm getBBox]
-  set layer ""
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach shape [$mpin getGeometry] {
-      set layer [[$shape getTechLayer] getName]
+  set inst_box [[$iterm getInst] getBBox]
+  lassign [tile_pin_shape [$iterm getMTerm]] layer shape
+  set grid [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]]
+  set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set side [expr {[$box yMin] < [$die dy] / 2 ? "south" : "north"}]
+  set x ""
+  foreach step {1 -1 2 -2 3 -3} {
+    set candidate [expr {$center + $step * $pitch}]
+    set relative [expr {double($candidate - [$inst_box xMin]) / $units}]
+    if {[geometry_in_stack_window $relative $layer $ring_straps]} continue
+    if {[dict exists $used "$side $layer $candidate"]} continue
+    set x $candidate
+    if {$step != 1} {
+      incr shifted
     }
+    break
   }
-  # The port reaches from the die edge across the margin onto the tile pin.
-  # Its depth is rounded up to an even count of database units, so that the
-  # centred pin ends exactly on the die edge.
-  set width [expr {double([$box dx]) / $units}]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
-  if {[$box yMin] < [$die dy] / 2} {
-    set depth [expr {2 * ceil([$box yMax] / 2.0) / $units}]
-    set y [expr {$depth / 2}]
+  if {$x eq ""} {
+    error "floorplan: no free track beside the tile pin of $name"
+  }
+  dict set used "$side $layer $x" 1
+  set width [$box dx]
+  set depth [expr {2 * (([$shape getDY] + 1) / 2)}]
+  if {$side eq "south"} {
+    set y [expr {$depth / 2.0}]
   } else {
-    set depth [expr {2 * ceil(([$die yMax] - [$box yMin]) / 2.0) / $units}]
-    set y [expr {$die_height - $depth / 2}]
+    set y [expr {[$die yMax] - $depth / 2.0}]
   }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $units}] [expr {$y / $units}]] \
+    -pin_size [list [expr {double($width) / $units}] [expr {double($depth) / $units}]]
 }
+puts "floorplan: [llength $edge_ports] edge ports beside their tile pins, $shifted of them off the east track to keep off a stack window or another port"
 
 # Spread ports evenly along a vertical edge, alternating M4 and M6.
 proc spread_ports {names x y_low y_high} {

@@ -78,6 +78,69 @@ proc geometry_plan {tile_width tile_height band_target strip_target edge_margin}
     places $places]
 }
 
+# Port ring
+# Each row of tiles stands a ring of standard-cell rows in from its die edge,
+# the core's own edge row beside the die edge not counted. Over the ring the
+# block grid keeps only those M7 straps whose via stacks down to the rails
+# cover no tile pin, so that every port wire runs straight across the ring.
+# A stack's pads are 0.092 um wide on M3 and 0.104 um on M5, so a pin within
+# the pad's half width plus a spacing and half a wire of the strap's centre
+# is covered. The straps lie at the same places in every tile, because the
+# tile pitch is a whole number of strap pitches.
+set ::geometry_m7_first 0.376
+set ::geometry_m7_step 1.296
+set ::geometry_stack_reach [dict create M3 0.075 M5 0.09]
+
+# Return the tile-relative centres of the M7 straps kept over the ring, as a
+# list of {net x}. PINS is a list of {x layer} of the tile's outer-edge pins.
+proc geometry_ring_straps {pins tile_width} {
+  set kept {}
+  for {set index 0} {1} {incr index} {
+    set center [expr {$::geometry_m7_first + $index * $::geometry_m7_step}]
+    if {$center > $tile_width} break
+    set covered 0
+    foreach pin $pins {
+      lassign $pin x layer
+      if {[dict exists $::geometry_stack_reach $layer]
+          && abs($x - $center) < [dict get $::geometry_stack_reach $layer]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend kept [list [expr {$index % 2 ? "VSS" : "VDD"}] [geometry_round $center]]
+    }
+  }
+  return $kept
+}
+
+# Return the outer-edge pins of the tile MASTER as a list of {x layer} in um.
+# Called inside OpenROAD only.
+proc geometry_tile_outer_pins {master units} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape yMin] == 0} {
+          lappend pins [list [expr {double([$shape xMin] + [$shape xMax]) / 2 / $units}] [[$shape getTechLayer] getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Return 1 when X lies within a kept strap's stack window for LAYER.
+proc geometry_in_stack_window {x layer straps} {
+  foreach strap $straps {
+    if {abs($x - [lindex $strap 1]) < [dict get $::geometry_stack_reach $layer]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # East strip
 # The crossbar selects take the strip's middle, centred on the band and
 # CROSSBAR_HEIGHT tall, so that the launch words reach them straight from the

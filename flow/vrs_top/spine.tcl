@@ -10,8 +10,8 @@ set units [$block getDbUnitsPerMicron]
 # buffers join the arbiters' and the west end's fences (fences.tcl).
 set density [expr {$::env(TOP_REGION_DENSITY) / $::env(TOP_REGION_GROWTH)}]
 set row_height 0.27
-set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo_x $::env(TOP_TILE_HALO_X)
+set halo_y $::env(TOP_TILE_HALO_Y)
 
 # band and strip from the placed tiles
 set die [$block getDieArea]

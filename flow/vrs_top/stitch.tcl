@@ -82,3 +82,46 @@ for {set chain 64} {$chain <= 78} {incr chain} {
       [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($best_distance) / $units}]]
   }
 }
+
+# buffer the spine's chain ports
+# Each port gets the ring's buffer cell, placed inside the core beside it.
+# The buffer is wired in the database, because insert_buffer stops on the
+# placer's parasitics state here (EST-0104).
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffered 0
+for {set chain 64} {$chain <= 79} {incr chain} {
+  foreach kind {scan_in scan_out} {
+    set bterm [$block findBTerm "${kind}\[$chain\]"]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "${kind}_${chain}_buffer"]
+    set new_net [odb::dbNet_create $block "${kind}_${chain}_buffered"]
+    if {$kind eq "scan_in"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    } else {
+      $bterm disconnect
+      $bterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+      set x [expr {$x + $units}]
+    } elseif {[$box yMin] == [$die yMin]} {
+      set y [expr {$y + $units}]
+    } else {
+      set y [expr {$y - $units}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+global_connect
+puts "stitch: $buffered spine chain ports buffered"

@@ -39,7 +39,7 @@ set width [$pin_box getDX]
 odb::dbBox_destroy $pin_box
 odb::dbBox_create $pin $layer 0 [expr {100 * $units}] $width [expr {100 * $units + $height}]
 
-# edge port moved off its tile pin: "port exp_data[0] is not on the die edge over its pin"
+# edge port moved away from its tile pin: "port exp_data[0] is not on the die edge beside its pin"
 set pin [lindex [[$block findBTerm {exp_data[0]}] getBPins] 0]
 set pin_box [lindex [$pin getBoxes] 0]
 set layer [$pin_box getTechLayer]
@@ -48,6 +48,11 @@ set width [$pin_box getDX]
 set height [$pin_box getDY]
 odb::dbBox_destroy $pin_box
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
+
+# ring buffer moved into the band: "buffer of port msk_mask[3] is not in the ring under its port"
+set buffer [[lindex [[[$block findBTerm {msk_mask[3]}] getNet] getITerms] 0] getInst]
+$buffer setPlacementStatus PLACED
+$buffer setLocation [[$buffer getBBox] xMin] [expr {100 * $units}]
 
 # spine scan port over a tile: "port scan_out[70] is neither at the west end nor on a die edge beside the tiles"
 set pin [lindex [[$block findBTerm {scan_out[70]}] getBPins] 0]
