@@ -287,9 +287,10 @@ that the run showed.
        wire, so the flow counted the block's 8,672 edge ports as unrouted
        nets and stopped without a database after a clean detailed route.
      - medium
-     - A hook after the route checks that every net without a wire is a port
-       that overlaps its one tile pin, and then lets the flow go on.
-     - top detailed route; ``signoff`` routing at the top
+     - At first a hook after the route accepted such nets. The port ring
+       (C13) replaced it: every signal net now has a wire, and the flow's
+       own check stops the route on one without.
+     - top detailed route; ``signoff`` routing and parasitics at the top
 
 The changes C8 to C10 were read once more against the requirements by a
 reviewer who had no part in them, with these findings.
@@ -342,3 +343,91 @@ reviewer who had no part in them, with these findings.
        about 0.1 mV.
      - ``signoff`` ir at the top
 
+Changes after the first routed block
+------------------------------------
+
+The routed block of run "top q5" showed faults that the plan had caused.
+The changes for them were read once more against the requirements, for
+faults between the parts, at limits and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C13
+     - Block ports drawn over their tile pins have no buffer and no wire:
+       in run q5 sign-off's electrical check counted 10,043 ports without a
+       buffer and its parasitics check 8,716 nets without parasitics.
+     - high
+     - A port ring of six rows between each long die edge and its tile row,
+       a buffer per port inserted at the floorplan, each edge port beside
+       its tile pin; die-area goal 112,400 um2.
+     - floorplan check (``make check-top-floorplan`` and its bad case);
+       ``signoff`` electrical and parasitics on the routed block
+   * - C14
+     - With the ring, the tile's edge budgets lose the window in which its
+       registers sit off the block's reference: the tile closes its
+       ``dpw_`` outputs at +10.0 ps, and with the tiles 15 ps late all of
+       them fail by 5 ps; edge-input hold at FF reads about -2 ps.
+     - high
+     - Maximum budget = block budget + ring delay at SS + 15 ps window;
+       minimum = ring delay at FF - 15 ps; the ring's buffer drives the
+       tile's inputs. Ring delays measured on the placed ring (run r1:
+       38.2 and 39.1 ps at SS, 10.7 and 14.1 ps at FF).
+     - the tile's whole sign-off run on the new constraints; flat timing of
+       the block at SS and FF
+   * - C15
+     - Full-pitch supply stacks in the ring close the port wires' straight
+       tracks: each stack's pads take two or three M3 and M5 tracks, and a
+       tile's 1,085 outer-edge pins leave no strap position free at full
+       pitch.
+     - medium
+     - Over the ring only the straps whose stacks cover no tile pin stay
+       (16 a tile), and ports keep off their windows; ring height set by a
+       detailed-route trial of one tile's ring.
+     - ``make top-ring-trial`` (six and five rows: no violation after two
+       passes); ``signoff`` ir at the top
+   * - C16
+     - The block's tree was balanced on estimated wires: once extracted,
+       the spine's mean arrival in run q5 fell from 851 to 660 ps at SS and
+       the tiles sat late, giving setup -166.5 ps, hold -30.2 ps and a
+       port-register skew of 75.9 ps.
+     - high
+     - Trunk, taps and gate nets on a fixed layer pair with a non-default
+       rule and estimated at that pair; padding chosen on global-route
+       parasitics; a clock ECO on the extracted block to within 15 ps of
+       the tiles' registers at SS and FF.
+     - group insertions before and after extraction; ``signoff`` clocks
+       and slack
+   * - C17
+     - The arbiter's grant enabled clock gates high in the tree: in run q1
+       it missed setup by 219.2 ps into an input buffer's head gate, whose
+       clock pin leads its registers by 110 to 150 ps.
+     - high
+     - The grant drives a data-side hold enable in the input buffer; the
+       head, skid and launch gates take early enables from registers.
+     - placed timing of the spine; gated-flop share (``scripts/check_gated.py``)
+   * - C18
+     - An early enable taken from a register loses the first word after
+       idle: with the buffer empty and its gate closed, a word arriving in
+       cycle 0 is not clocked in, and the stale head is launched again.
+     - medium
+     - Each enable is formed in the cycle it serves: a word held, or one
+       arriving now (the tile's registered ``rt_valid`` and the buffer's
+       registered ``rt_ready``).
+     - ``+test=idle`` (single words into an idle spine);
+       ``tests/cases/idle_enable_cases.sh`` fails it on a registered enable
+   * - C19
+     - A non-default rule on every clock net crowds the strip, where about
+       6,100 sinks sit in the crossbar columns and bank quarters, which
+       needed 14 detailed-route passes in run q5.
+     - low
+     - The rule and the layer pair apply to the trunk, taps and nets above
+       the gates; leaf nets keep the default rule.
+     - global route of the tree (clock nets' layers)

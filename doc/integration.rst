@@ -4,7 +4,7 @@ Integration notes
 Bogra-VRS is delivered as one hard block, ``vrs_top``, for each shader
 engine of the GPU, and you place six copies. Each copy holds eight hardened
 ``vrs_tile`` instances and its own spine, so nothing inside it needs to be
-implemented again. The die is 546.048 x 201.96 um. Signals use M1 to M7,
+implemented again. The die is 546.048 x 204.66 um. Signals use M1 to M7,
 and M8 and M9 carry power only.
 
 Connections
@@ -13,7 +13,7 @@ Connections
 Connect each tile's slice of the ``exp_``, ``msk_``, ``dpr_`` and ``dpw_``
 ports to the shader export, the rasterizer and the depth cache of the same
 render tile, and bank port ``b`` to render-target bank ``b``. The slice pins
-sit on the block's long edges directly over the tile that uses them (tiles
+sit on the block's long edges beside the tile pins that they serve (tiles
 0 to 3 on the south edge, 4 to 7 on the north edge, west to east). The bank
 ports leave the east edge, and APB, clocks and resets enter at the west end
 of the spine.
@@ -29,14 +29,18 @@ write, also when nothing passes.
 Pins
 ----
 
-Every pin stands on the die's edge. The two rows of tiles stand 0.54 um in
-from the south and north edges, and each slice pin reaches from the die
-edge across that margin onto its tile pin, so you connect to it at the die
-edge. A slice pin has the x position of its tile pin, counted from the
-tile's column, and the columns start 0, 119.232, 238.464 and 357.696 um from
-the west edge. The north row is mirrored about the x axis, so its pins keep
-the x positions of the south row. The block's LEF gives the exact place of
-every pin.
+Every pin stands on the die's edge. The two rows of tiles stand 1.89 um in
+from the south and north edges, behind a port ring of six standard-cell
+rows. Every signal pin but the clocks and the unread APB write-data bits
+drives or is driven by a BUFx2 of its own: a slice pin's buffer stands in
+the ring under the pin and has a short wire on to its tile pin, so each
+slice input sees one BUFx2 input and each slice output is driven by one
+BUFx2. A slice pin lies within three routing tracks east or west of its
+tile pin's x position (0.036 um on M3, 0.048 um on M5), counted from the
+tile's column, and the columns start 0, 119.232, 238.464 and 357.696 um
+from the west edge. The north row is mirrored about the x axis, so its
+pins keep the x positions of the south row. The block's LEF gives the exact
+place of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +142,8 @@ outer edge faces south.
 The tile's ``clk`` is on M3, and ``rst_n`` and ``rt_ready`` on M5. The
 abstract obstructs M1 to M6 over the whole tile except 0.679 um at its west
 and east ends, and leaves M7 and above free. One block port (``scan_en``)
-feeds the ``scan_en`` pins of all eight tiles along the edge margin, so
-1,084 of each tile's outer pins have a block port of their own.
+feeds the ``scan_en`` pins of all eight tiles through the ring, so 1,084 of
+each tile's outer pins have a block port of their own.
 
 Clocks
 ------
@@ -383,18 +387,19 @@ this die the array holds 45 bumps.
      - bumps
    * - VDD
      - 25.504 and every 70.72 to 520.544
-     - 12.58, 83.30, 154.02
+     - 13.93, 84.65, 155.37
      - 24
    * - VSS
      - 60.864 and every 70.72 to 485.184
-     - 47.94, 118.66, 189.38
+     - 49.29, 120.01, 190.73
      - 21
 
 The block's grid has one 20 um M9 strap under each bump column. M8 carries
 2 um straps, each rail repeating every 5.4 um, and M7 carries 0.544 um
 straps, VDD and VSS alternating every 1.296 um, over the tiles and in the
-channels. Over the
-band and the strip only one pair of M7 straps in four stays. The tiles' M6
+channels. Over the band and the strip only one pair of M7 straps in four
+stays, and over the port ring only the 16 straps a tile whose via stacks
+cover no tile pin. The tiles' M6
 straps join M7 through vias, and the spine's M1 and M2 rails reach M7
 through via stacks. Route no signal over the block, because its abstract
 obstructs every layer that it uses.

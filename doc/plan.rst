@@ -361,15 +361,34 @@ Block floorplan
 
 The block holds two rows of four tiles, mirrored about a horizontal band.
 Tiles 0 to 3 form the south row (R0) and tiles 4 to 7 the north row (MX),
-west to east, each with its outer edge 0.54 um (two rows) inside the
-die's edge. The block's ``exp_``, ``msk_``, ``dpr_``, ``dpw_`` and scan
-ports stand on the die's edge directly over the tile pins they connect to
-and reach across that margin onto them. The margin carries ``scan_en``,
-the one outer-edge pin that one block port feeds in all eight tiles, which
-the router could otherwise reach only over the tile. The tile pitch is 119.232 um, the tile's
-width rounded up to a multiple of 5.184 um, so that the M7 straps, which
-repeat every 2.592 um, meet every tile's M6 straps at the same places. The
-channels between tiles are then 6.048 um wide.
+west to east, each with its outer edge 1.89 um inside the die's edge. The
+tile pitch is 119.232 um, the tile's width rounded up to a multiple of
+5.184 um, so that the M7 straps, which repeat every 2.592 um, meet every
+tile's M6 straps at the same places. The channels between tiles are then
+6.048 um wide.
+
+Port ring
+   Between each long die edge and its row of tiles lie the core's edge row
+   and a ring of six standard-cell rows (1.62 um). Every block port has a
+   buffer (BUFx2), added with the floorplan so that it stays out of the
+   synthesized count. Each of the 8,672 edge ports (``exp_``, ``msk_``,
+   ``dpr_``, ``dpw_`` and the tiles' chain ports) lies on the die edge
+   within three tracks of its tile pin, the next track east unless a
+   supply stack or another port holds it, and its buffer stands in the ring
+   under it, so the port's two wires cross the ring straight. The
+   buffers and tap cells fill 36.4% of the ring. Over the ring the grid
+   keeps only the M7 straps whose via stacks to the rails cover no tile pin
+   (16 a tile, at the same places in every tile), because the ring draws
+   little current and each stack closes two or three M3 and M5 tracks.
+   The ring's height comes from a detailed-route trial of one tile's ring
+   nets alone (``make top-ring-trial``): six rows and five rows both
+   routed with no violation after two passes (25 after the first). Six
+   are kept, the planned height inside the area goal, to leave room in the
+   ring for the hold and repair buffers on the tiles' inputs. Bank ports
+   are buffered in the strip, the APB, reset and ``scan_en`` ports at the
+   west end and the spine's chain ports beside their ends. The clock ports
+   are not buffered: ``clk`` drives the tree's root buffer. ``scan_en``
+   reaches the tiles' outer-edge pins through the ring.
 
 Band
    About 1,650 nets cross the band's east end: eight 165-bit launch words,
@@ -402,9 +421,8 @@ East strip
    columns. The strip was then widened by the 10.368 um that the block's
    area goal leaves.
 
-The die is 546.048 x 201.96 um (110,280 um2 against the goal of 110,600
-um2). APB, the clocks and resets enter at the west
-end of the band.
+The die is 546.048 x 204.66 um (111,754 um2 against the goal of 112,400
+um2). APB, the clocks and resets enter at the west end of the band.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
