@@ -33,11 +33,15 @@ TOP_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_C
 # variables. The clock tree's and later stages' settings and hooks are
 # inputs of those stages alone.
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
-TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk
+TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk \
+  $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/*.tcl $(FLOW_HOME)/platforms/asap7/openRoad/*.tcl))
+# The SDC sources sign-off's helpers, so they count as an input of every
+# stage that reads it.
+TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
     place_repair.tcl post_floorplan.tcl ring.tcl ring_place.tcl spine.tcl stitch.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
-TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
+TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
   $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl post_cts.tcl layer_rc.tcl) $(TOP_ROOT)/flow/scripts/corner_slack.tcl \
   $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl)
@@ -95,7 +99,7 @@ place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_WORK)/synth.v $(TOP_VIEW_FILES) \
-	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
+	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
 	  -o $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-place-top
 

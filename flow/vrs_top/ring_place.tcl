@@ -1,7 +1,9 @@
 # Port ring placement
 
 # The buffer of each port on the south or north die edge is placed in the
-# ring's rows under its port and fixed there. Ports are taken from west to
+# ring's rows under its port and fixed there. Repair must not resize it:
+# a wider cell would overlap its fixed neighbours (run t1, DPL-0033), and
+# the tile's edge budgets take this cell as its input driver. Ports are taken from west to
 # east, and each buffer goes to the ring row where it lands nearest its
 # port's x, past the buffers and tap cells already in that row.
 set block [ord::get_db_block]
@@ -116,6 +118,7 @@ dict for {side rows} $rings {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
     lset state $index 1 [expr {$x + $width}]
     set worst [expr {max($worst, $cost)}]
     incr total
