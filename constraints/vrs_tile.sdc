@@ -41,13 +41,22 @@ set_timing_derate -late -net_delay 1.05
 # port loads and drivers
 # Timing views for the block are written with VIEW_NO_DRIVERS=1, because
 # write_timing_model would count the clock port's driver into every arc.
+# The outer-edge inputs are driven by the port ring's buffers.
+set outer_inputs [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mask[*]
+  dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready scan_en scan_in[*]}]
 set_load 4 [all_outputs]
 if {![info exists ::env(VIEW_NO_DRIVERS)] || !$::env(VIEW_NO_DRIVERS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $outer_inputs
 }
 
-# Port budgets count from the mean clock arrival at the port registers. The
-# helpers come with the sign-off command, so they are found beside it.
+# Port budgets count from one register's clock pin. Before the tree,
+# at_mean_arrival gives the clock alone. After it, the helper takes each
+# register's clock latency at each corner, midway between early and late,
+# averages it over all of the tile's registers (clock gates left out), and
+# names as reference pin the register whose rising-edge arrival lies nearest
+# that mean, judged at its worst corner. The helpers come with the sign-off
+# command, so they are found beside it.
 source [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]
 set outside [at_mean_arrival clk]
 
@@ -62,27 +71,76 @@ proc set_port_budget {outside inputs outputs budget} {
   }
 }
 
-# shift mode
-# Every port gets 40% of the shift period, as at the block's ports.
+# port ring
+# Each outer-edge port of the block has a BUFx2 in the port ring under it
+# and a short wire on to its tile pin. These are the ring's delays from port
+# to tile pin (in) and from tile pin to port (out), measured on the block's
+# placed ring with placement parasitics (run ring 1): the longest of the
+# 8,672 edge ports at SS and the shortest at FF.
+set ring [dict create \
+  in_slow 38.2 \
+  in_fast 10.7 \
+  out_slow 39.1 \
+  out_fast 14.1]
+
+# The block balances its clock so that the spine's groups lie within 15 ps
+# of the mean arrival at the tiles' registers, so a tile's registers may sit
+# that far off the block's reference either way.
+set window 15
+
+# An outer-edge budget is the block's budget plus the ring's delay at SS
+# and the window. Its minimum is the block's minimum of 0 plus the ring's
+# delay at FF less the window.
+proc set_edge_budget {outside ring window inputs outputs block_budget} {
+  set_input_delay {*}$outside \
+    -max [expr {$block_budget + [dict get $ring in_slow] + $window}] $inputs
+  set_input_delay {*}$outside \
+    -min [expr {0 + [dict get $ring in_fast] - $window}] $inputs
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside \
+      -max [expr {$block_budget + [dict get $ring out_slow] + $window}] $outputs
+    set_output_delay {*}$outside \
+      -min [expr {0 + [dict get $ring out_fast] - $window}] $outputs
+  }
+}
+
+# block budgets
+# In shift mode every port of the block gets 40% of the shift period, and
+# the scan ports get 40% of the period in every mode.
+set scan_budget [expr {0.4 * $period}]
 if {$mode eq "shift"} {
-  set_port_budget $outside [all_inputs -no_clocks] [all_outputs] [expr {0.4 * $period}]
+  set export_budget $scan_budget
+  set depth_budget $scan_budget
 } else {
-  # export and mask write (outer edge)
-  # The outer-edge ports lie directly under the block's ports. Their budgets are
-  # the block's plus 40 ps: 30 ps for a tile's port registers sitting off the
-  # block's mean clock arrival, and 10 ps for the block's port buffer and the
-  # few micrometres of wire to the tile pin.
-  set_port_budget $outside \
-    [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mask[*]}] \
-    [get_ports {exp_ready msk_ready}] \
-    470
+  set export_budget 430
+  set depth_budget 380
+}
 
-  # depth return and depth write (outer edge)
-  set_port_budget $outside \
-    [get_ports {dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready}] \
-    [get_ports {dpr_ready dpw_valid dpw_depth[*] dpw_mask[*] dpw_tag[*]}] \
-    420
+# export and mask write (outer edge)
+set_edge_budget $outside $ring $window \
+  [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mask[*]}] \
+  [get_ports {exp_ready msk_ready}] \
+  $export_budget
 
+# depth return and depth write (outer edge)
+set_edge_budget $outside $ring $window \
+  [get_ports {dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready}] \
+  [get_ports {dpr_ready dpw_valid dpw_depth[*] dpw_mask[*] dpw_tag[*]}] \
+  $depth_budget
+
+# scan ports (outer edge)
+set_edge_budget $outside $ring $window \
+  [get_ports {scan_en scan_in[*]}] \
+  [get_ports {scan_out[*]}] \
+  $scan_budget
+
+# inner edge in shift mode
+if {$mode eq "shift"} {
+  set_port_budget $outside \
+    [get_ports {rt_ready cfg_enable cfg_depth_func[*] cfg_depth_write cfg_hash_select[*] rst_n}] \
+    [get_ports {rt_valid rt_data[*] sts_busy sts_error[*]}] \
+    $scan_budget
+} else {
   # render-target word toward the spine (inner edge)
   # rt_data and rt_valid leave the output register, so the tile needs little of
   # the cycle and the spine's input buffer keeps 550 ps for its bank hash.
@@ -98,12 +156,6 @@ if {$mode eq "shift"} {
     [get_ports {sts_busy sts_error[*]}] \
     450
 
-  # core reset from the spine's last reset pipeline register
+  # core reset from the spine's last reset pipeline register (inner edge)
   set_port_budget $outside [get_ports rst_n] {} 300
-
-  # scan ports (outer edge)
-  set_port_budget $outside \
-    [get_ports {scan_en scan_in[*]}] \
-    [get_ports {scan_out[*]}] \
-    [expr {0.4 * $period}]
 }

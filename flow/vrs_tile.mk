@@ -10,10 +10,15 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 # line. DFFHQx4 is barred because it has no scan twin.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Synthesis, placement and the stages up to the final database run on six
+# threads, whatever NUM_CORES says, so that a stage repeats exactly and its
+# stamp holds.
+TILE_CORES := 6
+
 TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(TILE_CORES) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 TILE_STAGE := flow/scripts/stage.sh
@@ -24,11 +29,12 @@ TILE_STAGE := flow/scripts/stage.sh
 # stage inputs
 TILE_RTL := rtl/vrs_pkg.sv rtl/vrs_clock_gate.sv rtl/vrs_sync2.sv $(sort $(wildcard rtl/vrs_tile*.sv))
 TILE_SDC := constraints/vrs_tile.sdc
-TILE_HOOKS := $(addprefix flow/vrs_tile/,dont_use.tcl floorplan.tcl pdn.tcl pins.tcl place.tcl plan.tcl stitch.tcl) \
+TILE_HOOKS := $(addprefix flow/vrs_tile/,dont_use.tcl floorplan.tcl pdn.tcl pins.tcl pins_fixed.tcl pin_boxes.tcl \
+    place.tcl plan.tcl stitch.tcl) \
   flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
-TILE_CTS_HOOKS := flow/vrs_tile/cts.tcl flow/vrs_tile/post_cts.tcl flow/scripts/corner_slack.tcl
+TILE_CTS_HOOKS := flow/vrs_tile/cts.tcl flow/vrs_tile/post_cts.tcl flow/vrs_tile/clock_trim.tcl flow/scripts/corner_slack.tcl
 TILE_FLOW_SCRIPTS := $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk
-TILE_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_CORES=$(NUM_CORES) DONT_USE=$(TILE_DONT_USE) $(TILE_OVERRIDES)
+TILE_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_CORES=$(TILE_CORES) DONT_USE=$(TILE_DONT_USE) $(TILE_OVERRIDES)
 
 # Each stage reruns only when the SHA-256 of its inputs' contents, the tool
 # versions and the settings differs from the hash stored in its stamp under
@@ -72,10 +78,9 @@ run-place-tile:
 	$(TILE_ORFS) $(TILE_OVERRIDES) do-floorplan do-place do-3_6_place_repair_timing
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_RESULTS)/3_place.odb
 
-# Stages after placement run on TILE_FULL_CORES threads. Their settings
-# hold the thread count and the barred cells, so these stages leave this
-# file out of their inputs.
-TILE_FULL_CORES := 6
+# The stages after placement leave this file out of their inputs, because
+# their settings hold the thread count and the barred cells.
+TILE_FULL_CORES := $(TILE_CORES)
 TILE_FULL_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) \
@@ -233,6 +238,18 @@ feed-tile:
 	@grep "^feed_points:" $(TILE_FEED)/feed_points.log
 	tclsh flow/vrs_tile/feed_sources.tcl $(TILE_FEED)/feed_points.csv signoff/vrs_tile.sources.toml
 
+# recorded pin places
+# pin_boxes.tcl holds the pins that the block's port ring is laid out on.
+# Record them again only when the block moves its tile pins, from the tile
+# that it was laid out with, and name that tile's run in TILE_PIN_RUN.
+TILE_PIN_SOURCE ?= $(TILE_ECO_RESULTS)/6_final.odb
+
+.PHONY: pins-record-tile
+pins-record-tile:
+	@test -n "$(TILE_PIN_RUN)" || { echo "pins-record-tile: name the source's run in TILE_PIN_RUN" >&2; exit 1; }
+	env PIN_DB=$(TILE_PIN_SOURCE) PIN_RUN="$(TILE_PIN_RUN)" PIN_RECORD=flow/vrs_tile/pin_boxes.tcl \
+	  openroad -no_init -exit -threads 1 flow/vrs_tile/pin_record.tcl
+
 # sign-off of the whole tile
 .PHONY: signoff-tile
 signoff-tile: report-tile views-tile
@@ -242,7 +259,10 @@ signoff-tile: report-tile views-tile
 full-tile: report-tile views-tile image-tile
 
 # flow settings for the checks
+# ORFS appends to vars.tcl, and each added copy would rerun the stages that
+# hash it, so the file is written afresh.
 $(TILE_VARS): flow/vrs_tile/config.mk flow/vrs_tile.mk
+	@rm -f $@ $(basename $@).gdb
 	@$(TILE_ORFS) vars >/dev/null
 
 # floorplan and log checks

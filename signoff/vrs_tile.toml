@@ -17,17 +17,21 @@ name = "shift"
 sdc = ["constraints/vrs_tile.sdc"]
 
 # Port budgets of the tile, derived from the block's in the plan
+# On the outer edge the maximum is the block's budget plus the port ring's
+# delay at SS (38.2 ps in, 39.1 ps out, run ring 1) and the 15 ps window,
+# and the minimum the ring's delay at FF (10.7 ps in, 14.1 ps out) less the
+# window.
 [[timing.port]]
 name = ["exp_*", "msk_*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [-0.0043, 0.483]
+output_ns = [-0.0009, 0.484]
 
 [[timing.port]]
 name = ["dpr_*", "dpw_*"]
 modes = ["func"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+input_ns = [-0.0043, 0.433]
+output_ns = [-0.0009, 0.434]
 
 [[timing.port]]
 name = ["rt_valid", "rt_data*"]
@@ -61,6 +65,11 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The outer-edge inputs are driven by the port ring's buffers.
+[[timing.port]]
+name = ["exp_*", "msk_*", "dpr_*", "dpw_ready", "scan_en", "scan_in*"]
+driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["*"]

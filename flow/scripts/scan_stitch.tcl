@@ -28,6 +28,26 @@ proc scan_clock_source {iterm} {
   return ""
 }
 
+# Find the clock gate behind a clock pin: the first cell up the clock net
+# that has a clock pin of its own. Ungated flops give an empty name.
+proc scan_clock_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [scan_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Find the output pin that drives a net.
 proc scan_driver {net} {
   if {$net eq "NULL"} {
@@ -45,8 +65,6 @@ proc scan_stitch {chains} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
-  # Band height of the serpentine inside a chain's column, four rows.
-  set band [expr {round(1.08 * $units)}]
   set clock_port clk
   if {[info exists ::env(SCAN_CLOCK_PORT)] && $::env(SCAN_CLOCK_PORT) ne ""} {
     set clock_port $::env(SCAN_CLOCK_PORT)
@@ -64,7 +82,7 @@ proc scan_stitch {chains} {
     }
     set box [$inst getBBox]
     lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+      [expr {([$box yMin] + [$box yMax]) / 2}] $inst [scan_clock_gate [$inst findITerm CLK]]]
   }
   if {[llength $foreign]} {
     error "scan_stitch: [llength $foreign] scan flops are not clocked from $clock_port: [lrange $foreign 0 9]"
@@ -110,46 +128,61 @@ proc scan_stitch {chains} {
     }
   }
 
-  # cut the flops into columns of equal count, west to east
-  set flops [lsort -integer -index 1 [lsort -dictionary -index 0 $flops]]
+  # group the flops by clock gate
+  # A link between flops under different gates sees the tree's skew and
+  # its derate from the root down, and then needs hold buffers. Each gate's
+  # flops therefore stay together on a chain.
+  set groups [dict create]
+  foreach flop [lsort -dictionary -index 0 $flops] {
+    dict lappend groups [lindex $flop 4] $flop
+  }
+
+  # order the groups west to east by centroid
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 1]}]
+    }
+    lappend centres [list $gate [expr {$x / [llength $members]}]]
+  }
+
+  # order each group as a serpentine of strips
+  # The strip height follows the group's spread, about the square root of
+  # its area per flop, and is at least one row.
+  set sequence {}
+  foreach entry [lsort -real -index 1 [lsort -dictionary -index 0 $centres]] {
+    set members [dict get $groups [lindex $entry 0]]
+    set xs [lmap flop $members {lindex $flop 1}]
+    set ys [lmap flop $members {lindex $flop 2}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set band [expr {max(round(0.27 * $units), round(sqrt(double($width) * $height / [llength $members])))}]
+    set keyed {}
+    foreach flop $members {
+      set row [expr {([lindex $flop 2] - $bottom) / $band}]
+      set x [lindex $flop 1]
+      if {$row % 2} {
+        set x [expr {-$x}]
+      }
+      lappend keyed [list $row $x {*}$flop]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sequence [lrange $item 2 end]
+    }
+  }
+
+  # cut the sequence into chains of equal count, west to east
   set total [llength $flops]
   set base [expr {$total / $chains}]
   set extra [expr {$total % $chains}]
   set start 0
-  set columns [dict create]
+  set sequences [dict create]
   foreach chain $order {
     set count [expr {$base + ($chain < $extra ? 1 : 0)}]
-    dict set columns $chain [lrange $flops $start [expr {$start + $count - 1}]]
+    dict set sequences $chain [lrange $sequence $start [expr {$start + $count - 1}]]
     incr start $count
-  }
-
-  # order each column as a serpentine
-  # The chain climbs the west half of its column and comes back down the
-  # east half, so both of its ends lie at the south edge with its pins.
-  set sequences [dict create]
-  dict for {chain column} $columns {
-    set middle [expr {[llength $column] / 2}]
-    set halves [list [lrange $column 0 [expr {$middle - 1}]] [lrange $column $middle end]]
-    set sequence {}
-    foreach half $halves direction {up down} {
-      set keyed {}
-      foreach flop $half {
-        set row [expr {[lindex $flop 2] / $band}]
-        set x [lindex $flop 1]
-        if {$row % 2} {
-          set x [expr {-$x}]
-        }
-        if {$direction eq "down"} {
-          set row [expr {-$row}]
-          set x [expr {-$x}]
-        }
-        lappend keyed [list $row $x {*}$flop]
-      }
-      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend sequence [lrange $entry 2 end]
-      }
-    }
-    dict set sequences $chain $sequence
   }
 
   # free the scan outputs from the tie cells
@@ -197,9 +230,10 @@ proc scan_stitch {chains} {
       $input connect $previous
     }
     set length 0
+    set crossings 0
     set last_x ""
     foreach flop $sequence {
-      lassign $flop name x y inst
+      lassign $flop name x y inst gate
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
@@ -210,15 +244,19 @@ proc scan_stitch {chains} {
       }
       if {$last_x ne ""} {
         incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$gate ne $last_gate} {
+          incr crossings
+        }
       }
       set last_x $x
       set last_y $y
+      set last_gate $gate
     }
     [lindex $outputs $chain] connect $previous
     set count [llength $sequence]
     set parity [expr {$count % 2 ? "inverting" : "non-inverting"}]
-    puts [format "scan_stitch: chain %d, %d flops, %s, %.0f um between flops, %s to %s" \
-      $chain $count $parity [expr {double($length) / $units}] \
+    puts [format "scan_stitch: chain %d, %d flops, %s, %.0f um between flops, %d clock gate changes, %s to %s" \
+      $chain $count $parity [expr {double($length) / $units}] $crossings \
       [lindex $sequence 0 0] [lindex $sequence end 0]]
     lappend report [list $chain $count $parity [lmap flop $sequence {lindex $flop 0}]]
   }

@@ -34,10 +34,13 @@ export SYNTH_HIERARCHICAL = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-# Hold is repaired 8 ps beyond zero, because flat timing of the block reads
-# hold inside a tile 4 to 6 ps worse than the tile alone.
-export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# The block needs 10 ps of setup at SS and 5 ps of hold at FF in the
+# tile's sign-off, because flat timing reads hold inside a tile 4 to 6 ps
+# worse than the tile alone. From the repair at global route to sign-off,
+# the full pass of run tile 6 lost 6.6 ps of setup and 9.5 ps of hold, so
+# the flow repairs to 20 ps and 15 ps, and the ECO mends what is left.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # floorplan
 # The scan netlist's 4,708 um2 at 58% gives a core of 8,122 um2, here
@@ -48,8 +51,10 @@ export DIE_AREA ?= 0 0 113.184 75.6
 export CORE_AREA ?= 1.296 1.08 111.888 74.52
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+# The pins keep the places recorded in pin_boxes.tcl, on which the block's
+# port ring is laid out. The edge constraints check the ports' edges.
 export IO_CONSTRAINTS = $(TILE_FLOW)/pins.tcl
-export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins_fixed.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export IO_PLACER_V = M5 M3
 export IO_PLACER_H = M4

@@ -2,10 +2,13 @@
 
 source [file join [file dirname [info script]] .. scripts corner_slack.tcl]
 
+# trim the delay chains near the root
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 # read the constraints again
 # Port budgets count from the tree's mean arrival, which exists only now.
 # SDC_FILE is unset in this stage, so the path comes in TILE_SDC_FILE.
-set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
 estimate_parasitics -placement
 report_corner_slack post_cts_before_repair $::env(CORNERS)
