@@ -46,7 +46,7 @@ good="CHECK_DB=$placed CHECK_SDC=$root/constraints/vrs_tile.sdc CHECK_VARS=$vars
 expect_failures wrong_edge ports $good CHECK_PLAN="$cases/tile_plan_wrong_edge.tcl"
 expect_failures wrong_shape aspect $good CHECK_PLAN="$cases/tile_plan_wrong_shape.tcl"
 expect_failures wrong_layers "routing_layers supply_pins" $good CHECK_PLAN="$cases/tile_plan_wrong_layers.tcl"
-expect_failures barred_cells "masters slvt_share" $good CHECK_PLAN="$cases/tile_plan_barred_cells.tcl"
+expect_failures barred_cells "masters" $good CHECK_PLAN="$cases/tile_plan_barred_cells.tcl"
 expect_failures wrong_utilization utilization $good CHECK_UTILIZATION="20 30"
 
 # constraint faults
@@ -64,7 +64,7 @@ if ! env CHECK_FAULT_DB="$work/faults.odb" openroad -no_init -exit -threads 4 \
   echo "MISS  db_faults: the faulty database could not be written"
   misses=$((misses + 1))
 else
-  expect_failures db_faults "placement legality masters supply_connections grid_VDD" \
+  expect_failures db_faults "placement legality masters slvt_share supply_connections grid_VDD" \
     $good CHECK_DB="$work/faults.odb"
 fi
 

@@ -16,6 +16,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# swap a third of the cells to SLVT, over the plan's 25%
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+  }
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {$swapped * 3 > $cells} break
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
+  set slvt [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$slvt eq "NULL"} continue
+  $inst swapMaster $slvt
+  incr swapped
+}
+puts "tile_db_faults: $swapped of $cells cells swapped to SLVT"
+
 # cut the VDD straps
 foreach swire [[$block findNet VDD] getSWires] {
   odb::dbSWire_destroy $swire
