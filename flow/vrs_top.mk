@@ -299,3 +299,21 @@ top-ring-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_trial.tcl RUN_LOG_NAME_STEM=ring_trial \
 	  TRIAL_ODB=$(TOP_RING_ODB) TRIAL_TILE=$(TOP_RING_TILE) TRIAL_DIR=$(TOP_WORK)/ring_trial TOP_FLOW_DIR=$(TOP_ROOT)/flow/vrs_top
 	@grep "^ring_trial:\|Number of violations\|Total wire length on LAYER M[1-7] " $(TOP_WORK)/logs/asap7/vrs_top/base/ring_trial.log | tail -20
+
+# worst routed paths and slew violations at one corner
+# Reads any routed database with its extraction, by default the block's
+# final one. Sign-off's own database and SPEF can be given instead, since
+# the script takes the SPEF's divider from its header.
+TOP_ECO_CORES ?= 3
+TOP_PATH_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PATH_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_PATH_CORNER ?= slow
+TOP_PATH_NAME ?= path_read_$(TOP_PATH_CORNER)
+.PHONY: top-path-read
+top-path-read:
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/path_read.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_PATH_NAME) PATH_CORNER=$(TOP_PATH_CORNER) \
+	  PATH_ODB=$(TOP_PATH_ODB) PATH_SPEF=$(TOP_PATH_SPEF) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+	  PATH_REPORT=$(TOP_WORK)/$(TOP_PATH_NAME).txt > $(TOP_WORK)/$(TOP_PATH_NAME).log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/$(TOP_PATH_NAME).log; exit 1; }
+	@grep "^path_read:" $(TOP_WORK)/$(TOP_PATH_NAME).log
