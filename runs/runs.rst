@@ -282,3 +282,53 @@ produce the figure.
      - 0 (router)
      - 106,552 (with fill and tiles)
      - top closure
+   * - tile r2
+     - tile
+     - routed, final database (flow's extraction), rebuilt for the port ring
+     - -12.7
+     - -112.1
+     - +10.7
+     - 0
+     - 0
+     - 5,614
+     - tile rebuild for the port ring
+   * - tile r2 ECO
+     - tile
+     - sign-off (routed, ECO), SIGNOFF PASS
+     - +12.2
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 5,614
+     - tile rebuild for the port ring
+   * - top r1
+     - top
+     - placement, with the port ring (ring trial: 0 violations after 2 passes)
+     - +3.1
+     - 0.0
+     - -
+     - 0 (before the tree)
+     - -
+     - 111,754 (die)
+     - port ring
+   * - top t1
+     - top
+     - clock tree (trial, old tile views), stopped in legalization (DPL-0033)
+     - -18.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - block, second round
+   * - top r3
+     - top
+     - clock tree and repair (flow, estimated); global route with overflow
+     - -2.6
+     - -72.8
+     - +4.6
+     - 264 (two scan_en nets)
+     - -
+     - 111,754 (die)
+     - block, second round

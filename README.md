@@ -8,55 +8,54 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ![Routed block: eight tiles in two mirrored rows (outlines), the spine band between them and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
-**The block is not signed off.** The tile is routed and its whole sign-off
-run gives `SIGNOFF PASS`, after a scripted ECO of eight threshold-voltage
-swaps (run "tile 6 ECO"). In this round the top level was rebuilt with a
-grid trimmed over the band and the strip, a strip widened to the block's
-area goal, a clock tree drawn by script and balanced at SS and FF together,
-and the spine's scan chains stitched by clock gate (runs "top q1" to "top
-q5", record "Top closure"). Its detailed route ends with no violation
-after fourteen passes, and the final database and GDS are written. Routed
-and extracted, the top misses setup at SS by 166.5 ps on the launch words
-into the bank queues and hold at FF by up to 36 ps, because the tree was
-balanced on estimated wires. On that database sign-off's IR check passes
-(VDD 1.529% of the top's 1.9% share), as do its routing, grid, structure
-and crossing checks, but the top has no whole sign-off run yet. Every open
-item stands in `signoff/pending`.
+**The block is not signed off.** The tile was rebuilt for the block's port
+ring and its whole sign-off run gives `SIGNOFF PASS` (run "tile r2 ECO").
+The top now has a port ring of six standard-cell rows beside each row of
+tiles, with a buffer for every port, and the spine's clock gates no longer
+take the arbiter's grant as an enable (records "Port ring" and "Block,
+second round"). Run r3 of the top reaches its clock tree with setup
+-2.6 ps at SS and hold +4.6 ps at FF on estimated parasitics, but its
+global route leaves 264 GCells with overflow over `u_tile_0` and
+`u_tile_4`, from two nets of the `scan_en` tree, so it was not routed in detail. The last routed top,
+run q5, predates the ring: routed and extracted it misses setup at SS by
+166.5 ps and hold at FF by up to 36 ps, and its IR passes (VDD 1.529% of
+the top's 1.9% share). The top has no whole sign-off run. Every open item
+stands in `signoff/pending`.
 
 ## Targets
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
-6 ECO"), at SS and FF with extracted parasitics and propagated clocks.
+r2 ECO"), at SS and FF with extracted parasitics and propagated clocks.
 Top figures after the tree are from the flow's sessions with estimated
 parasitics unless a one-corner session is named. A dash means not measured
 yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +8.2 ps (func), +5,378 ps (shift) | tile 6 ECO |
-| hold at FF, tile | 0 or more | +3.0 ps (func and shift) | tile 6 ECO |
-| core clock at SS, top | slack 0 or more at 943 ps | -3.7 ps after the tree (flow, estimated parasitics); -166.5 ps routed and extracted, 822 spine endpoints, the launch words into the bank queues (one corner a session, and sign-off's `slack`) | top q5 |
-| hold at FF, top | 0 or more | +3.3 ps after the tree in the flow; -36.0 ps routed and extracted (one corner a session), sign-off's `slack` -30.2 ps at 2,093 endpoints | top q5 |
-| clock skew across tiles and spine | 100 ps | tile alone 64.7 ps; top group means within 35 ps at SS and 26 ps at FF after the tree (estimated wires); routed, the spine's mean fell to 660 ps (SS) and 396 ps (FF) and the tiles sit late; flat skew not measured | tile 6 ECO, top q5 |
-| port-register skew, tile | 47.2 ps | 43.6 ps | tile 6 ECO |
-| tile utilization | 58% | 58.0% at the floorplan, 73.7% routed with hold buffers | tile 6 ECO |
+| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +12.2 ps (func), +5,381 ps (shift) | tile r2 ECO |
+| hold at FF, tile | 0 or more | +11.5 ps (func and shift) | tile r2 ECO |
+| core clock at SS, top | slack 0 or more at 943 ps | -2.6 ps after the tree (flow, estimated parasitics, with the ring); routed only without the ring: -166.5 ps, 822 spine endpoints, the launch words into the bank queues | top r3, top q5 |
+| hold at FF, top | 0 or more | +4.6 ps after the tree (flow, with the ring); routed only without the ring: -36.0 ps (one corner a session), sign-off's `slack` -30.2 ps | top r3, top q5 |
+| clock skew across tiles and spine | 100 ps | tile alone 98.0 ps; top group means within 44 ps at SS and 13 ps at FF after the tree (estimated wires); routed without the ring the spine's mean fell to 660 ps (SS) and the tiles sat late; flat skew not measured | tile r2 ECO, top r3, top q5 |
+| port-register skew, tile | 47.2 ps | 42.6 ps | tile r2 ECO |
+| tile utilization | 58% | 58.0% at the floorplan, 69.5% routed with hold buffers | tile r2 ECO |
 | spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 110,600 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 201.96 um (110,280 um2) | tile 6 ECO, top q5 |
-| routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile 6 ECO |
-| SLVT share | 25% of cells at most | tile 2.51% (1,044 of 41,521); block 2.22% (8,352 of 375,908), the top's own cells 0.00% | tile 6 ECO, top q5, own check |
-| flops behind clock gates | 90% at least | tile 99.73% (8,398 of 8,421); block 99.18% (77,391 of 78,034), the top's own 95.70% | tile 6 ECO, top q5, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.120%, VSS 0.111%, fed at the block grid's vias; top VDD 1.529% (10.7 mV), VSS 1.353% (9.47 mV), fed at the bump pads, at 82.86 mW | tile 6 ECO, top q5 (sign-off `ir`, --only run) |
-| static IR at 1.25 times virus power | 3% per rail | tile and top added, worst tile instance VDD 0.61% (u_tile_7), VSS 0.56% (u_tile_1); spine VDD 1.91%, VSS 1.69% | top q5, own check |
-| idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT); block - | tile 6 ECO, own check |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r2 ECO, top r3 |
+| routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
+| SLVT share | 25% of cells at most | tile 3.18%; block 2.22% on run q5's netlists (not measured with the rebuilt tile) | tile r2 ECO, top q5, own check |
+| flops behind clock gates | 90% at least | tile 99.73%; the top's own 95.70% on the synthesized netlist of the new spine RTL (measured before the launch register's hold was dropped, with the same flops and gates), block 99.18% (run q5's netlists) | tile r2 ECO, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.131%, fed at the block grid's vias; top VDD 1.529% (10.7 mV), VSS 1.353% (9.47 mV) on run q5, without the ring | tile r2 ECO, top q5 (sign-off `ir`, --only run) |
+| static IR at 1.25 times virus power | 3% per rail | tile r2 with run q5's top: worst tile instance VDD 0.59%, VSS 0.58%; not measured with the ring | tile r2 ECO, top q5, own check |
+| idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT) on the tile before its rebuild; block - | tile 6 ECO, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
-| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile 6 ECO |
-| detailed route, top | no violation | 0 router violations after 14 passes (37,012 after the first) | top q5 |
-| cells placed, block | about 232,000 | 375,908 (eight tiles of 41,521 and the spine's 43,740) | tile 6 ECO, top q5 |
-| cells per tile | about 27,000 | 27,210 synthesized, 41,521 placed (25,890 logic) | tile 6 ECO |
-| cells in the spine | about 16,000 | 35,406 synthesized, 43,740 placed and routed (972 hold buffers after the tree) | top q5 |
+| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r2 ECO |
+| detailed route, top | no violation | run q5 (no ring) 0 after 14 passes; run r3 not routed in detail (global route overflow 264) | top q5, top r3 |
+| cells placed, block | about 232,000 | 345,627 after run r3's tree (eight tiles of 37,087 and the spine's 48,931 with its 10,079 port buffers) | tile r2 ECO, top r3 |
+| cells per tile | about 27,000 | 27,210 synthesized, 37,087 placed (7,180 hold buffers) | tile r2 ECO |
+| cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
 
 The spine is larger than first estimated because each stage of a word's
 path holds all 168 bits (see the plan, "Spine size"). The top's IR figures come from sign-off's
@@ -93,8 +92,10 @@ project's sign-off, and only its `SIGNOFF PASS` counts as signed off.
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks at both levels, the tile's flow through
 placement with its floorplan and scan-chain checks, the top's synthesis,
-`signoff run --early` on each level, and the four-state reset check with
-its bad case, and the virus run's count cases. It takes about 15 minutes.
+`signoff run --early` on each level, the four-state reset check with its
+bad case, the virus run's count cases, and the idle run on two spine faults
+(a registered gate enable and a repeated bank word). It takes about 15
+minutes.
 
 The RTL is frozen (see the plan, "RTL freeze"). A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -112,6 +113,7 @@ reason from a report, a review or a failing test.
 | `make top-corner-timing` | the top's timing one corner a session, with the tiles' own views |
 | `make top-drc-places`, `top-drc-places-cases` | the router's violations sorted by floorplan place, and the sorter on its two cases |
 | `make four-state` | four-state reset check and its bad case |
+| `make top-ring-delay`, `top-ring-trial` | the port ring's delay at SS and FF, and a detailed-route trial of one tile's ring nets |
 | `make check-scan-shift`, `check-slvt`, `check-gated` | own checks of the final netlists: scan shift through every chain, SLVT share, flops behind clock gates |
 | `make check-flat-timing`, `check-flat-skew`, `check-idle-power`, `check-ir-1p25` | own checks of the block: flat timing and skew in OpenSTA, idle against full-load power, IR at 1.25 times virus power |
 | `make check-scan-cases`, `check-block-cases`, `check-virus-cases` | the own checks on their bad inputs, each of which must fail; the virus run's window counts on four injected faults |
