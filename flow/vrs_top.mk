@@ -246,13 +246,16 @@ early-ir: place-top top-tile-power
 # timing at each corner in a session of its own, on the tree's database or
 # a later one (TOP_CORNER_ODB, with TOP_CORNER_SPEF_<corner> once extracted)
 TOP_CORNER_ODB ?= $(TOP_RESULTS)/4_cts.odb
+# With TOP_CORNER_GRT=1 and no SPEF, the parasitics come from the global
+# route kept in TOP_CORNER_ODB, to judge a block before its detailed route.
+TOP_CORNER_GRT ?= 0
 .PHONY: top-corner-timing
 top-corner-timing:
 	@for corner in slow fast; do \
 	  spef=$$(if [ $$corner = slow ]; then echo "$(TOP_CORNER_SPEF_slow)"; else echo "$(TOP_CORNER_SPEF_fast)"; fi); \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/corner_timing.tcl RUN_LOG_NAME_STEM=corner_timing_$$corner \
 	    CORNER_NAME=$$corner CORNER_ODB=$(TOP_CORNER_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
-	    CORNER_SPEF=$$spef > $(TOP_WORK)/corner_timing_$$corner.txt 2>&1 \
+	    CORNER_SPEF=$$spef CORNER_GLOBAL_ROUTE=$(TOP_CORNER_GRT) > $(TOP_WORK)/corner_timing_$$corner.txt 2>&1 \
 	    || { tail -20 $(TOP_WORK)/corner_timing_$$corner.txt; exit 1; }; \
 	  grep "^corner_timing:" $(TOP_WORK)/corner_timing_$$corner.txt; \
 	done

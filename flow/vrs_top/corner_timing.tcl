@@ -16,8 +16,12 @@ source $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# Parasitics come from the extraction, from the global route kept in a
+# routed stage's database, or from the placement.
 if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
   read_spef $::env(CORNER_SPEF)
+} elseif {[info exists ::env(CORNER_GLOBAL_ROUTE)] && $::env(CORNER_GLOBAL_ROUTE)} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -61,6 +65,8 @@ foreach side {max min} {
 }
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
+puts [format "corner_timing: %s %d pins over their slew limit, %d over their capacitance limit" $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # clock arrival
 # A tile's registers count as its clk pin plus the view's insertion, the
