@@ -97,6 +97,13 @@ The fix is to keep the tiles' ``scan_en`` pins on a branch of their own,
 fed along the ring, so that no ``scan_en`` net joins the ring to the band;
 it is not made yet.
 
+A third global route let the congestion stand (``-allow_congestion``, five
+extra iterations, 306 GCells over) to reach the flow's repair on
+global-route parasitics. Its ``repair_design`` found 98 slew violations and
+inserted 136 buffers, and the incremental route after it stopped on the
+same congestion (GRT-0232), so no timing on global-route parasitics was
+read for r3.
+
 Not run on r3: detailed route, extraction, sign-off. The tree on a fixed
 layer pair with padding on global-route parasitics, and the clock ECO, are
 not in r3.
