@@ -2,8 +2,9 @@
 
 # Usage: tclsh bump_sources.tcl LEF BAND STRIP EDGE_MARGIN OUTPUT
 # Writes the sign-off's feed points for VDD and VSS: each bump lands on the
-# M9 strap of its rail through a 20 um pad, so each pad becomes a 4 by 4
-# grid of points 5 um apart over the strap, inside the die.
+# M9 fingers of its rail through a 20 um pad, so each pad becomes a 4 by 4
+# grid of points, on the outer and middle fingers across the pad and 5 um
+# apart along it, inside the die.
 source [file join [file dirname [info script]] geometry.tcl]
 
 lassign $argv lef band_target strip_target edge_margin output
@@ -13,11 +14,12 @@ set die_width [dict get $plan die_width]
 set die_height [dict get $plan die_height]
 
 set points [dict create VDD {} VSS {}]
-set offsets {-7.5 -2.5 2.5 7.5}
+set x_offsets [lmap index {0 2 4 6} {lindex $::geometry_m9_offsets $index}]
+set y_offsets {-7.5 -2.5 2.5 7.5}
 foreach bump [geometry_bumps $die_width $die_height] {
   lassign $bump net x y
-  foreach dx $offsets {
-    foreach dy $offsets {
+  foreach dx $x_offsets {
+    foreach dy $y_offsets {
       set point_x [geometry_round [expr {$x + $dx}]]
       set point_y [geometry_round [expr {$y + $dy}]]
       if {$point_x <= 0 || $point_x >= $die_width || $point_y <= 0 || $point_y >= $die_height} continue

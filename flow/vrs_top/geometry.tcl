@@ -208,6 +208,11 @@ set ::geometry_bump_column 35.36
 set ::geometry_bump_step 70.72
 set ::geometry_bump_pad 20.0
 
+# M9 is at most 2 um wide (M9.W.5), so each strap under a column of bumps is
+# seven fingers of 2 um, 1 um apart (M9.S.8), across the pad's 20 um.
+set ::geometry_m9_finger 2.0
+set ::geometry_m9_offsets {-9.0 -6.0 -3.0 0.0 3.0 6.0 9.0}
+
 # Return the M9 strap columns as a list of {net x}.
 proc geometry_bump_columns {die_width} {
   global geometry_bump_column

@@ -5,7 +5,26 @@ source [file join [file dirname [info script]] geometry.tcl]
 # supply connections
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# connect the fixed buffers too
+# global_connect skips do-not-touch instances (ODB-0383), and the ring's
+# port buffers and the scan_en branches are do-not-touch, so the mark is
+# lifted around it. Later global connections skip them, since they are
+# connected by then.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "pdn: [llength $held] do-not-touch instances connected to the supplies"
+source [file join [file dirname [info script]] supply_check.tcl]
+supply_check
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -19,28 +38,32 @@ set die_width [expr {double([[$block getDieArea] dx]) / $units}]
 # M8 and M9 carry power only. Each M9 strap lies under one column of bumps,
 # as wide as the bumps' 20 um landing pads, and alternates VDD and VSS with
 # its neighbours. M7 is at the widest width that its rules allow, and M8 at
-# its 2 um limit. In a trial, 30 um M9 straps raised the early estimate.
-# pdngen's offset places a strap's centre line, so each M9 strap is centred
-# on its column of bumps. The M9 straps are the block's supply pins.
+# its 2 um limit. M9 has the same limit, so the strap under each column of
+# bumps is a group of fingers across the pad (geometry.tcl). pdngen's offset
+# places a strap's centre line. The M9 fingers are the block's supply pins.
 set columns [geometry_bump_columns $die_width]
-set m9_width $::geometry_bump_pad
 set m9_first [lindex $columns 0 1]
 define_pdn_grid -name block -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.752 -pitch 2.592 -offset 0.376 -starts_with POWER
 add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0 -starts_with POWER
-add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::geometry_bump_column - $m9_width}] \
-  -pitch [expr {2 * $::geometry_bump_column}] -offset $m9_first -starts_with POWER
+foreach offset $::geometry_m9_offsets {
+  add_pdn_stripe -grid block -layer M9 -width $::geometry_m9_finger \
+    -spacing [expr {$::geometry_bump_column - $::geometry_m9_finger}] \
+    -pitch [expr {2 * $::geometry_bump_column}] -offset [expr {$m9_first + $offset}] -starts_with POWER
+}
 
 # The spine's rails reach M7 through via stacks where the straps cross them.
 # Each stack is capped at two cuts across. At the strap's full width, its
 # M3 and M5 pads at every rail blocked about 45% of the vertical tracks in
 # the band and the strip, and global route overflowed by 5,134 there.
 # M8 to M9 needs a wider cut pitch than pdngen's default to keep the deck's
-# spacing, and its arrays are capped to keep the drop analysis small.
+# spacing, and its arrays are capped to keep the drop analysis small. The
+# stacks' V6 pairs stood 34 nm apart at pdngen's default, against the deck's
+# 45 nm (V6.S.1-2-3, 7,396 markers in run q5), hence their cut pitch.
 add_pdn_connect -grid block -layers {M1 M2}
-add_pdn_connect -grid block -layers {M2 M7} -max_columns 2
+add_pdn_connect -grid block -layers {M2 M7} -max_columns 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid block -layers {M7 M8}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 12 -max_columns 12
 
