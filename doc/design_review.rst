@@ -431,3 +431,88 @@ budgets.
      - The rule and the layer pair apply to the trunk, taps and nets above
        the gates; leaf nets keep the default rule.
      - global route of the tree (clock nets' layers)
+
+Changes after the block's tree with the port ring
+-------------------------------------------------
+
+Run "top r3" took the block with its port ring through the tree, and run
+"tile r2 ECO" signed off. Their records showed these faults between the
+parts. The changes were read once against the requirements after they
+were drafted. That reading found the first skew split (spine within 20 ps
+of the tiles' envelope) summing to the whole 100 ps with no room for
+unequal tiles, the band branch unplaceable at the floorplan, the ring
+branch's delay and the ``pclk`` registers outside the split, and the rows
+below carry the corrected fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C20
+     - A ``scan_en`` net joins the band to a ring across a tile. In run r3
+       a repair after the tree built two such nets, from west-end spine
+       flops to the ``scan_en`` pins of ``u_tile_0`` and ``u_tile_4``, and
+       global route overflowed in 264 GCells on M3 over those tiles.
+     - high
+     - ``scan_en`` splits at its port buffer into a band branch and two
+       ring branches; the buffers and ring branches are fixed with the
+       floorplan and kept from repair, and the band branch is buffered
+       among the placed spine sinks. A check after every repair and the
+       ECO fails on any other net with pins in a ring and the band.
+     - global route of the block without overflow; ``make
+       check-ring-band-bad`` (a planted crossing net)
+   * - C21
+     - The tile's own clock spread leaves no room in the block's skew. Run
+       tile r2 spans 98.0 ps at SS (the S1 gate's registers 28 ps early,
+       one 53.6 ps early), so a spine register 3 ps outside the tiles'
+       envelope takes the flat skew past 100 ps.
+     - high
+     - Among ``clk`` registers only: the tile's spread at most 60 ps at SS
+       and FF, the tiles' means within 10 ps of one another, every spine
+       register within 20 ps of the tiles' mean.
+     - the tile's own run; the clock ECO's shares; flat skew at SS and FF
+   * - C22
+     - The block tree's padding moves nothing. In runs q5 and t1 a buffer
+       before a gate moved its registers by under 0.05 ps, and t1 padded
+       62 buffers a gate, every group to about 1,570 ps at SS.
+     - high
+     - Find why the arrival does not move; a padding step under 0.5 ps
+       stops the stage.
+     - insertion per group after each step; a planted zero step
+   * - C23
+     - An extraction read dropped parasitics without stopping. In run q5,
+       44 names shared by clock buffers and nets (STA-1652) dropped those
+       nets' parasitics: setup read -166.5 ps and the spine's mean 660 ps,
+       against -130.2 ps and 813 ps on a clean read. The same clash stops
+       the sign-off command's netlist reads (``clk_column_0`` is both a
+       cell and a net).
+     - high
+     - Tree buffers named apart from their nets; a parasitics read that
+       drops a net or reports a name clash stops the stage.
+     - a planted clash in the stage's read
+   * - C24
+     - Late capture registers at the tile's outer edge buy hold buffers.
+       In run tile r2 they average 24 ps after the mean at FF, and 4,358
+       hold buffers sit on 686 input endpoints; a 15 ps hold margin adds
+       about 1,990 scan hold buffers.
+     - medium
+     - Port registers at or ahead of the mean at FF, within the
+       port-register skew limit; the hold margin set to what leaves +5 ps
+       at FF in the whole run.
+     - hold buffers by cause before and after the tile's rebuild
+   * - C25
+     - The ring branch of ``scan_en`` is long, and the flow's functional
+       mode still times ``scan_en``. The branch to tiles 3 and 7 runs
+       about 0.6 mm, against the 38.2 ps of one ring buffer in the tile's
+       budget; the tile's flow read -23.7 ps at a root-gate enable with
+       38 ps.
+     - medium
+     - ``scan_en`` is never timed for setup at the core clock in the flow;
+       in shift the tile's budget comes from the branch's measured delay
+       with the window.
+     - the tile's shift timing on the new budget; flat timing in shift

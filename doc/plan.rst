@@ -256,6 +256,29 @@ with an asynchronous reset. At least 90% of flops must sit behind a clock
 gate. Skew across tiles and spine must stay within 100 ps at the slow and
 the fast corner.
 
+The 100 ps of flat skew is shared among the ``clk`` registers, and the
+``pclk`` domain keeps its own tree and budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit at SS and at FF
+   * - a tile's own register spread
+     - 60 ps
+   * - the eight tiles' mean register arrivals, among themselves
+     - 10 ps
+   * - every spine ``clk`` register against the tiles' mean
+     - 20 ps
+
+The shares bound the flat spread near 80 ps and keep the spine's one-cycle
+paths across the band (launch word to bank queue, request to grant to
+dequeue) within the skew they were timed with. A tile's arrival is its
+``clk`` pin's arrival plus the mean of its registers behind the pin, taken
+from the tile's own run at each corner. The clock ECO on the extracted
+block reports each share and the flat spread, latest less earliest over
+every ``clk`` register.
+
 A gate high in the tree fires ahead of its registers by the tree below it,
 110 to 150 ps in the spine. The arbiter's grant comes from up to 360 um away
 and arrives late in the cycle, so it cannot enable a gate. In run "top q1"
@@ -387,8 +410,25 @@ Port ring
    ring for the hold and repair buffers on the tiles' inputs. Bank ports
    are buffered in the strip, the APB, reset and ``scan_en`` ports at the
    west end and the spine's chain ports beside their ends. The clock ports
-   are not buffered: ``clk`` drives the tree's root buffer. ``scan_en``
-   reaches the tiles' outer-edge pins through the ring.
+   are not buffered: ``clk`` drives the tree's root buffer.
+
+``scan_en`` branches
+   ``scan_en`` is the one block signal that both the tiles and the spine
+   need, and no other net may join a ring to the band. Its port buffer at
+   the west end drives a split net with three loads: the band branch's root
+   beside it, and the first repeater of each ring, which stands at the foot
+   of the channel between the row's first two tiles. That repeater drives
+   the ``scan_en`` pins of those two tiles and a second repeater beside the
+   third tile's pin, which drives that pin and a third repeater beside the
+   fourth tile's pin. The split net reaches the rings through the channels
+   because the router's grid has no vertical track over a tile (M3 and M5
+   are under the abstract's obstruction, M7 under the full-pitch straps).
+   The port buffer, the band root and the six repeaters (BUFx4) are placed
+   and fixed with the floorplan, and their nets are kept from repair. The
+   band branch is buffered by repair among the spine's placed sinks. A
+   check after every repair and after the ECO (``ring_band.tcl``) fails on
+   any net other than the split net with pins both in a ring and in the
+   band or the strip, counting each tile pin on the side of its edge.
 
 Band
    About 1,650 nets cross the band's east end: eight 165-bit launch words,

@@ -13,8 +13,10 @@ TOP_VIEWS := $(TOP_ROOT)/build/vrs_tile/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/vrs_tile.lef $(TOP_VIEWS)/vrs_tile_slow.lib $(TOP_VIEWS)/vrs_tile_fast.lib
 TOP_TILE_ODB ?= $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.odb
 TOP_TILE_SDC := $(TOP_ROOT)/constraints/vrs_tile.sdc
-# The tile is closed by an ECO in its own flow variant.
-TOP_TILE_GDS := $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
+# The tile is closed by an ECO in its own flow variant. The block merges a
+# copy whose via cells carry the tile's prefix (top-tile-gds).
+TOP_TILE_SIGNED_GDS := $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
+TOP_TILE_GDS := $(TOP_WORK)/tile_gds/vrs_tile.gds
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is
 # extended on the command line.
@@ -39,12 +41,13 @@ TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/p
 # stage that reads it.
 TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
-    place_repair.tcl post_floorplan.tcl ring.tcl ring_place.tcl spine.tcl stitch.tcl tiles.tcl) \
+    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_place.tcl spine.tcl stitch.tcl supply_check.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
+TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
-  $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl post_cts.tcl layer_rc.tcl) $(TOP_ROOT)/flow/scripts/corner_slack.tcl \
-  $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
-TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl)
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl clock_groups.tcl post_cts.tcl layer_rc.tcl ring_band.tcl route_layers.tcl) \
+  $(TOP_ROOT)/flow/scripts/corner_slack.tcl $(TOP_TILE_CLOCK_MEANS) $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
+TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_check.tcl)
 
 .PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
   check-top-floorplan check-top-floorplan-bad top-grt top-feed-points top-tile-power \
@@ -93,6 +96,73 @@ top-typical-view:
 	  -- $(TOP_ORFS) ASAP7_USE_VT='$(TOP_TILE_VT)' run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/tile_typical_view.tcl RUN_LOG_NAME_STEM=tile_typical_view \
 	       TILE_ODB=$(TOP_TILE_ODB) TILE_SPEF=$(TOP_TILE_SPEF) TILE_SDC=$(TOP_TILE_SDC) TILE_VIEW=$(TOP_TYPICAL_VIEW)
 
+# tile's register clock arrival behind its clk pin at SS and FF, one corner
+# a session, from the routed tile
+.PHONY: top-tile-clock-means run-top-tile-clock-means
+top-tile-clock-means:
+	@$(TOP_STAGE) top-tile-clock-means $(TOP_STAMPS)/tile_clock_means \
+	  -s "$(TOP_SETTINGS) VT=$(TOP_TILE_VT)" \
+	  -i $(TOP_TILE_ODB) $(TOP_TILE_SPEF) $(TOP_TILE_SDC) $(TOP_SDC_HELPER) $(TOP_ROOT)/flow/vrs_top/clock_tile_means.tcl \
+	  -o $(TOP_TILE_CLOCK_MEANS) \
+	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-top-tile-clock-means
+	@grep -v "^#" $(TOP_TILE_CLOCK_MEANS)
+
+run-top-tile-clock-means:
+	for corner in slow fast; do \
+	  $(TOP_ORFS) ASAP7_USE_VT='$(TOP_TILE_VT)' run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/clock_tile_means.tcl \
+	    RUN_LOG_NAME_STEM=clock_tile_means_$$corner TILE_CORNER=$$corner TILE_ODB=$(TOP_TILE_ODB) \
+	    TILE_SPEF=$(TOP_TILE_SPEF) TILE_SDC=$(TOP_TILE_SDC) TILE_MEAN_FILE=$(TOP_WORK)/tile_clock_mean_$$corner.txt \
+	    > $(TOP_WORK)/clock_tile_means_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/clock_tile_means_$$corner.log; exit 1; }; \
+	done
+	{ echo "# tile register clock arrival behind the clk pin, written by flow/vrs_top/clock_tile_means.tcl"; \
+	  cat $(TOP_WORK)/tile_clock_mean_slow.txt $(TOP_WORK)/tile_clock_mean_fast.txt; } > $(TOP_TILE_CLOCK_MEANS)
+
+# planted cases of the tree stage's checks, on the tree's database
+# The padding step must stop on a pad off the measured path, and the name
+# check must fail on an instance named as a net or as a bus.
+TOP_CLOCK_CASE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+.PHONY: check-top-clock-cases
+check-top-clock-cases:
+	@status=0; \
+	$(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/tests/cases/clock_pad_stop.tcl RUN_LOG_NAME_STEM=clock_pad_stop \
+	  CASE_ODB=$(TOP_CLOCK_CASE_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc TOP_FLOW_DIR=$(TOP_ROOT)/flow/vrs_top \
+	  TOP_TILE_CLOCK_MEANS=$(TOP_TILE_CLOCK_MEANS) > $(TOP_WORK)/clock_pad_stop.log 2>&1 || status=1; \
+	env CASE_ODB=$(TOP_CLOCK_CASE_ODB) TOP_FLOW_DIR=$(TOP_ROOT)/flow/vrs_top \
+	  openroad -no_init -exit -threads 1 $(TOP_ROOT)/tests/cases/clock_name_clash.tcl > $(TOP_WORK)/clock_name_clash.log 2>&1 || status=1; \
+	grep -hE "^(PASS|SEEN|MISS)" $(TOP_WORK)/clock_pad_stop.log $(TOP_WORK)/clock_name_clash.log; \
+	test "$$(cat $(TOP_WORK)/clock_pad_stop.log $(TOP_WORK)/clock_name_clash.log | grep -cE '^(PASS|SEEN)')" = 5 || status=1; \
+	exit $$status
+
+# clock ECO on the routed, extracted block, ahead of the timing ECO
+# The edit writes clock_eco.odb with the changed nets' wires taken off and
+# their list, which the timing ECO's route takes as its first changed nets
+# (ECO_TOUCHED). The check reads any extracted database and fails outside
+# the windows, for the timing ECO's result.
+TOP_CLOCK_ECO_DIR := $(TOP_WORK)/clock_eco
+TOP_CLOCK_ECO_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_CLOCK_ECO_INPUTS = $(TOP_CLOCK_ECO_ODB) $(TOP_CLOCK_ECO_SPEF) $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) \
+  $(TOP_TILE_CLOCK_MEANS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,clock_eco.tcl clock_groups.tcl) \
+  $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
+
+.PHONY: clock-eco-top clock-check-top
+clock-eco-top: final-top top-tile-clock-means
+	@$(TOP_STAGE) clock-eco-top $(TOP_STAMPS)/clock_eco \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_CLOCK_ECO_INPUTS) \
+	  -o $(TOP_CLOCK_ECO_DIR)/clock_eco.odb $(TOP_CLOCK_ECO_DIR)/clock_eco_nets.txt \
+	  -- $(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco \
+	       ECO_MODE=edit ECO_ODB=$(TOP_CLOCK_ECO_ODB) ECO_SPEF=$(TOP_CLOCK_ECO_SPEF) \
+	       TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc ECO_OUTPUT_DIR=$(TOP_CLOCK_ECO_DIR)
+	@grep -h "^clock_eco: .*\(before\|after\|plan\|window\)" $(TOP_LOGS)/clock_eco.log | grep -v "registers "
+
+clock-check-top:
+	$(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/clock_eco.tcl RUN_LOG_NAME_STEM=clock_check \
+	  ECO_MODE=check ECO_ODB=$(TOP_CLOCK_ECO_ODB) ECO_SPEF=$(TOP_CLOCK_ECO_SPEF) \
+	  TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc ECO_OUTPUT_DIR=$(TOP_WORK)/clock_check \
+	  > $(TOP_WORK)/clock_check.log 2>&1 || { grep "^clock_eco\|Error" $(TOP_WORK)/clock_check.log | grep -v "registers "; exit 1; }
+	@grep "^clock_eco" $(TOP_WORK)/clock_check.log | grep -v "registers "
+
 # floorplan, placement and setup repair, tile as a macro
 # The repaired database replaces the flow's 3_place.odb.
 place-top: synth-top top-views
@@ -113,7 +183,7 @@ run-place-top:
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 
 # clock tree, with setup and hold repair in its POST_CTS hook
-cts-top: place-top
+cts-top: place-top top-tile-clock-means
 	@$(TOP_STAGE) cts-top $(TOP_STAMPS)/cts \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CTS_INPUTS) \
@@ -121,19 +191,58 @@ cts-top: place-top
 	  -- $(TOP_ORFS) do-cts
 	@grep -h "^post_cts" $(TOP_LOGS)/4_1_cts.log
 
-# global and detailed routing, then fill cells
+# global route, with repair on its parasitics
+grt-top: cts-top
+	@$(TOP_STAGE) grt-top $(TOP_STAMPS)/grt \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_INPUTS) \
+	  -o $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
+	  -- $(TOP_ORFS) do-5_1_grt
+
+# gate of the detailed route
+# The global route is timed one corner a session on its own parasitics, and
+# the detailed route starts only with setup at SS and hold at FF at -10 ps
+# or better and no slew or capacitance violation.
+TOP_GRT_SLACK_FLOOR ?= -10
+.PHONY: top-grt-gate
+top-grt-gate:
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-corner-timing \
+	  TOP_CORNER_ODB=$(TOP_RESULTS)/5_1_grt.odb TOP_CORNER_GRT=1
+	@awk -v floor=$(TOP_GRT_SLACK_FLOOR) ' \
+	  /^corner_timing: slow setup worst/ { setup = $$5; seen++ } \
+	  /^corner_timing: fast hold worst/ { hold = $$5; seen++ } \
+	  /^corner_timing: .* pins over their slew limit/ { slew += $$3; limits += $$9; seen++ } \
+	  END { \
+	    if (seen != 4) { print "top-grt-gate: corner reports incomplete"; exit 1 } \
+	    printf "top-grt-gate: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance pins\n", setup, hold, slew, limits; \
+	    if (setup < floor || hold < floor || slew > 0 || limits > 0) { print "top-grt-gate: global route not ready for the detailed route"; exit 1 } \
+	  }' $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt
+
+# detailed routing, then fill cells
 # The router runs on its own pinned thread count, the rest of the machine's
 # cores; its result repeats at a fixed count.
 TOP_ROUTE_CORES ?= 12
-route-top: cts-top
+route-top: grt-top
 	@$(TOP_STAGE) route-top $(TOP_STAMPS)/route \
 	  -s "$(TOP_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES)" \
-	  -i $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_INPUTS) \
+	  -i $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_INPUTS) \
 	  -o $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  -- $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route
+	  -- sh -c '$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-grt-gate && \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
+# tile GDS for the merge, with its via cells renamed apart from the block's
+TOP_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: top-tile-gds
+top-tile-gds:
+	@mkdir -p $(dir $(TOP_TILE_GDS))
+	@$(TOP_STAGE) top-tile-gds $(TOP_STAMPS)/tile_gds \
+	  -s "$(TOP_SETTINGS)" \
+	  -i $(TOP_TILE_SIGNED_GDS) $(TOP_ROOT)/flow/vrs_top/tile_gds.py \
+	  -o $(TOP_TILE_GDS) \
+	  -- $(TOP_PYTHON) $(TOP_ROOT)/flow/vrs_top/tile_gds.py $(TOP_TILE_SIGNED_GDS) $(TOP_TILE_GDS) vrs_tile_
 
 # final database, netlist, parasitics and GDS with the tile's merged
-final-top: route-top
+final-top: route-top top-tile-gds
 	@$(TOP_STAGE) final-top $(TOP_STAMPS)/final \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_INPUTS) $(TOP_TILE_GDS) \
@@ -199,6 +308,36 @@ check-top-floorplan-bad: place-top
 	  grep -qF "FAIL: $$fault" $(TOP_WORK)/check_top_floorplan_bad.log || { echo "check-top-floorplan-bad: not reported: $$fault" >&2; exit 1; }; \
 	  echo "check-top-floorplan-bad: reported: $$fault"; \
 	done
+
+# ring and band separation on a database, and its planted case
+TOP_RING_BAND_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_RING_BAND_CHECK = env CHECK_ODB=$(TOP_RING_BAND_ODB) openroad -no_init -exit -threads 1 $(TOP_ROOT)/scripts/check_ring_band.tcl
+
+.PHONY: check-ring-band check-ring-band-bad
+check-ring-band:
+	$(TOP_RING_BAND_CHECK) > $(TOP_WORK)/check_ring_band.log 2>&1 || { tail -5 $(TOP_WORK)/check_ring_band.log; exit 1; }
+	@grep "^ring_band:" $(TOP_WORK)/check_ring_band.log
+
+TOP_SUPPLY_CHECK = env CHECK_ODB=$(TOP_RING_BAND_ODB) openroad -no_init -exit -threads 1 $(TOP_ROOT)/scripts/check_supply.tcl
+
+.PHONY: check-supply-top check-supply-top-bad
+check-supply-top:
+	$(TOP_SUPPLY_CHECK) > $(TOP_WORK)/check_supply.log 2>&1 || { tail -5 $(TOP_WORK)/check_supply.log; exit 1; }
+	@grep "^supply_check:" $(TOP_WORK)/check_supply.log
+
+check-supply-top-bad:
+	@if CHECK_PLANT=1 $(TOP_SUPPLY_CHECK) > $(TOP_WORK)/check_supply_bad.log 2>&1; then \
+	  echo "MISS  supply_check passed a planted open supply pin" >&2; exit 1; fi
+	@grep -q "supply_check: 1 supply pins unconnected: scan_en_band_root/VDD" $(TOP_WORK)/check_supply_bad.log \
+	  || { echo "MISS  supply_check failed for another reason" >&2; tail -5 $(TOP_WORK)/check_supply_bad.log; exit 1; }
+	@echo "SEEN  supply_check fails on a planted open supply pin"
+
+check-ring-band-bad:
+	@if CHECK_PLANT=1 $(TOP_RING_BAND_CHECK) > $(TOP_WORK)/check_ring_band_bad.log 2>&1; then \
+	  echo "MISS  ring_band passed a planted crossing net" >&2; exit 1; fi
+	@grep -q "ring_band: 1 nets join a port ring to the band: planted_crossing" $(TOP_WORK)/check_ring_band_bad.log \
+	  || { echo "MISS  ring_band failed for another reason" >&2; tail -5 $(TOP_WORK)/check_ring_band_bad.log; exit 1; }
+	@echo "SEEN  ring_band fails on a planted crossing net"
 
 # spine scan chains of the placed block
 # Chains 64 to 78 are on clk and 79 on pclk. Each fault must fail its own
@@ -290,7 +429,7 @@ TOP_RING_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-ring-delay:
 	@for corner in slow fast; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_delay.tcl RUN_LOG_NAME_STEM=ring_delay_$$corner \
-	    CORNER_NAME=$$corner RING_ODB=$(TOP_RING_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+	    CORNER_NAME=$$corner RING_ODB=$(TOP_RING_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc SIGNOFF_MODE=shift \
 	    > $(TOP_WORK)/ring_delay_$$corner.txt 2>&1 || { tail -20 $(TOP_WORK)/ring_delay_$$corner.txt; exit 1; }; \
 	  grep "^ring_delay:" $(TOP_WORK)/ring_delay_$$corner.txt; \
 	done

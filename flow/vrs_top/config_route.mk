@@ -2,22 +2,28 @@
 
 # clock tree
 # The trunk and its taps are built before the builder runs (cts.tcl), which
-# then builds the trees below the taps. The POST_CTS hook pads the taps and
-# the tiles' branches (clock_balance.tcl), reads the SDC again with the
+# then builds the trees below the taps. The POST_CTS hook routes the block
+# globally, pads the gates, the taps and the tiles' branches on the global
+# route's parasitics (clock_balance.tcl), reads the SDC again with the
 # tree's latency and repairs timing.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
+# The balance and the clock ECO read the tiles' mean register arrival
+# behind the clk pin, measured on the routed tile (clock_tile_means.tcl).
+export TOP_TILE_CLOCK_MEANS ?= $(PROJECT_ROOT)/build/vrs_top/tile_clock_means.txt
 
 # global route
-# Repair after global route is left out of this pass. On the first tree its
-# hold repair moved hold TNS by about 100 ps a minute and was stopped after
-# 35 minutes at -32.8 ps. The cause is the tree's imbalance between the
-# spine's gated branches and the tiles, which the next tree must fix.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair runs on the global route's parasitics, and the detailed route
+# starts only once one corner a session reads -10 ps or better
+# (top-grt-gate). On the first tree (run q1) this hold repair moved hold
+# TNS by about 100 ps a minute, because the spine's gated branches and the
+# tiles were 100 ps apart; the balanced tree leaves it little to do.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_check.tcl
 
 # detailed route
 # The router writes its violations after every pass, so that a pass that

@@ -17,6 +17,10 @@ source [file join [file dirname [info script]] fences.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 
+# check that repair joined no ring to the band
+source [file join [file dirname [info script]] ring_band.tcl]
+ring_band_check
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

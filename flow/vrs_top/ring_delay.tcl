@@ -2,7 +2,8 @@
 
 # The tile's edge budgets add the ring's delay: from each block input port
 # to its tile pin, and from each tile output pin to its block port. It is
-# taken on the placed ring with placement parasitics, one corner loaded.
+# taken on the placed ring with placement parasitics, one corner loaded,
+# in shift mode, where every port has a budget.
 set corner $::env(CORNER_NAME)
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
 foreach library $libraries {
@@ -75,3 +76,27 @@ foreach direction {in out} {
       [dict get $results "$key low"] [dict get $results "$key high"] [dict get $results "$key high_port"]]
   }
 }
+
+# scan_en ring branches
+# The tiles' scan_en budget in shift takes the branch's delay from the
+# block's port to each tile pin. The session reads the SDC in shift mode,
+# whose case analysis on scan_en is lifted, because the flow's own mode
+# false-paths scan_en's setup and leaves no late arrival to measure.
+unset_case_analysis [get_ports scan_en]
+set branch {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set tile_pin [get_pins u_tile_$index/scan_en]
+  foreach min_max {max min} {
+    set tile_arrival [pin_arrival $tile_pin $min_max]
+    set port_arrival [pin_arrival [sta::get_port_pin [get_ports scan_en]] $min_max]
+    if {abs($tile_arrival) > 1e6 || abs($port_arrival) > 1e6} {
+      error "ring_delay: no $min_max arrival at scan_en ($port_arrival) or u_tile_$index/scan_en ($tile_arrival)"
+    }
+    dict set branch $index $min_max [expr {$tile_arrival - $port_arrival}]
+  }
+  puts [format "ring_delay: %s scan_en to u_tile_%d, max %.1f ps, min %.1f ps" $corner $index \
+    [dict get $branch $index max] [dict get $branch $index min]]
+}
+set branch_max [tcl::mathfunc::max {*}[lmap index [dict keys $branch] {dict get $branch $index max}]]
+set branch_min [tcl::mathfunc::min {*}[lmap index [dict keys $branch] {dict get $branch $index min}]]
+puts [format "ring_delay: %s scan_en branch, max %.1f ps, min %.1f ps" $corner $branch_max $branch_min]

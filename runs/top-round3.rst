@@ -1,0 +1,125 @@
+Block, third round
+==================
+
+This round routes the block with its port ring. It starts from what a
+whole sign-off run showed on the last routed block (run q5, without the
+ring) and from the global route of run r3, which overflowed over two tiles.
+
+Whole sign-off run on run q5
+----------------------------
+
+``signoff run`` on run q5's final database (the tile r2 views, its
+synthesized netlist replaced by the present one) gave the first look at the
+netlist and layout checks of a block this size. Each netlist check stopped
+at the same place::
+
+   ERROR: Cannot add cell `\clk_column_0' because a signal with the same
+   name was already created
+
+A tree buffer shared its name with a net, as in the parasitics read of
+that run (STA-1652), so structure, crossings, RTL match, equivalence,
+gatesim, power and IR did not run. The tree scripts now name buffers apart
+from their nets (design review, change C23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - time
+     - what it showed
+   * - drc (231 of 1,155 windows)
+     - 24 min
+     - M5.AUX.3 "M5 may not bend" 29,562; V6.S.1-2-3 7,396; M9.W.5 15;
+       ``vrs_tile`` not drawn as in its library
+   * - lvs
+     - 3 min
+     - stopped: ``vrs_tile`` not drawn as in its library
+   * - routing
+     - 14 min
+     - passed but for the pending row
+   * - bench, coverage, mutants
+     - under 5 min
+     - passed
+   * - netlist checks
+     - under 3 min
+     - stopped on the name clash above
+
+The three rule classes and the tile's drawing had these causes:
+
+* The flow merges the tile's GDS into the block's by cell name, and pdngen
+  names its vias by cut array alone. The tile and the block both hold
+  ``VIA_VIA45_1_2_58_58``, with M5 pads 120 nm and 82 nm wide, so the merge
+  put the tile's pad into every block stack (a cross with the stack's
+  other M5 pad, hence "may not bend") and the block's pad into the tile.
+  The block now merges a copy of the tile's GDS whose via cells carry the
+  prefix ``vrs_tile_`` (``make top-tile-gds``, ``flow/vrs_top/tile_gds.py``),
+  and sign-off reads the tile from that copy.
+* The stacks from the rails to M7 put their V6 pairs 34 nm apart against
+  the deck's 45 nm. Their connection now has a cut pitch of 78 nm.
+* Each M9 strap was 20 um wide, the bump's pad, against a maximum of 2 um.
+  Each is now seven fingers of 2 um, 1 um apart, across the pad, and the
+  supply points of sign-off lie on the fingers (``make feed-top``).
+
+The ``scan_en`` nets across the tiles
+-------------------------------------
+
+Run r3's global route overflowed in 264 GCells on M3 in one column over
+``u_tile_0`` and one over ``u_tile_4`` (x = 101.5 um), on two nets that a
+repair after the tree had built from west-end spine flops to the tiles'
+``scan_en`` pins. The router's congestion report gives each of those
+GCells a capacity of 0 across all layers::
+
+   violation type: Vertical congestion
+     srcs: net:net14974
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (101.4600, 10.8300) - (102.0300, 11.4000) on Layer -
+
+The router's own heat map of the same database (``gui::dump_heatmap`` on
+its routing-congestion data) shows why no column is better. Over a tile M7
+reads 100% used before any net crosses it, against 22% in the band, where
+only every fourth pair of straps stays; the full-pitch M7 straps over the
+tiles leave the router no track. M3 and M5 lie under the tile abstract's
+obstruction, which starts 0.085 um from the tile's west edge. No vertical
+path crosses a tile, so the router put the net in an arbitrary column: a
+second route of the same database with five iterations took x = 16.5 um.
+
+``scan_en`` is now split at its port buffer (``flow/vrs_top/ring.tcl``).
+The split net feeds the band branch's root beside the port and one repeater
+in each ring at the foot of the channel between the row's first two tiles,
+where the router has vertical tracks, and each ring branch runs on with a
+repeater beside the third and fourth tiles' pins. These eight BUFx4 cells
+are placed and fixed with the floorplan and their nets are kept from
+repair. ``flow/vrs_top/ring_band.tcl`` fails on any net other than the
+split with pins both in a ring under a tile and in the band or the strip;
+it runs after the placement's repair, after the tree's repair and after the
+global route. A planted net from the band root to a ring buffer makes it
+fail (``make check-ring-band-bad``)::
+
+   ring_band: 1 nets join a port ring to the band: planted_crossing
+
+On the placed block of run s2 (the split, tile r2 views) the check passed
+over 65,498 nets, and a global route ended with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route overflow
+   * - r3, after the tree
+     - 264 GCells (M3)
+   * - s2, placed, with the split
+     - 0
+
+The branch's delay from the block's port to each tile pin, measured on run
+s2's placement (``make top-ring-delay``), is 380.5 to 618.6 ps at SS (the
+longest to ``u_tile_3``) and 229.5 to 365.5 ps at FF. The tile's shift
+budget on ``scan_en`` takes the maximum at SS and the minimum at FF.
+
+Supplies of the fixed cells
+---------------------------
+
+``global_connect`` skips do-not-touch instances with a warning
+(ODB-0383), and every port buffer in the ring is do-not-touch since run
+r3. Run s2's placed database had 17,360 unconnected supply pins on those
+8,680 cells. ``pdn.tcl`` now lifts the mark around its global connection
+and stops the stage on any unconnected supply pin (``supply_check.tcl``).
