@@ -1,9 +1,42 @@
 # Block clock tree structure
 
-# estimate clock wires on M5
+# clock layers and rule
+# Every clock net above the leaves (trunk, branches, taps, the nets down to
+# the clock gates and the upper levels of the builder's trees) is routed on
+# M6 and M7 at double width and spacing. They have the lowest resistance of
+# the block's routing layers (11.9 and 12.5 ohm/um, against 19 and 20 on M5
+# and M4). The trunk and the branches run along the band, outside the tiles,
+# which own M1 to M6 inside their outline, and over the band and the strip
+# M7 keeps only every fourth strap pair. The global router applies
+# its clock range to exactly these nets, and the range is kept in the
+# database for the route stage. The leaf nets keep the default rule and
+# layers, because about 6,100 of their sinks sit in the strip's crowded
+# columns.
+set_routing_layers -clock M6-M7
+create_ndr -name clock_double -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+
+# estimate clock wires on the pair
 # The platform's clock estimate is 51 ohm/um, an average of the lower
-# layers. The tree is routed on M4 to M7, and M5 has 19 ohm/um.
-set_wire_rc -clock -layer M5
+# layers. The nets above the leaves are estimated at M6 (horizontal) and M7
+# (vertical) from the platform's layer RC, with half the resistance for the
+# double width. The capacitance stays at the layer's value. The extraction
+# rules hold one width a layer, so the rule's real capacitance is known only
+# once the routed block is extracted, and the clock ECO trims what is left.
+set_wire_rc -clock -layers {M6 M7}
+foreach scene [sta::scenes] {
+  set values {}
+  foreach layer {M6 M7} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set per_micron [sta::distance_ui_sta 1.0]
+    lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / 2}]] \
+      [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * $per_micron}]]
+  }
+  lassign $values h_resistance h_capacitance v_resistance v_capacitance
+  set_wire_rc -clock -corner $scene -h_resistance $h_resistance -h_capacitance $h_capacitance \
+    -v_resistance $v_resistance -v_capacitance $v_capacitance
+  puts [format "cts: %s clock wires at %.2f ohm/um and %.3f fF/um (M6), %.2f ohm/um and %.3f fF/um (M7)" $scene \
+    [expr {$h_resistance * 1000}] $h_capacitance [expr {$v_resistance * 1000}] $v_capacitance]
+}
 
 # drop the band's fences
 # They have placed the units. The legalizer after the tree and after each
@@ -207,6 +240,8 @@ foreach inst [$block getInsts] {
   }
 }
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+# The builder's own rule (double spacing on its roots) is left off, since
+# the balance step puts clock_double on every net above the leaves.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [join $clock_nets " "]]
 puts "cts: [llength $clock_nets] clock roots for the builder"

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] .. scripts corner_slack.tcl]
 
 set ::clock_tree_built 1
 
+# keep the built tree, so that the balance can run again alone
+write_db $::env(RESULTS_DIR)/4_1_built.odb
+
 # balance the taps and the tiles
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -41,6 +44,15 @@ detailed_placement -max_displacement {40 80}
 check_placement -verbose
 global_connect
 
+# check that repair joined no ring to the band
+source [file join [file dirname [info script]] ring_band.tcl]
+ring_band_check
+
 # report the repaired slack
 estimate_parasitics -placement
 report_corner_slack post_cts $::env(CORNERS)
+
+# check the names
+# The tree's buffers and pads, and the repair's buffers, must each be named
+# apart from every net before the block is routed.
+check_distinct_names post_cts
