@@ -191,6 +191,14 @@ cts-top: place-top top-tile-clock-means
 	  -- $(TOP_ORFS) do-cts
 	@grep -h "^post_cts" $(TOP_LOGS)/4_1_cts.log
 
+# the tree stage's repair again, on the balanced tree that the stage kept
+# It writes 4_cts.odb and 4_cts.sdc but no stamp, so a later cts-top runs
+# the whole stage.
+.PHONY: cts-resume-top
+cts-resume-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+
 # global route, with repair on its parasitics
 grt-top: cts-top
 	@$(TOP_STAGE) grt-top $(TOP_STAMPS)/grt \

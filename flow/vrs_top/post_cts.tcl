@@ -4,14 +4,17 @@ source [file join [file dirname [info script]] .. scripts corner_slack.tcl]
 
 set ::clock_tree_built 1
 
-# keep the built tree, so that the balance can run again alone
-write_db $::env(RESULTS_DIR)/4_1_built.odb
-
 # balance the taps and the tiles
-source [file join [file dirname [info script]] clock_balance.tcl]
-
-# keep the balanced tree before any repair
-write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+# The built and the balanced tree are kept. With TOP_BALANCED=1 the stage
+# starts from the kept balanced tree (cts_resume.tcl) and repeats only the
+# repair below.
+if {![info exists ::env(TOP_BALANCED)] || !$::env(TOP_BALANCED)} {
+  write_db $::env(RESULTS_DIR)/4_1_built.odb
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+} else {
+  source [file join [file dirname [info script]] clock_groups.tcl]
+}
 
 # read the constraints again
 # Port budgets count from the tree's mean arrival, which exists only now.
@@ -37,6 +40,11 @@ foreach corner $::env(CORNERS) {
 # The tiles' clk pins are not endpoints, which STA reports once each.
 set_false_path -hold -to [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# keep repair off the scan_en port's net
+# The port drives only its fixed buffer. Hold repair of the band branch
+# otherwise tries to buffer the port itself and stops (RSZ-3009).
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
 repair_timing_helper
 # Hold buffers crowd beside the tiles' ports, so the legalizer may move
 # them further than its default.
