@@ -22,7 +22,7 @@ export TOP_TILE_CLOCK_MEANS ?= $(PROJECT_ROOT)/build/vrs_top/tile_clock_means.tx
 # TNS by about 100 ps a minute, because the spine's gated branches and the
 # tiles were 100 ps apart; the balanced tree leaves it little to do.
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_check.tcl
 
 # detailed route
