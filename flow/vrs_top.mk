@@ -150,7 +150,7 @@ clock-eco-top: final-top top-tile-clock-means
 	@$(TOP_STAGE) clock-eco-top $(TOP_STAMPS)/clock_eco \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_CLOCK_ECO_INPUTS) \
-	  -o $(TOP_CLOCK_ECO_DIR)/clock_eco.odb $(TOP_CLOCK_ECO_DIR)/clock_eco_nets.txt \
+	  -o $(TOP_CLOCK_ECO_DIR)/clock_eco.odb $(TOP_CLOCK_ECO_DIR)/clock_eco_nets.txt $(TOP_CLOCK_ECO_DIR)/clock_eco.spef \
 	  -- $(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/clock_eco.tcl RUN_LOG_NAME_STEM=clock_eco \
 	       ECO_MODE=edit ECO_ODB=$(TOP_CLOCK_ECO_ODB) ECO_SPEF=$(TOP_CLOCK_ECO_SPEF) \
 	       TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc ECO_OUTPUT_DIR=$(TOP_CLOCK_ECO_DIR)

@@ -47,6 +47,30 @@ proc read_tile_spread {path} {
   return $result
 }
 
+# Estimate clock wires at M6 (horizontal) and M7 (vertical) for every
+# scene, at half the layer's resistance for the double width and at the
+# layer's capacitance.
+proc set_clock_pair_rc {prefix} {
+  set_wire_rc -clock -layers {M6 M7}
+  foreach scene [sta::scenes] {
+    set values {}
+    foreach layer {M6 M7} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set per_micron [sta::distance_ui_sta 1.0]
+      lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / 2}]] \
+        [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * $per_micron}]]
+    }
+    lassign $values h_resistance h_capacitance v_resistance v_capacitance
+    if {[tcl::mathfunc::min {*}$values] <= 0} {
+      error "$prefix: no layer RC for M6 and M7 at $scene (read the platform's setRC.tcl first)"
+    }
+    set_wire_rc -clock -corner $scene -h_resistance $h_resistance -h_capacitance $h_capacitance \
+      -v_resistance $v_resistance -v_capacitance $v_capacitance
+    puts [format "%s: %s clock wires at %.2f ohm/um and %.3f fF/um (M6), %.2f ohm/um and %.3f fF/um (M7)" $prefix $scene \
+      [expr {$h_resistance * 1000}] $h_capacitance [expr {$v_resistance * 1000}] $v_capacitance]
+  }
+}
+
 # Return the group (TAP or TAP_free) whose net feeds NET, or "".
 proc group_of_net {net} {
   set name [$net getName]
@@ -451,12 +475,11 @@ proc pad_batch {prefix items means measure} {
     lassign $item label padder offset before
     set after [{*}$offset $means]
     set step [dict map {corner value} $after {expr {$value - [dict get $once $corner]}}]
-    dict for {corner value} $step {
-      if {$value < 0.5} {
-        lappend weak [format "%s %.2f ps at %s" $label $value $corner]
-      }
+    set least [tcl::mathfunc::min {*}[dict values $step]]
+    if {$least < 0.5} {
+      lappend weak [format "%s %s ps" $label [dict map {corner value} $step {format %.2f $value}]]
+      continue
     }
-    if {[llength $weak]} continue
     set count [best_count $after $step 2]
     if {$count != 0} {
       {*}$padder $count
@@ -466,7 +489,7 @@ proc pad_batch {prefix items means measure} {
       [dict map {corner value} $step {format %.1f $value}]]
   }
   if {[llength $weak]} {
-    error "$prefix: padding step under 0.5 ps on [llength $weak] items, such as [lindex $weak 0]"
+    error "$prefix: padding step under 0.5 ps on [join $weak {, }]"
   }
   return [{*}$measure]
 }

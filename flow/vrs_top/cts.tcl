@@ -22,21 +22,8 @@ create_ndr -name clock_double -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
 # double width. The capacitance stays at the layer's value. The extraction
 # rules hold one width a layer, so the rule's real capacitance is known only
 # once the routed block is extracted, and the clock ECO trims what is left.
-set_wire_rc -clock -layers {M6 M7}
-foreach scene [sta::scenes] {
-  set values {}
-  foreach layer {M6 M7} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set per_micron [sta::distance_ui_sta 1.0]
-    lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / 2}]] \
-      [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * $per_micron}]]
-  }
-  lassign $values h_resistance h_capacitance v_resistance v_capacitance
-  set_wire_rc -clock -corner $scene -h_resistance $h_resistance -h_capacitance $h_capacitance \
-    -v_resistance $v_resistance -v_capacitance $v_capacitance
-  puts [format "cts: %s clock wires at %.2f ohm/um and %.3f fF/um (M6), %.2f ohm/um and %.3f fF/um (M7)" $scene \
-    [expr {$h_resistance * 1000}] $h_capacitance [expr {$v_resistance * 1000}] $v_capacitance]
-}
+source [file join [file dirname [info script]] clock_groups.tcl]
+set_clock_pair_rc cts
 
 # drop the band's fences
 # They have placed the units. The legalizer after the tree and after each
