@@ -41,13 +41,13 @@ TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/p
 # stage that reads it.
 TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
-    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_place.tcl spine.tcl stitch.tcl supply_check.tcl tiles.tcl) \
+    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_place.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
 TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
   $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl clock_groups.tcl post_cts.tcl layer_rc.tcl ring_band.tcl route_layers.tcl) \
   $(TOP_ROOT)/flow/scripts/corner_slack.tcl $(TOP_TILE_CLOCK_MEANS) $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
-TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_layers.tcl grt_check.tcl)
+TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_layers.tcl grt_check.tcl tile_repeaters.tcl)
 
 .PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
   check-top-floorplan check-top-floorplan-bad top-grt top-feed-points top-tile-power \

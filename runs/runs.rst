@@ -332,3 +332,33 @@ produce the figure.
      - -
      - 111,754 (die)
      - block, second round
+   * - top q5, whole sign-off
+     - top
+     - sign-off on the final database of run q5 (no ring)
+     - -166.5
+     - -
+     - -33.0
+     - -
+     - 3 rule classes (M5.AUX.3, V6.S.1-2-3, M9.W.5)
+     - -
+     - block, third round
+   * - top s2
+     - top
+     - placement with the scan_en split; global route of the placed block
+     - +5.4
+     - 0.0
+     - -
+     - 0
+     - -
+     - 111,754 (die)
+     - block, third round
+   * - top s4
+     - top
+     - clock tree and repair (flow, estimated); global route without overflow
+     - -2.2
+     - -4.5
+     - +5.6
+     - 0
+     - -
+     - 111,754 (die)
+     - block, third round

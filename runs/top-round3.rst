@@ -43,6 +43,13 @@ from their nets (design review, change C23).
    * - netlist checks
      - under 3 min
      - stopped on the name clash above
+   * - timing (slack, clocks, exceptions, constrained, sdc)
+     - 67 min
+     - setup -166.5 ps at SS, hold -33.0 ps at FF, port-register skew
+       75.9 ps (the figures of the earlier ``--only`` runs)
+
+The whole run took 67 minutes at the command's own thread counts, most of
+it in the timing checks, which read every mode and corner.
 
 The three rule classes and the tile's drawing had these causes:
 
@@ -123,3 +130,35 @@ Supplies of the fixed cells
 r3. Run s2's placed database had 17,360 unconnected supply pins on those
 8,680 cells. ``pdn.tcl`` now lifts the mark around its global connection
 and stops the stage on any unconnected supply pin (``supply_check.tcl``).
+
+Tree and global route of run s4
+-------------------------------
+
+Run s4 is the block with the split, the grid changes above and the tile
+r2 views. Its placement ends at -4.2 ps of setup at SS (ideal clocks). The
+tree stage's first hold repair stopped::
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_en'.
+
+The port drives only its fixed buffer, so the repair could not buffer it
+for the band branch's sinks. The port's net is now kept from repair, and
+the stage's repair ran again from the balanced tree that it keeps
+(``make cts-resume-top``): setup -2.2 ps at SS and hold +5.6 ps at FF in
+the flow's two-corner sessions, 82 hold buffers, no instance named as a
+net, and the ring-band check clean over 66,996 nets.
+
+The first global route of the route stage did not converge. The tree keeps
+every clock net above the leaves on M6 and M7 with a double-width rule,
+and that includes the builder's upper levels under each gate, so in the
+middle of the band::
+
+   comment: capacity:13 usage:200 overflow:187
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ...
+
+The route stage now gives clock nets the platform's layers (M4 to M7),
+and the route ended with no overflow without ``-allow_congestion``. Its
+repair on the global route's parasitics fixed 171 slew violations with 274
+buffers, but the ring-band check then stopped the stage: 65 ``bank_count``
+nets had a buffer in the ring under a tile, where the legalizer had taken
+buffers placed over the tile. Hard blockages over the ring under each tile
+now keep that stage's new cells out, and are taken off after its check.

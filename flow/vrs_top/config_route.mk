@@ -16,12 +16,14 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_TILE_CLOCK_MEANS ?= $(PROJECT_ROOT)/build/vrs_top/tile_clock_means.txt
 
 # global route
-# Repair runs on the global route's parasitics, and the detailed route
+# Repair runs on the global route's parasitics, in the POST hook
+# (grt_check.tcl) rather than the flow's own step, because each
+# legalization must first move repeaters off the tiles. The detailed route
 # starts only once one corner a session reads -10 ps or better
 # (top-grt-gate). On the first tree (run q1) this hold repair moved hold
 # TNS by about 100 ps a minute, because the spine's gated branches and the
 # tiles were 100 ps apart; the balanced tree leaves it little to do.
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_check.tcl
 

@@ -1,0 +1,46 @@
+# Repeaters off the tiles
+
+# Repair puts repeaters on the Steiner tree of their net, which runs over a
+# tile when the net fans out along the strip, up to 38 um from the nearest
+# row. Left there, the legalizer's search takes many minutes, or takes them
+# to a ring row under the tile, which joins the ring to the band. Each one
+# goes to its tile's edge that faces the band, or for the tiles beside the
+# strip to the strip if that is nearer, so that a chain of repeaters is not
+# split across a tile. Returns the number moved.
+proc move_repeaters_off_tiles {} {
+  set block [ord::get_db_block]
+  set halo_x [expr {round($::env(TOP_TILE_HALO_X) * [$block getDbUnitsPerMicron])}]
+  set halo_y [expr {round($::env(TOP_TILE_HALO_Y) * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set tiles {}
+  set strip_x 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend tiles [$inst getBBox]
+      set strip_x [expr {max($strip_x, [[$inst getBBox] xMax])}]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach tile $tiles {
+      if {$x <= [$tile xMin] || $x >= [$tile xMax] || $y <= [$tile yMin] || $y >= [$tile yMax]} continue
+      if {[$tile yMin] > [$die dy] / 2} {
+        set places [list [list [expr {$y - [$tile yMin]}] [$box xMin] [expr {[$tile yMin] - $halo_y - [$box getDY]}]]]
+      } else {
+        set places [list [list [expr {[$tile yMax] - $y}] [$box xMin] [expr {[$tile yMax] + $halo_y}]]]
+      }
+      if {[$tile xMax] == $strip_x} {
+        lappend places [list [expr {[$tile xMax] - $x}] [expr {[$tile xMax] + $halo_x}] [$box yMin]]
+      }
+      lassign [lindex [lsort -integer -index 0 $places] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
