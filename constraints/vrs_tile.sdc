@@ -130,9 +130,23 @@ set_edge_budget $outside $ring $window \
 
 # scan ports (outer edge)
 set_edge_budget $outside $ring $window \
-  [get_ports {scan_en scan_in[*]}] \
+  [get_ports {scan_in[*]}] \
   [get_ports {scan_out[*]}] \
   $scan_budget
+
+# scan enable branch (outer edge)
+# The block's scan_en port feeds all eight tiles' scan_en pins through a
+# branch of its own along the port ring, about 0.6 mm long out to tiles 3
+# and 7, so its delay is the branch's and not one ring buffer's. These are
+# the branch's longest delay from the block port to a tile pin at SS
+# (u_tile_3) and its shortest at FF (u_tile_5), measured on the placed
+# block of run top s2 with placement parasitics, one corner a session.
+set scan_en_branch_slow_max 618.6
+set scan_en_branch_fast_min 229.5
+set_input_delay {*}$outside \
+  -max [expr {$scan_budget + $scan_en_branch_slow_max + $window}] [get_ports scan_en]
+set_input_delay {*}$outside \
+  -min [expr {0 + $scan_en_branch_fast_min - $window}] [get_ports scan_en]
 
 # inner edge in shift mode
 if {$mode eq "shift"} {
@@ -158,4 +172,14 @@ if {$mode eq "shift"} {
 
   # core reset from the spine's last reset pipeline register (inner edge)
   set_port_budget $outside [get_ports rst_n] {} 300
+}
+
+# scan enable in the flow
+# The flow leaves scan_en free so that the chains and scan_en itself get
+# hold repair. scan_en changes only between shift and capture, so its setup
+# belongs to the shift clock, and sign-off holds it at 0 in functional mode.
+# Timed against the core clock it read -23.7 ps at the root gate's SE after
+# global route in run tile r2, so the flow does not repair its setup.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
 }

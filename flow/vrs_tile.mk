@@ -32,7 +32,8 @@ TILE_SDC := constraints/vrs_tile.sdc
 TILE_HOOKS := $(addprefix flow/vrs_tile/,dont_use.tcl floorplan.tcl pdn.tcl pins.tcl pins_fixed.tcl pin_boxes.tcl \
     place.tcl plan.tcl stitch.tcl) \
   flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
-TILE_CTS_HOOKS := flow/vrs_tile/cts.tcl flow/vrs_tile/post_cts.tcl flow/vrs_tile/clock_trim.tcl flow/scripts/corner_slack.tcl
+TILE_CTS_HOOKS := $(addprefix flow/vrs_tile/,cts.tcl post_cts.tcl clock_trim.tcl port_gates.tcl plan.tcl) \
+  flow/scripts/corner_slack.tcl
 TILE_FLOW_SCRIPTS := $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/platforms/asap7/config.mk
 TILE_SETTINGS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V) NUM_CORES=$(TILE_CORES) DONT_USE=$(TILE_DONT_USE) $(TILE_OVERRIDES)
 

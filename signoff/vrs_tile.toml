@@ -60,6 +60,15 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# scan_en reaches the tile on the block's scan-enable branch. Its maximum
+# is the block's 40% of the shift period plus the branch's longest delay at
+# SS (618.6 ps, run top s2) and the window, and its minimum the branch's
+# shortest delay at FF (229.5 ps) less the window.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.2145, 4.6336]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -37,10 +37,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The block needs 10 ps of setup at SS and 5 ps of hold at FF in the
 # tile's sign-off, because flat timing reads hold inside a tile 4 to 6 ps
 # worse than the tile alone. From the repair at global route to sign-off,
-# the full pass of run tile 6 lost 6.6 ps of setup and 9.5 ps of hold, so
-# the flow repairs to 20 ps and 15 ps, and the ECO mends what is left.
+# the full pass of run tile 6 lost 6.6 ps of setup and 9.5 ps of hold, and
+# run tile r2 lost 3.3 ps of hold from the tree's repair. The flow repairs
+# to 20 ps and 12 ps, and the ECO mends what is left. Run tile r2's 15 ps
+# put about 1,840 more scan inputs behind a hold buffer than 8 ps did.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
 # floorplan
 # The scan netlist's 4,708 um2 at 58% gives a core of 8,122 um2, here

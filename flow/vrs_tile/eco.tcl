@@ -22,8 +22,11 @@ source $::env(TILE_SDC)
 
 # The block needs 10 ps of setup at SS and 5 ps of hold at FF in the tile's
 # sign-off. This session's extraction read within 1 ps of sign-off's on run
-# tile 6, so the ECO mends every path to 2 ps beyond those.
-set setup_margin 12.0
+# tile 6, so the ECO mends every path to 2 ps beyond those. Setup gets 6 ps
+# more, because sign-off times each corner in a session of its own, where
+# the port budgets name another reference register: on run tile r3 the
+# output dpw_depth[227] read 13.2 ps here and 7.9 ps in sign-off.
+set setup_margin 18.0
 set hold_margin 7.0
 
 # Timing is recomputed in full for each report. After 69 swaps on run

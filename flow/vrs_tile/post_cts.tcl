@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. scripts corner_slack.tcl]
 
-# trim the delay chains near the root
+# trim the tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] clock_trim.tcl]
 
