@@ -162,3 +162,46 @@ buffers, but the ring-band check then stopped the stage: 65 ``bank_count``
 nets had a buffer in the ring under a tile, where the legalizer had taken
 buffers placed over the tile. Hard blockages over the ring under each tile
 now keep that stage's new cells out, and are taken off after its check.
+
+The flow's own repair legalized the new buffers where repair had put them,
+and hard blockages over the ring made the legalizer fail, both on the
+buffers still over the tiles (DPL-0036) and on the ring's own fixed cells,
+which stood in blocked rows (DPL-0033). The route stage now repairs in its
+own hook (``grt_check.tcl``): repair, then repeaters moved off the tiles
+(the placement stage's own step, now ``tile_repeaters.tcl``) and repair's
+cells out of the ring under the tiles, then legalization and an
+incremental route, for slew and capacitance and again for setup and hold.
+That left 28 ``bank_count`` nets of banks 6 and 7 crossing: beside the full
+bank quarters of the strip the legalizer took their buffers to the nearest
+free sites, in the ring under ``u_tile_3`` and ``u_tile_7``. The stage now
+fences the ring under the tiles with an exclusive region that holds the
+cells already there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of run s4
+     - overflow
+     - repair
+     - ring-band check
+   * - clock range M6-M7 (tree stage's)
+     - did not converge (GRT-0273 net by net)
+     - -
+     - -
+   * - platform clock range, flow's repair
+     - 0
+     - 171 slew nets, setup -47.6 ps
+     - 65 nets
+   * - the same, ring blocked
+     - 0
+     - DPL-0036, DPL-0033
+     - -
+   * - own repair hook, ring cleared before each legalization
+     - 0
+     - setup -55.6 ps, hold +5.0 ps (flow's sessions)
+     - 28 nets
+
+The tile's views changed to run tile r3 while this went on, so the last
+of these global routes and the repair read tile r3's views, while the tree
+had been balanced on tile r2's register means (375.5 ps at SS, 220.7 ps at
+FF, against 363.9 and 216.7 ps for tile r3).

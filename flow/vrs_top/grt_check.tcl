@@ -2,22 +2,28 @@
 
 # The flow's own repair after global route legalizes new buffers where
 # repair put them, and repair puts a band net's repeaters on its Steiner
-# tree, which can run over a tile (run s4: 36 buffers over the tiles that
-# the legalizer could not place beside the ring blockages, and before
-# those blockages 65 bank_count nets with a buffer in the ring). This hook
-# repairs instead, with the repeaters moved off the tiles before each
-# legalization.
+# tree, which can run over a tile or along a ring. In run s4, 65 bank_count
+# nets got buffers in the ring under the tiles, and hard blockages over the
+# ring made the legalizer fail (DPL-0036 on 36 buffers over the tiles,
+# DPL-0033 on the ring's own fixed cells, no longer in a row). This hook
+# repairs instead, and before each legalization moves repeaters off the
+# tiles, as the placement stage does, and repair's cells out of the ring,
+# which grt_layers.tcl fences for this stage.
 source [file join [file dirname [info script]] tile_repeaters.tcl]
 source [file join [file dirname [info script]] ring_band.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Place, legalize and route again whatever the last repair added.
+# Long-wire buffers of the bank counters' nets land in the strip's full
+# bank quarters, and with the ring fenced their nearest free sites can be
+# 70 um away in the band (run s4: DPL-0036 on 21 of them at the default
+# 27 um), hence the wider search.
 proc legalize_repair {stage} {
-  set moved [move_repeaters_off_tiles]
+  set moved [expr {[move_repeaters_off_tiles] + [move_cells_out_of_ring]}]
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {60 120}
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$stage.rpt
-  puts "grt_check: after $stage, $moved repeaters moved off the tiles"
+  puts "grt_check: after $stage, $moved cells moved off the tiles and out of the ring"
 }
 
 # repair slew and capacitance on the global route's parasitics
@@ -36,11 +42,13 @@ report_worst_slack -min -digits 1
 # check that repair joined no ring to the band
 ring_band_check
 
-# take the ring blockages off again
-foreach blockage $::ring_blockages {
-  odb::dbBlockage_destroy $blockage
+# take the ring fence off again
+foreach inst [$::ring_group getInsts] {
+  $::ring_group removeInst $inst
 }
-puts "grt_check: [llength $::ring_blockages] ring blockages removed"
+odb::dbGroup_destroy $::ring_group
+odb::dbRegion_destroy $::ring_region
+puts "grt_check: ring fence removed"
 
 # write the guides of the repaired route
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -11,24 +11,44 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "grt_layers: clock nets on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# keep new cells out of the ring under the tiles
-# Repair on the global route puts a band net's buffers where its Steiner
-# points fall, some of them over a tile, and the legalizer then took them
-# to the nearest ring row (run s4: 65 bank_count nets joined the ring to
-# the band). Hard blockages over the ring under each tile keep this stage's
-# new cells out; grt_check.tcl takes them off again. Hold into the tiles,
-# whose buffers belong in the ring, is repaired later, by the ECO.
+
+# fence the ring under the tiles for this stage
+# The legalizer takes a new buffer to the nearest free site, and beside the
+# full bank quarters of the strip that was the ring under the tile next to
+# the strip (run s4: 28 bank_count nets of banks 6 and 7). An exclusive
+# region over the ring under each tile, holding the cells already there,
+# keeps this stage's new cells out; grt_check.tcl takes it off again.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set ::ring_blockages {}
+set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box yMin] < [$die yMax] / 2} {
-    set blockage [odb::dbBlockage_create $block [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    lappend boxes [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
   } else {
-    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
   }
-  lappend ::ring_blockages $blockage
 }
-puts "grt_layers: [llength $::ring_blockages] ring blockages under the tiles"
+set ::ring_region [odb::dbRegion_create $block ring_under_tiles]
+$::ring_region setRegionType EXCLUSIVE
+foreach box $boxes {
+  odb::dbBox_create $::ring_region {*}$box
+}
+set ::ring_group [odb::dbGroup_create $::ring_region ring_under_tiles]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  set inst_box [$inst getBBox]
+  set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+  set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+      $::ring_group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts "grt_layers: ring fence over [llength $boxes] rings under the tiles, $members cells in it"

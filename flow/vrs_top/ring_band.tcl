@@ -69,6 +69,13 @@ proc ring_band_check {{allowed scan_en_split}} {
     incr checked
     if {$ring && $band && [$net getName] ne $allowed} {
       lappend crossing [$net getName]
+      if {[llength $crossing] <= 3} {
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found x y
+          puts [format "ring_band: %s has %s/%s at %.2f %.2f" [$net getName] [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+      }
     }
   }
 

@@ -44,3 +44,39 @@ proc move_repeaters_off_tiles {} {
   }
   return $moved
 }
+
+# Move repair's cells out of the ring under the tiles, to the tile's band
+# edge. A net that reaches a bank quarter near a long die edge gets a
+# Steiner leg along the ring, and repair's buffers on it stand in the ring's
+# rows (run s4: 65 bank_count nets). Only the ring's own cells are fixed
+# there at this stage. Returns the number moved.
+proc move_cells_out_of_ring {} {
+  set block [ord::get_db_block]
+  set halo_y [expr {round($::env(TOP_TILE_HALO_Y) * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach tile $tiles {
+      if {$x <= [$tile xMin] || $x >= [$tile xMax]} continue
+      if {[$tile yMin] > [$die dy] / 2 && $y > [$tile yMax]} {
+        $inst setLocation [$box xMin] [expr {[$tile yMin] - $halo_y - [$box getDY]}]
+        incr moved
+      } elseif {[$tile yMin] < [$die dy] / 2 && $y < [$tile yMin]} {
+        $inst setLocation [$box xMin] [expr {[$tile yMax] + $halo_y}]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}

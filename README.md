@@ -8,53 +8,50 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ![Routed block: eight tiles in two mirrored rows (outlines), the spine band between them and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
-**The block is not signed off.** The tile was rebuilt for the block's port
-ring and its whole sign-off run gives `SIGNOFF PASS` (run "tile r2 ECO").
-The top now has a port ring of six standard-cell rows beside each row of
-tiles, with a buffer for every port, and the spine's clock gates no longer
-take the arbiter's grant as an enable (records "Port ring" and "Block,
-second round"). Run r3 of the top reaches its clock tree with setup
--2.6 ps at SS and hold +4.6 ps at FF on estimated parasitics, but its
-global route leaves 264 GCells with overflow over `u_tile_0` and
-`u_tile_4`, from two nets of the `scan_en` tree, so it was not routed in detail. The last routed top,
-run q5, predates the ring: routed and extracted it misses setup at SS by
-166.5 ps and hold at FF by up to 36 ps, and its IR passes (VDD 1.529% of
-the top's 1.9% share). The top has no whole sign-off run. Every open item
-stands in `signoff/pending`.
+**The block is not signed off.** The tile was rebuilt from its clock tree
+and its whole sign-off run gives `SIGNOFF PASS` (run "tile r3"), with its
+own register spread at 32.1 ps at SS and 23.9 ps at FF. The top now splits
+`scan_en` into a band branch and two ring branches, so that no net joins a
+port ring to the band across a tile, and its grid and GDS merge carry the
+fixes that a whole sign-off run on the last routed block (run q5, without
+the ring) asked for (record "Block, third round"). Run s4 of the top has
+its tree and global route with no overflow, but it has not been routed in
+detail, so the top has no routed database with the ring and no whole
+sign-off run on one. Every open item stands in `signoff/pending`.
 
 ## Targets
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
-r2 ECO"), at SS and FF with extracted parasitics and propagated clocks.
+r3"), at SS and FF with extracted parasitics and propagated clocks.
 Top figures after the tree are from the flow's sessions with estimated
 parasitics unless a one-corner session is named. A dash means not measured
 yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +12.2 ps (func), +5,381 ps (shift) | tile r2 ECO |
-| hold at FF, tile | 0 or more | +11.5 ps (func and shift) | tile r2 ECO |
-| core clock at SS, top | slack 0 or more at 943 ps | -2.6 ps after the tree (flow, estimated parasitics, with the ring); routed only without the ring: -166.5 ps, 822 spine endpoints, the launch words into the bank queues | top r3, top q5 |
-| hold at FF, top | 0 or more | +4.6 ps after the tree (flow, with the ring); routed only without the ring: -36.0 ps (one corner a session), sign-off's `slack` -30.2 ps | top r3, top q5 |
-| clock skew across tiles and spine | 100 ps | tile alone 98.0 ps; top group means within 44 ps at SS and 13 ps at FF after the tree (estimated wires); routed without the ring the spine's mean fell to 660 ps (SS) and the tiles sat late; flat skew not measured | tile r2 ECO, top r3, top q5 |
-| port-register skew, tile | 47.2 ps | 42.6 ps | tile r2 ECO |
-| tile utilization | 58% | 58.0% at the floorplan, 69.5% routed with hold buffers | tile r2 ECO |
+| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
+| hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
+| core clock at SS, top | slack 0 or more at 943 ps | -2.2 ps after the tree (flow, estimated parasitics, with the ring); routed only without the ring: -166.5 ps | top s4, top q5 |
+| hold at FF, top | 0 or more | +5.6 ps after the tree (flow, with the ring); routed only without the ring: sign-off's `slack` -33.0 ps | top s4, top q5 |
+| clock skew across tiles and spine | 100 ps | tile alone 32.1 ps at SS, 23.9 ps at FF; top groups after run s4's tree 725 to 757 ps at SS (estimate), flat skew not measured; the clock ECO on run q5's block (estimated, not routed) reached 103.9 ps at SS with tile r2's 98.0 ps spread | tile r3, top s4, top q5 |
+| port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
+| tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
 | spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r2 ECO, top r3 |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top s4 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
 | SLVT share | 25% of cells at most | tile 3.18%; block 2.22% on run q5's netlists (not measured with the rebuilt tile) | tile r2 ECO, top q5, own check |
 | flops behind clock gates | 90% at least | tile 99.73%; the top's own 95.70% on the synthesized netlist of the new spine RTL (measured before the launch register's hold was dropped, with the same flops and gates), block 99.18% (run q5's netlists) | tile r2 ECO, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.131%, fed at the block grid's vias; top VDD 1.529% (10.7 mV), VSS 1.353% (9.47 mV) on run q5, without the ring | tile r2 ECO, top q5 (sign-off `ir`, --only run) |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%, fed at the block grid's vias; top VDD 1.529% (10.7 mV), VSS 1.353% (9.47 mV) on run q5, without the ring and before the M9 fingers | tile r3, top q5 (sign-off `ir`, --only run) |
 | static IR at 1.25 times virus power | 3% per rail | tile r2 with run q5's top: worst tile instance VDD 0.59%, VSS 0.58%; not measured with the ring | tile r2 ECO, top q5, own check |
 | idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT) on the tile before its rebuild; block - | tile 6 ECO, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
-| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r2 ECO |
-| detailed route, top | no violation | run q5 (no ring) 0 after 14 passes; run r3 not routed in detail (global route overflow 264) | top q5, top r3 |
+| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
+| detailed route, top | no violation | run q5 (no ring) 0 after 14 passes; run s4 global route with no overflow, not routed in detail | top q5, top s4 |
 | cells placed, block | about 232,000 | 345,627 after run r3's tree (eight tiles of 37,087 and the spine's 48,931 with its 10,079 port buffers) | tile r2 ECO, top r3 |
-| cells per tile | about 27,000 | 27,210 synthesized, 37,087 placed (7,180 hold buffers) | tile r2 ECO |
+| cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
 
 The spine is larger than first estimated because each stage of a word's
@@ -107,7 +104,14 @@ reason from a report, a review or a failing test.
 | `make final-tile` | tile scan chains, clock tree, routing and GDS |
 | `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
-| `make cts-top`, `make route-top`, `make final-top` | the top's clock tree, routing, and final database with the tile's GDS merged |
+| `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top's clock tree, global route with repair, detailed route (only once `top-grt-gate` passes), and final database with the tile's GDS merged |
+| `make top-grt-gate` | the top's global route timed one corner a session; fails below -10 ps at SS or FF or on any slew or capacitance pin |
+| `make cts-resume-top` | the top's tree repair again from the balanced tree that the tree stage keeps |
+| `make top-tile-clock-means`, `make check-top-clock-cases` | the tile's mean register arrival at SS and FF from its routed database, and the tree stage's checks on their planted cases |
+| `make clock-eco-top`, `make clock-check-top` | the clock ECO on the extracted top, and its shares and flat spread on any extracted database |
+| `make check-ring-band`, `check-ring-band-bad` | no net but the `scan_en` split joins a port ring to the band, and the check on a planted crossing net |
+| `make check-supply-top`, `check-supply-top-bad` | every supply pin connected, and the check on a planted open pin |
+| `make top-tile-gds` | the tile's GDS with its via cells renamed for the merge into the block |
 | `make early-ir` | early IR estimate of the placed top |
 | `make feed-top` | the top's sign-off supply sources at the bump pads, into `signoff/vrs_top.sources.toml` |
 | `make top-corner-timing` | the top's timing one corner a session, with the tiles' own views |
