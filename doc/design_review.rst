@@ -516,3 +516,15 @@ below carry the corrected fixes.
        in shift the tile's budget comes from the branch's measured delay
        with the window.
      - the tile's shift timing on the new budget; flat timing in shift
+
+Where these stand after run s4 and run tile r3: C20's split routes
+globally with no overflow on the placed and the tree-built block, and
+``make check-ring-band-bad`` fails on its planted net; C21's tile spread is
+32.1 ps at SS and 23.9 ps at FF (tile r3), while the block's shares and
+flat spread wait for a routed, extracted block; C22's pads step 24.1
+to 24.8 ps at SS and 14.1 to 14.4 ps at FF in run s4's tree, and the
+planted zero step stops the stage; C23's name
+check passes run s4's tree and fails its planted clash; C24's port
+registers average 1.0 ps ahead of the FF mean and 2,850 input hold buffers
+remain (4,358 before); C25's tile passes shift timing on the branch's
+measured delay. The block's flat timing in shift has not run.

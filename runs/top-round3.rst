@@ -140,6 +140,12 @@ tree stage's first hold repair stopped::
 
    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_en'.
 
+Before that, the balance padded each gate with steps of 24.1 to 24.8 ps at
+SS and 14.1 to 14.4 ps at FF a buffer, and brought the groups (estimated
+wires) to 724 to 757 ps at SS and 438 to 461 ps at FF::
+
+   clock_balance: gate:strip:gen_bank\[2\].u_bank_counter/u_count_gate/u_icg at slow -27.7 fast -18.8 ps, 2 pads in all, one pad slow 24.6 fast 14.3 ps
+
 The port drives only its fixed buffer, so the repair could not buffer it
 for the band branch's sinks. The port's net is now kept from repair, and
 the stage's repair ran again from the balanced tree that it keeps
