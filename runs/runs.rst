@@ -354,11 +354,31 @@ produce the figure.
      - block, third round
    * - top s4
      - top
-     - clock tree and repair (flow, estimated); global route without overflow
+     - clock tree and repair (flow, estimated)
      - -2.2
      - -4.5
      - +5.6
+     - -
+     - -
+     - 111,754 (die)
+     - block, third round
+   * - top s4 global route
+     - top
+     - global route and its repair; one corner a session on its parasitics; detailed route stopped by the gate
+     - -198.8
+     - -
+     - +5.0
      - 0
      - -
      - 111,754 (die)
      - block, third round
+   * - tile r3
+     - tile
+     - whole sign-off run, SIGNOFF PASS
+     - +15.0
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 5,451
+     - tile clock tree, round 3

@@ -207,6 +207,46 @@ cells already there.
      - setup -55.6 ps, hold +5.0 ps (flow's sessions)
      - 28 nets
 
+With the ring fenced and a legalization search of 60 by 120 um, the
+stage ended: no overflow, and no net but the split joining a ring to the
+band::
+
+   ring_band: 67320 nets checked, none but scan_en_split joins a ring to the band
+
+Its repair could not close setup. In the flow's two-corner session it
+read -433.6 ps before repair and -198.8 ps after it, on the bank counters'
+``bank_count`` nets into the west end's snapshot registers
+(``u_config_clk/snapshot_count``), with hold at +5.0 ps. Those nets run
+from the bank quarters of the strip, some near the long die edges, to the
+west end, about 500 um. The flow's own repair, which left their buffers in
+the ring, read -70.2 ps before repair and -47.6 ps after it, so the moves most
+likely lengthened those nets; this was not traced path by path. ``make top-grt-gate`` timed the repaired global route one corner a
+session and stopped the detailed route::
+
+   top-grt-gate: setup -198.8 ps at SS, hold 5.0 ps at FF, 173 slew and 0 capacitance pins
+   top-grt-gate: global route not ready for the detailed route
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (one corner a session)
+     - SS setup
+     - FF hold
+   * - spine
+     - 3 endpoints, worst -198.8 ps (``snapshot_count[22]``, ``[19]``, ``[11]``)
+     - none failing, +5.0 ps
+   * - into the tiles
+     - 11 endpoints, worst -33.0 ps
+     - none failing
+   * - slew pins
+     - 94
+     - 79
+
+The same three snapshot paths fail at FF too (-39.5 ps), so they are long
+wires, not a corner effect. The counters' nets need repeaters planned along
+the band, as the launch words have, and that is the next change. The paths
+into the tiles and the 94 slew pins were not traced this round.
+
 The tile's views changed to run tile r3 while this went on, so the last
 of these global routes and the repair read tile r3's views, while the tree
 had been balanced on tile r2's register means (375.5 ps at SS, 220.7 ps at

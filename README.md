@@ -15,9 +15,11 @@ own register spread at 32.1 ps at SS and 23.9 ps at FF. The top now splits
 port ring to the band across a tile, and its grid and GDS merge carry the
 fixes that a whole sign-off run on the last routed block (run q5, without
 the ring) asked for (record "Block, third round"). Run s4 of the top has
-its tree and global route with no overflow, but it has not been routed in
-detail, so the top has no routed database with the ring and no whole
-sign-off run on one. Every open item stands in `signoff/pending`.
+its tree and a global route with no overflow, but on the global route's
+parasitics it misses setup at SS by 198.8 ps on the bank counters' long
+nets into the west end, so the detailed route was not started. The top
+has no routed database with the ring and no whole sign-off run on one.
+Every open item stands in `signoff/pending`.
 
 ## Targets
 
