@@ -467,3 +467,175 @@ top-path-read:
 	  PATH_REPORT=$(TOP_WORK)/$(TOP_PATH_NAME).txt > $(TOP_WORK)/$(TOP_PATH_NAME).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/$(TOP_PATH_NAME).log; exit 1; }
 	@grep "^path_read:" $(TOP_WORK)/$(TOP_PATH_NAME).log
+
+# timing ECO on the routed block
+# Each round repairs slew, setup and SS hold in a session with the slow
+# corner alone, then hold at FF in one with the fast corner alone, the
+# tiles' inputs included, in mode func and then, where its check fails, in
+# mode shift. Each routes the nets it changed globally. The
+# changed nets are then routed in detail against the held wires of all
+# others (eco_route.tcl, step route), spliced back into the block and
+# extracted (step splice). Before the first round and after each, a check
+# session at each corner in each sign-off mode counts the failing
+# endpoints. Rounds stop when all four read none, when a round changes no
+# net, or after TOP_ECO_ROUNDS. Slack that is still short does not stop the
+# stage, since sign-off judges it. A route with a violation, an unwired
+# net, an antenna violation or a parasitics read that drops a net or warns
+# does.
+# The input is the routed block with its extraction (the final stage's by
+# default, or the clock ECO's). The output is the flow variant eco's
+# 6_1_fill.odb with an extraction per corner, from which ORFS writes the
+# variant's final database, netlist, SPEF and GDS (TOP_ECO_FINAL).
+TOP_ECO_AFTER ?= final-top
+TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
+TOP_ECO_INPUT_SDC ?= $(patsubst %.odb,%.sdc,$(TOP_ECO_INPUT))
+TOP_ECO_INPUT_SPEF ?= $(patsubst %.odb,%.spef,$(TOP_ECO_INPUT))
+TOP_ECO_THREADS ?= 4
+TOP_ECO_ROUNDS ?= 3
+TOP_ECO_SETUP_ITERATIONS ?= 600
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_PROTECT_MARGIN ?= 20
+TOP_ECO_ROUTE_ITERATIONS ?= 12
+TOP_ECO_ROUTE_RETRIES ?= 2
+TOP_ECO_RELEASE_MARGIN ?= 0
+TOP_ECO_HOLD_REACH ?= 2
+TOP_ECO_FINAL ?= do-6_report do-gds
+TOP_ECO_VARIANT := eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vrs_top/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/vrs_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/vrs_top/$(TOP_ECO_VARIANT)
+TOP_ECO_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl ring_band.tcl route_layers.tcl) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl fastroute.tcl rcx_patterns.rules) \
+  $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
+TOP_ECO_SETTINGS = $(TOP_SETTINGS) ECO_THREADS=$(TOP_ECO_THREADS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+  ECO_SETUP_ITERATIONS=$(TOP_ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_PROTECT_MARGIN=$(TOP_ECO_PROTECT_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+  ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_RELEASE_MARGIN=$(TOP_ECO_RELEASE_MARGIN) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH) ECO_FINAL=$(TOP_ECO_FINAL)
+TOP_ECO_OUTPUTS = $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc \
+  $(TOP_ECO_RESULTS)/6_eco_slow.spef $(TOP_ECO_RESULTS)/6_eco_fast.spef \
+  $(if $(TOP_ECO_FINAL),$(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.gds))
+
+.PHONY: eco-top
+eco-top: $(TOP_ECO_AFTER)
+	@$(TOP_STAGE) eco-top $(TOP_STAMPS)/eco \
+	  -s "$(TOP_ECO_SETTINGS)" \
+	  -i $(TOP_ECO_INPUT) $(TOP_ECO_INPUT_SDC) $(TOP_ECO_INPUT_SPEF) $(TOP_ECO_INPUTS) \
+	  -o $(TOP_ECO_OUTPUTS) \
+	  -- $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) run-eco-top
+	@cat $(TOP_ECO_RESULTS)/6_eco_summary.txt
+
+# One session of the ECO. The arguments that follow name its script and
+# settings, and its log is ORFS's own under the variant's logs.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_ECO_THREADS)
+TOP_ECO_SESSION = $(TOP_ECO_ORFS) run TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+  ECO_TOUCHED=$(TOP_ECO_RESULTS)/6_eco_touched.txt ECO_CELLS=$(TOP_ECO_RESULTS)/6_eco_cells.txt \
+  ECO_PROTECTED=$(TOP_ECO_RESULTS)/6_eco_protected.txt \
+  ECO_SETUP_ITERATIONS=$(TOP_ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_PROTECT_MARGIN=$(TOP_ECO_PROTECT_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+  ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_RELEASE_MARGIN=$(TOP_ECO_RELEASE_MARGIN) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH)
+TOP_ECO_REPAIR = $(TOP_ROOT)/flow/vrs_top/eco.tcl
+TOP_ECO_ROUTE = $(TOP_ROOT)/flow/vrs_top/eco_route.tcl
+TOP_ECO_FAILED = { echo "eco-top: session $$stem failed"; tail -20 $(TOP_ECO_LOGS)/$$stem.log; exit 1; }
+
+# Checks read the four sign-off views of a round's database, which has no
+# changed net left unrouted. Each view's count of failing endpoints is kept
+# in failing_MODE_CORNER, and a count missing from a log stops the stage.
+TOP_ECO_CHECK = \
+  clean=1; \
+  for mode in func shift; do \
+    for corner in slow fast; do \
+      stem=6_eco_$${round}_check_$${mode}_$$corner; spef=$$(eval echo \$$spef_$$corner); \
+      $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem SIGNOFF_MODE=$$mode \
+        ECO_TOUCHED=$(TOP_ECO_RESULTS)/6_eco_unchanged.txt ECO_CELLS=$(TOP_ECO_RESULTS)/6_eco_unchanged.txt \
+        ECO_CORNER=$$corner ECO_ROUND=$$round ECO_REPAIR=0 ECO_INPUT=$$input ECO_SPEF=$$spef \
+        > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+      grep -h "^eco round $$round before" $(TOP_ECO_LOGS)/$$stem.log | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; \
+      failing=$$(sed -n "s/^eco: round $$round $$mode $$corner failing \([0-9]*\) .*/\1/p" $(TOP_ECO_LOGS)/$$stem.log); \
+      if [ -z "$$failing" ]; then echo "eco-top: $$stem left no count of failing endpoints" >&2; exit 1; fi; \
+      eval failing_$${mode}_$$corner=$$failing; \
+      if [ "$$failing" != 0 ]; then clean=0; fi; \
+    done; \
+  done
+
+# A round repairs in each sign-off view that failed its check, mode func
+# first. The func session at SS always runs, since it lists the endpoints
+# near their setup limit for the hold repairs. Each session reads the one
+# before it, and each writes the DEF and guides that the route reads.
+TOP_ECO_ROUND = \
+  database=$$input; \
+  for mode in func shift; do \
+    for corner in slow fast; do \
+      if [ "$$mode$$corner" != funcslow ] && [ "$$(eval echo \$$failing_$${mode}_$$corner)" = 0 ]; then continue; fi; \
+      stem=6_eco_$${round}_$${mode}_$$corner; spef=$$(eval echo \$$spef_$$corner); \
+      echo "eco-top: round $$round, repair in mode $$mode at the $$corner corner"; \
+      $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem SIGNOFF_MODE=$$mode \
+        ECO_CORNER=$$corner ECO_ROUND=$$round ECO_REPAIR=1 ECO_INPUT=$$database ECO_SPEF=$$spef \
+        ECO_OUTPUT=$(TOP_ECO_RESULTS)/$$stem.odb ECO_CONGESTION_REPORT=$(TOP_ECO_REPORTS)/$$stem.congestion.rpt \
+        ECO_DEF_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def \
+        ECO_GUIDES_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.guide > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+      grep -h "^eco" $(TOP_ECO_LOGS)/$$stem.log; \
+      database=$(TOP_ECO_RESULTS)/$$stem.odb; \
+    done; \
+  done
+
+.PHONY: run-eco-top
+run-eco-top:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS)
+	rm -f $(TOP_ECO_RESULTS)/6_eco_summary.txt
+	@input=$(TOP_ECO_INPUT); spef_slow=$(TOP_ECO_INPUT_SPEF); spef_fast=$(TOP_ECO_INPUT_SPEF); round=0; \
+	while :; do \
+	  echo "eco-top: round $$round, checks"; \
+	  $(TOP_ECO_CHECK); \
+	  if [ $$clean = 1 ]; then echo "eco-top: round $$round reads no failing endpoint" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
+	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then \
+	    echo "eco-top: slack still short after $$round rounds" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
+	  round=$$((round + 1)); \
+	  rm -f $(TOP_ECO_RESULTS)/6_eco_touched.txt $(TOP_ECO_RESULTS)/6_eco_cells.txt $(TOP_ECO_RESULTS)/6_eco_protected.txt; \
+	  $(TOP_ECO_ROUND); \
+	  if [ ! -s $(TOP_ECO_RESULTS)/6_eco_touched.txt ]; then \
+	    echo "eco-top: round $$round changed no net" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
+	  stem=6_eco_$${round}_route; echo "eco-top: round $$round, detailed route of the changed nets"; \
+	  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=route \
+	    ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
+	    ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.guide ECO_SCRATCH_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.guide \
+	    ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_route_drc.rpt > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
+	  stem=6_eco_$${round}_splice; echo "eco-top: round $$round, splice and extraction"; \
+	  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=splice \
+	    ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
+	    ECO_SPLICED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_spliced.def ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
+	    ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
+	    > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
+	  input=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb; \
+	  spef_slow=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef; spef_fast=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef; \
+	done; \
+	cp $$input $(TOP_ECO_RESULTS)/6_1_fill.odb; cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/6_1_fill.sdc; \
+	cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/6_final.sdc; \
+	cp $$spef_slow $(TOP_ECO_RESULTS)/6_eco_slow.spef; cp $$spef_fast $(TOP_ECO_RESULTS)/6_eco_fast.spef
+	$(if $(TOP_ECO_FINAL),$(TOP_ECO_ORFS) $(TOP_ECO_FINAL))
+
+# the parasitics check on faulty copies of the input's extraction
+# Each copy must stop a check session, with the fault's own message.
+TOP_ECO_CASES := $(TOP_WORK)/eco_spef_cases
+.PHONY: eco-top-spef-cases
+eco-top-spef-cases:
+	mkdir -p $(TOP_ECO_CASES) $(TOP_ECO_LOGS)
+	tclsh $(TOP_ROOT)/tests/cases/eco_spef_faults.tcl $(TOP_ECO_INPUT_SPEF) $(TOP_ECO_CASES)
+	@status=0; \
+	for fault in removed clash; do \
+	  case $$fault in removed) expect="routed nets without parasitics" ;; clash) expect="STA-1652" ;; esac; \
+	  stem=eco_spef_$$fault; \
+	  if $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem \
+	      ECO_TOUCHED=$(TOP_ECO_CASES)/unchanged.txt ECO_CELLS=$(TOP_ECO_CASES)/unchanged.txt \
+	      ECO_CORNER=slow ECO_ROUND=case ECO_REPAIR=0 ECO_INPUT=$(TOP_ECO_INPUT) ECO_SPEF=$(TOP_ECO_CASES)/$$fault.spef \
+	      > /dev/null 2>&1; then \
+	    echo "MISS  $$fault.spef: the session read it"; status=1; \
+	  elif grep -q "$$expect" $(TOP_ECO_LOGS)/$$stem.log; then \
+	    echo "SEEN  $$fault.spef: $$(grep -m1 '^Error' $(TOP_ECO_LOGS)/$$stem.log)"; \
+	  else \
+	    echo "MISS  $$fault.spef: stopped without \"$$expect\""; status=1; \
+	  fi; \
+	done; \
+	exit $$status

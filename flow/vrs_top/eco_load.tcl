@@ -1,0 +1,374 @@
+# Block ECO session setup
+
+# check the inputs
+foreach name {ECO_CORNER ECO_INPUT ECO_SPEF ECO_TOUCHED TOP_SDC_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+foreach input [list $::env(ECO_INPUT) $::env(ECO_SPEF) $::env(TOP_SDC_FILE)] {
+  if {![file exists $input]} {
+    error "eco: no input $input"
+  }
+}
+
+# read one corner
+# The tile's view of the same corner comes with the cells. A session with
+# both corners loaded reads the tile's fast insertion from its slow view.
+set ::eco_corner $::env(ECO_CORNER)
+if {$::eco_corner ni {slow fast}} {
+  error "eco: unknown corner $::eco_corner"
+}
+set libraries [expr {$::eco_corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(ECO_INPUT)
+
+# read the constraints with the tree built
+# Each session reads one of sign-off's modes (SIGNOFF_MODE func or shift).
+# The flow's own mode, with scan_en free, read no hold miss from the tiles
+# at FF on run q5, where mode func reads 138.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set ::eco_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+
+# nets changed earlier in the round
+# Their wires are gone and their extracted values are stale, so they are
+# estimated again below. A removed net is listed too, because the round's
+# extraction still holds it.
+set ::eco_touched [dict create]
+if {[file exists $::env(ECO_TOUCHED)]} {
+  set file [open $::env(ECO_TOUCHED)]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set ::eco_touched $name 1
+    }
+  }
+  close $file
+}
+
+# cells that the round removed
+set ::eco_removed_cells [dict create]
+if {[info exists ::env(ECO_CELLS)] && [file exists $::env(ECO_CELLS)]} {
+  set file [open $::env(ECO_CELLS)]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne "" && [[ord::get_db_block] findInst $name] eq "NULL"} {
+      dict set ::eco_removed_cells [string map {\\ {}} $name] 1
+    }
+  }
+  close $file
+}
+
+# read the parasitics
+# The extraction is read once on its own, so that a net that it leaves out
+# shows as unannotated, and a read that leaves out a routed net or warns
+# about any name stops the session. Sign-off's SPEF of run q5 gave its
+# clock buffers the names of their nets, and the reader dropped those
+# nets' inner nodes with STA-1652 (record "Top worst routed path"). Every
+# net is then estimated on the platform's wire values, and the extraction,
+# read again, overrides the nets it holds. The second read gives the same
+# warnings as the first, and they stay out of the log.
+proc eco_read_spef {spef} {
+  set input [open $spef]
+  set divider /
+  while {[gets $input line] >= 0 && ![string match "\*NAME_MAP*" $line]} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+  }
+  close $input
+  set ::eco_divider $divider
+  sta::set_path_divider $divider
+  set failed [catch {tee -variable text [list read_spef $spef]} message]
+  sta::set_path_divider /
+  if {$failed} {
+    error "eco: read_spef [file tail $spef] stopped: $message"
+  }
+
+  # The round's earlier sessions changed nets that the file still holds as
+  # they were. A warning on such a net (STA-1650 for a removed net, STA-1651
+  # for a pin that moved to another net) or on a pin of a cell that the
+  # round removed (STA-1648 or STA-1650) is expected, and any other stops
+  # the session.
+  # Names are compared without escapes.
+  set changed [dict create]
+  dict for {name value} $::eco_touched {
+    dict set changed [string map {\\ {}} $name] 1
+  }
+  set block [ord::get_db_block]
+  set warnings {}
+  foreach line [split $text \n] {
+    if {![regexp {^\[(WARNING|ERROR) } $line]} continue
+    if {([regexp {STA-1650\].* net (\S+) not found\.$} $line -> name]
+         || [regexp {STA-1651\].* not connected to net (\S+)\.$} $line -> name])
+        && [dict exists $changed [string map {\\ {}} $name]]} continue
+    # The reader names a removed driver's pin as a net of the cell's name.
+    if {([regexp {STA-1648\].* instance (\S+):[^:\s]+ not found\.$} $line -> name]
+         || [regexp {STA-1650\].* net (\S+) not found\.$} $line -> name])
+        && [dict exists $::eco_removed_cells [string map {\\ {}} $name]]} continue
+    # The logger stops printing a message after 1,000 lines. Past that
+    # limit the expected kinds are taken on trust, since the round's first
+    # session read the same file with no warning at all.
+    if {[dict size $::eco_touched] && [regexp {STA-(1648|1650|1651)\] message limit} $line]} continue
+    lappend warnings $line
+  }
+  if {[llength $warnings]} {
+    error "eco: read_spef [file tail $spef] gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
+proc eco_check_annotation {spef} {
+  tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
+  set kind ""
+  set missing {}
+  set partial {}
+  set unrouted 0
+  set counted 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      incr counted
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$kind eq ""} {
+      error "eco: unread line of the annotation report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set term [sta::sta_to_db_pin $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set term [[ord::get_db_block] findBTerm $name]
+    } else {
+      set term NULL
+    }
+    if {$term eq "NULL"} {
+      error "eco: the annotation report names $name, which is no pin or port of the database"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [dict exists $::eco_touched [$net getName]]} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } elseif {$kind eq "unannotated"} {
+      lappend missing [$net getName]
+    } else {
+      lappend partial [$net getName]
+    }
+  }
+  if {$counted != 2} {
+    error "eco: the annotation report after [file tail $spef] has $counted of its 2 counts"
+  }
+  if {[llength $missing] || [llength $partial]} {
+    error "eco: [file tail $spef] leaves [llength $missing] routed nets without parasitics and [llength $partial] in part,\
+      first [lrange [concat $missing $partial] 0 2]"
+  }
+  puts "eco: [file tail $spef] holds every routed net, read with no warning ($unrouted nets without a wire are estimated)"
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+eco_read_spef $::env(ECO_SPEF)
+eco_check_annotation $::env(ECO_SPEF)
+estimate_parasitics -placement
+sta::set_path_divider $::eco_divider
+tee -quiet -variable text [list read_spef $::env(ECO_SPEF)]
+sta::set_path_divider /
+
+set estimated 0
+dict for {name value} $::eco_touched {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+}
+puts "eco: $::eco_corner corner, [file tail $::env(ECO_INPUT)] with [file tail $::env(ECO_SPEF)], $estimated changed nets estimated"
+
+# ports that meet their tile pins
+# Each such port reaches across the edge margin onto its pin, and no row
+# lies between them, so a hold buffer there lands in a channel up to 95 um
+# away. In the first ECO trial on run q5, 3,429 of them were placed so, and
+# global route of their nets did not converge. Hold repair leaves these
+# nets alone, and their misses are reported apart. With the port ring
+# every block port has its own buffer, and the list is empty.
+proc eco_port_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]]} continue
+    set tiles_only 1
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set tiles_only 0
+      }
+    }
+    if {$tiles_only} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
+}
+
+# slack by class of endpoint
+# Paths into the tiles end on a tile pin, and those that start on a port
+# are counted apart. Paths from the tiles start on one and end in the
+# spine or on a port.
+proc eco_class {path} {
+  if {[string match u_tile_* [get_full_name [get_property $path endpoint]]]} {
+    if {[sta::sta_to_db_pin [get_property $path startpoint]] eq "NULL"} {
+      return ports_into_tiles
+    }
+    return into_tiles
+  }
+  if {[string match u_tile_* [get_full_name [get_property $path startpoint]]]} {
+    return from_tiles
+  }
+  return spine
+}
+
+proc eco_report {label} {
+  set failing 0
+  foreach side {max min} check {setup hold} {
+    set counts [dict create into_tiles 0 ports_into_tiles 0 from_tiles 0 spine 0]
+    set worst [dict create]
+    set total [dict create into_tiles 0.0 ports_into_tiles 0.0 from_tiles 0.0 spine 0.0]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+      set class [eco_class $path]
+      set slack [get_property $path slack]
+      dict incr counts $class
+      incr failing
+      dict set total $class [expr {[dict get $total $class] + $slack}]
+      if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+        dict set worst $class $slack
+      }
+    }
+    set line [format "eco %s: %s %s %s worst %.1f ps" $label $::eco_mode $::eco_corner $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    foreach class {into_tiles ports_into_tiles from_tiles spine} {
+      if {[dict get $counts $class]} {
+        append line [format ", %s %d failing (worst %.1f, total %.1f)" $class [dict get $counts $class] \
+          [dict get $worst $class] [dict get $total $class]]
+      } else {
+        append line ", $class none"
+      }
+    }
+    puts $line
+  }
+  puts [format "eco %s: %s %s %d pins over their slew limit, %d over capacitance" $label $::eco_mode $::eco_corner \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $failing
+}
+
+# net signatures
+# A net's signature lists its pins with each instance's master and place,
+# so a resized, moved or inserted cell changes the signature of every net
+# it touches.
+proc eco_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# cells by name, fillers left out, since the legalizer removes them all
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::env(FILL_CELLS)} continue
+    dict set cells [$inst getName] "$master [$inst getLocation] [$inst getOrient]"
+  }
+  return $cells
+}
+
+# legalize the new and changed cells
+# Every cell that kept its master is locked while the legalizer runs, so
+# only new and resized cells move. The fillers go only now, because
+# removing cells ahead of a repair leaves the estimator with changed supply
+# nets, and the repair then stops (EST-0104).
+proc eco_legalize {cells} {
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {40 80}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# take the wires off the changed nets
+# Every net whose signature changed loses its wire, so that the route
+# session routes it again, and joins the round's list with the nets that
+# the repair removed. The cells that are new, resized or moved go to the
+# round's list of cells, around which the route frees the wires.
+proc eco_touch {before cells} {
+  set after [eco_signatures]
+  set touched {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  set removed 0
+  dict for {name pins} $before {
+    if {![dict exists $after $name]} {
+      lappend touched $name
+      incr removed
+    }
+  }
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set all [lsort -unique [concat [dict keys $::eco_touched] $touched]]
+  set file [open $::env(ECO_TOUCHED) w]
+  puts $file [join $all \n]
+  close $file
+
+  set changed {}
+  set now [eco_cells]
+  dict for {name cell} $now {
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
+      lappend changed $name
+    }
+  }
+  dict for {name cell} $cells {
+    if {![dict exists $now $name]} {
+      lappend changed $name
+    }
+  }
+  set listed {}
+  if {[file exists $::env(ECO_CELLS)]} {
+    set file [open $::env(ECO_CELLS)]
+    set listed [split [string trim [read $file]] \n]
+    close $file
+  }
+  set file [open $::env(ECO_CELLS) w]
+  puts $file [join [lsort -unique [concat $listed $changed]] \n]
+  close $file
+  puts "eco: $::eco_corner changed [llength $touched] nets ($destroyed wires removed, $removed nets removed) and [llength $changed] cells, [llength $all] nets in this round"
+  return $touched
+}
