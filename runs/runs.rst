@@ -372,6 +372,16 @@ produce the figure.
      - -
      - 111,754 (die)
      - block, third round
+   * - top s4 global route, ring derated
+     - top
+     - global route with the ring's horizontal layers derated, and its repair; one corner a session; detailed route stopped by the gate
+     - -32.9
+     - -267.3
+     - +5.1
+     - 0
+     - -
+     - 111,754 (die)
+     - block, third round
    * - tile r3
      - tile
      - whole sign-off run, SIGNOFF PASS

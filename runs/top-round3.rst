@@ -243,11 +243,82 @@ session and stopped the detailed route::
      - 79
 
 The same three snapshot paths fail at FF too (-39.5 ps), so they are long
-wires, not a corner effect. The counters' nets need repeaters planned along
-the band, as the launch words have, and that is the next change. The paths
-into the tiles and the 94 slew pins were not traced this round.
+wires, not a corner effect. Read whole, ``snapshot_count[22]``'s path is
+the counter flop, an INVx8 and one BUFx24 of 585.7 ps with a 783 ps slew
+at the far end::
+
+   1   76.1   81.0  585.7 1590.5 v wire15704/Y (BUFx24_ASAP7_75t_L)
+             783.1  259.8 1850.3 v u_config_clk/snapshot_count[22]$_DFF_P_/D
+
+The paths into the tiles and the 94 slew pins were not traced on that
+route.
+
+The bank counters' nets had been routed along the ring under the tiles,
+the only free horizontal tracks beside the band, from the strip's lower
+and upper quarters. The route stage now derates M2, M4 and M6 over the
+ring under each tile to a tenth of their tracks (enough for the
+``scan_en`` ring branches), and keeps the vertical layers whole for the
+port wires. The next global route and repair read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run s4, flow's two-corner session
+     - ring's horizontal layers whole
+     - derated to a tenth
+   * - overflow
+     - 0
+     - 0
+   * - slew nets repaired
+     - 162
+     - 133
+   * - setup at SS before and after repair
+     - -433.6 / -198.8 ps (``snapshot_count``)
+     - -65.2 / -32.9 ps (``u_tile_2/dpw_ready``)
+   * - hold at FF after repair
+     - +5.0 ps
+     - +5.1 ps
+   * - nets joining a ring to the band
+     - 0
+     - 0
+
+Timed one corner a session, the gate still stops the detailed route::
+
+   top-grt-gate: setup -32.9 ps at SS, hold 5.1 ps at FF, 12 slew and 0 capacitance pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (one corner a session)
+     - SS setup
+     - FF hold
+   * - into the tiles
+     - 11 endpoints, worst -32.9 ps
+     - none failing
+   * - spine
+     - 34 endpoints, worst -5.9 ps
+     - none failing, +5.1 ps
+   * - slew pins
+     - 10
+     - 2
+
+The paths left into the tiles are the ``dpw_ready`` inputs: the ring's delay on
+them is 44.5 ps at SS against the 38.2 ps in the tile's budget, and the
+tree was balanced on tile r2's register mean, 11.6 ps later than tile r3's.
 
 The tile's views changed to run tile r3 while this went on, so the last
 of these global routes and the repair read tile r3's views, while the tree
 had been balanced on tile r2's register means (375.5 ps at SS, 220.7 ps at
 FF, against 363.9 and 216.7 ps for tile r3).
+
+Not run this round
+------------------
+
+The detailed route, extraction, clock ECO, timing ECO, the block's whole
+sign-off run, flat timing and skew, idle power, the 1.25x IR check, scan
+shift through the block's chains and the views, because the global route
+did not pass its gate. The tree was not rebuilt on tile r3's views and
+means. The block's stage stamps in the build cache were rewritten without
+rerunning their stages after two refactors (``fences.tcl``,
+``ring_band.tcl``) and the tree's resumed repair, so only ``make signoff``
+from an empty build folder reproduces these runs.

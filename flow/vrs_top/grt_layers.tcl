@@ -52,3 +52,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "grt_layers: ring fence over [llength $boxes] rings under the tiles, $members cells in it"
+
+# keep band nets out of the ring's horizontal tracks
+# The ring under each tile is the only stretch of free horizontal tracks
+# beside the band, and the router took the bank counters' nets from the
+# strip's lower and upper quarters along it. Their repeaters then stood in
+# the ring (or, moved out, left 400 um of wire unbuffered: run s4, 585.7 ps
+# in one BUFx24 stage, -198.8 ps at snapshot_count[22]). The ring's M2, M4
+# and M6 keep a tenth of their tracks, for the scan_en ring branches; its
+# vertical layers stay whole for the port wires.
+set units [$block getDbUnitsPerMicron]
+foreach box $boxes {
+  set region [lmap value $box {expr {double($value) / $units}}]
+  foreach layer {M2 M4 M6} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+  }
+}
+puts "grt_layers: horizontal layers over [llength $boxes] rings under the tiles derated to a tenth"

@@ -16,8 +16,9 @@ port ring to the band across a tile, and its grid and GDS merge carry the
 fixes that a whole sign-off run on the last routed block (run q5, without
 the ring) asked for (record "Block, third round"). Run s4 of the top has
 its tree and a global route with no overflow, but on the global route's
-parasitics it misses setup at SS by 198.8 ps on the bank counters' long
-nets into the west end, so the detailed route was not started. The top
+parasitics it misses setup at SS by 32.9 ps on the tiles' `dpw_ready`
+inputs (the spine by 5.9 ps) and leaves 12 slew pins, so the detailed
+route was not started. The top
 has no routed database with the ring and no whole sign-off run on one.
 Every open item stands in `signoff/pending`.
 
@@ -34,8 +35,8 @@ yet.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
-| core clock at SS, top | slack 0 or more at 943 ps | -2.2 ps after the tree (flow, estimated parasitics, with the ring); routed only without the ring: -166.5 ps | top s4, top q5 |
-| hold at FF, top | 0 or more | +5.6 ps after the tree (flow, with the ring); routed only without the ring: sign-off's `slack` -33.0 ps | top s4, top q5 |
+| core clock at SS, top | slack 0 or more at 943 ps | -32.9 ps at global route, one corner a session (11 tile inputs; spine -5.9 ps), with the ring; routed only without the ring: -166.5 ps | top s4, top q5 |
+| hold at FF, top | 0 or more | +5.1 ps at global route, one corner a session, with the ring; routed only without the ring: sign-off's `slack` -33.0 ps | top s4, top q5 |
 | clock skew across tiles and spine | 100 ps | tile alone 32.1 ps at SS, 23.9 ps at FF; top groups after run s4's tree 725 to 757 ps at SS (estimate), flat skew not measured; the clock ECO on run q5's block (estimated, not routed) reached 103.9 ps at SS with tile r2's 98.0 ps spread | tile r3, top s4, top q5 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
