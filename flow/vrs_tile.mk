@@ -196,7 +196,7 @@ views-tile: eco-tile $(TILE_VARS)
 	  -s "$(TILE_ECO_SETTINGS)" \
 	  -i $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef $(TILE_SDC) \
 	     flow/vrs_tile/views.tcl $(TILE_VARS) \
-	  -o $(TILE_VIEWS)/vrs_tile.lef $(TILE_VIEWS)/vrs_tile_slow.lib $(TILE_VIEWS)/vrs_tile_fast.lib \
+	  -o $(TILE_VIEWS)/vrs_tile.lef $(TILE_VIEWS)/vrs_tile_slow.lib $(TILE_VIEWS)/vrs_tile_fast.lib $(TILE_VIEWS)/vrs_tile.source \
 	  -- $(MAKE) --no-print-directory run-views-tile
 	@grep -h "^views:" $(TILE_WORK)/views_slow.log $(TILE_WORK)/views_fast.log
 
@@ -210,6 +210,11 @@ run-views-tile:
 	    openroad -no_init -exit -threads $(TILE_ECO_CORES) flow/vrs_tile/views.tcl \
 	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
 	done
+	{ echo "# tile database and views, written by run-views-tile"; \
+	  echo "tile_odb $$(sha256sum < $(TILE_ECO_RESULTS)/6_final.odb | cut -d' ' -f1)"; \
+	  for view in vrs_tile.lef vrs_tile_slow.lib vrs_tile_fast.lib; do \
+	    echo "$$view $$(sha256sum < $(TILE_VIEWS)/$$view | cut -d' ' -f1)"; \
+	  done; } > $(TILE_VIEWS)/vrs_tile.source
 
 # layout picture of the routed tile
 .PHONY: image-tile

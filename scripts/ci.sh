@@ -56,6 +56,7 @@ signoff_check() {
   check four_state_case tests/cases/run_four_state_case.sh
   check virus_count_cases tests/cases/virus_count_cases.sh build/virus_cases
   check idle_enable_cases tests/cases/idle_enable_cases.sh build/idle_enable_cases
+  check tile_source_cases make --no-print-directory -f flow/vrs_top.mk check-top-tile-source-cases
 ) &
 
 # top synthesis and early sign-off
@@ -71,4 +72,4 @@ wait
 passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

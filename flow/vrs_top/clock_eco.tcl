@@ -44,6 +44,8 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+source [file join [file dirname [info script]] tile_source.tcl]
+check_tile_source $::env(TOP_TILE_CLOCK_MEANS) [tile_source_views]
 set ::tile_means [read_tile_means $::env(TOP_TILE_CLOCK_MEANS)]
 set ::tile_spread [read_tile_spread $::env(TOP_TILE_CLOCK_MEANS)]
 set block [ord::get_db_block]

@@ -11,6 +11,7 @@ proc read_tile_file {path} {
   set values [dict create]
   while {[gets $stream line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {^tile_odb_sha256\s+[0-9a-f]{64}\s*$} $line]} continue
     if {![regexp {^(ss|ff)_(mean|early|late)_ps\s+(-?[0-9.]+)\s*$} $line -> key kind value]} {
       close $stream
       error "clock_groups: unreadable line in $path: $line"

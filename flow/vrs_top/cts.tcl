@@ -25,6 +25,12 @@ create_ndr -name clock_double -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
 source [file join [file dirname [info script]] clock_groups.tcl]
 set_clock_pair_rc cts
 
+# stop on tile means from another tile run
+# The balance pads to the tiles' register means, so they must come from the
+# routed tile whose views the stage times.
+source [file join [file dirname [info script]] tile_source.tcl]
+check_tile_source $::env(TOP_TILE_CLOCK_MEANS) [tile_source_views]
+
 # drop the band's fences
 # They have placed the units. The legalizer after the tree and after each
 # repair would have to move every new buffer that lands in one out of it,
