@@ -1,9 +1,11 @@
-# Port ring delay at one corner
+# Port ring delay against the tile's budget at one corner
 
 # The tile's edge budgets add the ring's delay: from each block input port
 # to its tile pin, and from each tile output pin to its block port. It is
-# taken on the placed ring with placement parasitics, one corner loaded,
-# in shift mode, where every port has a budget.
+# taken on the placed ring with placement parasitics or on the routed ring
+# with its SPEF, one corner loaded, in shift mode, where every port has a
+# budget. At SS every port's longest delay must lie at or under the delay
+# that the tile's SDC assumes, and at FF its shortest at or over it.
 set corner $::env(CORNER_NAME)
 set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
 foreach library $libraries {
@@ -11,50 +13,60 @@ foreach library $libraries {
 }
 read_db $::env(RING_ODB)
 source $::env(TOP_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(RING_SPEF)] && $::env(RING_SPEF) ne ""} {
+  read_spef $::env(RING_SPEF)
+  set parasitics "routed, $::env(RING_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+puts "ring_delay: $corner, $::env(RING_ODB), $parasitics"
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
+# read the tile's budgets
+source [file join [file dirname [info script]] ring_budget.tcl]
+set tile_ring [read_ring_budgets $::env(TILE_SDC_FILE)]
+set check_kind [expr {$corner eq "slow" ? "max" : "min"}]
+set budget_in [dict get $tile_ring in_$corner]
+set budget_out [dict get $tile_ring out_$corner]
+set budget_scan_en [dict get $tile_ring scan_en_[expr {$corner eq "slow" ? "slow_max" : "fast_min"}]]
+puts [format "ring_delay: %s budgets from the tile's SDC, in %.1f ps, out %.1f ps, scan_en %.1f ps (%s)" \
+  $corner $budget_in $budget_out $budget_scan_en [expr {$corner eq "slow" ? "longest delay at most" : "shortest delay at least"}]]
 
-# Return the arrival at PIN for MIN_MAX (max or min), the later or the
-# earlier edge.
-proc pin_arrival {pin min_max} {
-  set values {}
-  foreach edge {rise fall} {
-    lappend values [get_property $pin arrival_${min_max}_${edge}]
+# Return true when DELAY lies outside BUDGET for this corner's check.
+proc outside_budget {delay budget} {
+  if {$::check_kind eq "max"} {
+    return [expr {$delay > $budget + 0.05}]
   }
-  return [expr {$min_max eq "max" ? max([lindex $values 0], [lindex $values 1]) : min([lindex $values 0], [lindex $values 1])}]
+  return [expr {$delay < $budget - 0.05}]
 }
 
+set block [ord::get_db_block]
+
 # ring delay of every edge port
-# The spine's own chain ports may lie on the same die edges, beside the
-# tiles, and are left out.
 set results [dict create]
 set counted 0
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} continue
-  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind chain] && $chain >= 64} continue
-  set port [sta::get_port_pin [get_ports [$bterm getName]]]
-  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  set tile_pin ""
-  foreach iterm [[[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set tile_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
+set misses {}
+set planted ""
+foreach entry [ring_edge_ports $block] {
+  lassign $entry bterm direction buffer tile_pin
+
+  # plant a slow port
+  # The planted case swaps the first input port's ring buffer for the
+  # weakest buffer and hangs a long wire's load on its tile pin.
+  if {[info exists ::env(RING_PLANT)] && $::env(RING_PLANT) && $planted eq "" && $direction eq "in"} {
+    set planted [$bterm getName]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+    set_load -pin_load 60 [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    puts "ring_delay: planted a slow port at $planted"
   }
-  if {$tile_pin eq ""} {
-    error "ring_delay: [$bterm getName] reaches no tile pin through its buffer"
-  }
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
   foreach min_max {max min} {
-    if {$direction eq "in"} {
-      set delay [expr {[pin_arrival $tile_pin $min_max] - [pin_arrival $port $min_max]}]
-    } else {
-      set delay [expr {[pin_arrival $port $min_max] - [pin_arrival $tile_pin $min_max]}]
-    }
+    set delay [ring_port_delay $bterm $direction $tile_pin $min_max]
     set key "$direction $min_max"
+    if {$min_max eq $check_kind && [outside_budget $delay [expr {$direction eq "in" ? $budget_in : $budget_out}]]} {
+      lappend misses [list [$bterm getName] $direction $delay]
+    }
     if {![dict exists $results "$key high"] || $delay > [dict get $results "$key high"]} {
       dict set results "$key high" $delay
       dict set results "$key high_port" [$bterm getName]
@@ -64,9 +76,6 @@ foreach bterm [$block getBTerms] {
     }
   }
   incr counted
-}
-if {$counted == 0} {
-  error "ring_delay: no edge ports found"
 }
 puts "ring_delay: $corner, $counted edge ports"
 foreach direction {in out} {
@@ -85,14 +94,8 @@ foreach direction {in out} {
 unset_case_analysis [get_ports scan_en]
 set branch {}
 foreach index {0 1 2 3 4 5 6 7} {
-  set tile_pin [get_pins u_tile_$index/scan_en]
   foreach min_max {max min} {
-    set tile_arrival [pin_arrival $tile_pin $min_max]
-    set port_arrival [pin_arrival [sta::get_port_pin [get_ports scan_en]] $min_max]
-    if {abs($tile_arrival) > 1e6 || abs($port_arrival) > 1e6} {
-      error "ring_delay: no $min_max arrival at scan_en ($port_arrival) or u_tile_$index/scan_en ($tile_arrival)"
-    }
-    dict set branch $index $min_max [expr {$tile_arrival - $port_arrival}]
+    dict set branch $index $min_max [ring_scan_en_delay $index $min_max]
   }
   puts [format "ring_delay: %s scan_en to u_tile_%d, max %.1f ps, min %.1f ps" $corner $index \
     [dict get $branch $index max] [dict get $branch $index min]]
@@ -100,3 +103,27 @@ foreach index {0 1 2 3 4 5 6 7} {
 set branch_max [tcl::mathfunc::max {*}[lmap index [dict keys $branch] {dict get $branch $index max}]]
 set branch_min [tcl::mathfunc::min {*}[lmap index [dict keys $branch] {dict get $branch $index min}]]
 puts [format "ring_delay: %s scan_en branch, max %.1f ps, min %.1f ps" $corner $branch_max $branch_min]
+foreach index [dict keys $branch] {
+  set delay [dict get $branch $index $check_kind]
+  if {[outside_budget $delay $budget_scan_en]} {
+    lappend misses [list u_tile_$index/scan_en in $delay]
+  }
+}
+
+# report the ports outside the tile's budget
+if {[info exists ::env(RING_REPORT)] && $::env(RING_REPORT) ne ""} {
+  set stream [open $::env(RING_REPORT) w]
+  puts $stream "# ports outside the tile's budget at $corner ($parasitics), written by flow/vrs_top/ring_delay.tcl"
+  foreach miss [lsort -real -index 2 -decreasing $misses] {
+    puts $stream [format "%s %s %.1f" {*}$miss]
+  }
+  close $stream
+}
+if {[llength $misses]} {
+  set sorted [lsort -real -index 2 [expr {$check_kind eq "max" ? "-decreasing" : "-increasing"}] $misses]
+  puts [format "ring_delay: %s %d ports outside the tile's budget, such as %s" $corner [llength $misses] \
+    [join [lmap miss [lrange $sorted 0 9] {format "%s %.1f ps" [lindex $miss 0] [lindex $miss 2]}] ", "]]
+  error "ring_delay: $corner, [llength $misses] ports outside the tile's budget"
+}
+puts "ring_delay: $corner, every edge port and scan_en branch within the tile's budget"
+
