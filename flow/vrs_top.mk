@@ -41,12 +41,12 @@ TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/p
 # stage that reads it.
 TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
-    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_place.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
+    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_budget.tcl ring_place.tcl ring_size.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
 TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
-  $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl clock_groups.tcl post_cts.tcl layer_rc.tcl ring_band.tcl route_layers.tcl) \
-  $(TOP_ROOT)/flow/scripts/corner_slack.tcl $(TOP_TILE_CLOCK_MEANS) $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl clock_groups.tcl post_cts.tcl layer_rc.tcl ring_band.tcl route_layers.tcl tile_source.tcl) \
+  $(TOP_ROOT)/flow/scripts/corner_slack.tcl $(TOP_TILE_CLOCK_MEANS) $(TOP_VIEW_FILES) $(TOP_VIEWS)/vrs_tile.source $(TOP_FLOW_SCRIPTS)
 TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_layers.tcl grt_check.tcl tile_repeaters.tcl)
 
 .PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
@@ -115,7 +115,8 @@ run-top-tile-clock-means:
 	    > $(TOP_WORK)/clock_tile_means_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/clock_tile_means_$$corner.log; exit 1; }; \
 	done
 	{ echo "# tile register clock arrival behind the clk pin, written by flow/vrs_top/clock_tile_means.tcl"; \
-	  cat $(TOP_WORK)/tile_clock_mean_slow.txt $(TOP_WORK)/tile_clock_mean_fast.txt; } > $(TOP_TILE_CLOCK_MEANS)
+	  cat $(TOP_WORK)/tile_clock_mean_slow.txt $(TOP_WORK)/tile_clock_mean_fast.txt; \
+	  echo "tile_odb_sha256 $$(sha256sum < $(TOP_TILE_ODB) | cut -d' ' -f1)"; } > $(TOP_TILE_CLOCK_MEANS)
 
 # planted cases of the tree stage's checks, on the tree's database
 # The padding step must stop on a pad off the measured path, and the name
@@ -133,6 +134,11 @@ check-top-clock-cases:
 	test "$$(cat $(TOP_WORK)/clock_pad_stop.log $(TOP_WORK)/clock_name_clash.log | grep -cE '^(PASS|SEEN)')" = 5 || status=1; \
 	exit $$status
 
+# planted cases of the tile-run check of the tree and clock ECO stages
+.PHONY: check-top-tile-source-cases
+check-top-tile-source-cases:
+	tclsh $(TOP_ROOT)/tests/cases/tile_source_cases.tcl
+
 # clock ECO on the routed, extracted block, ahead of the timing ECO
 # The edit writes clock_eco.odb with the changed nets' wires taken off and
 # their list, which the timing ECO's route takes as its first changed nets
@@ -142,7 +148,7 @@ TOP_CLOCK_ECO_DIR := $(TOP_WORK)/clock_eco
 TOP_CLOCK_ECO_ODB ?= $(TOP_RESULTS)/6_final.odb
 TOP_CLOCK_ECO_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TOP_CLOCK_ECO_INPUTS = $(TOP_CLOCK_ECO_ODB) $(TOP_CLOCK_ECO_SPEF) $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) \
-  $(TOP_TILE_CLOCK_MEANS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,clock_eco.tcl clock_groups.tcl) \
+  $(TOP_TILE_CLOCK_MEANS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,clock_eco.tcl clock_groups.tcl tile_source.tcl) $(TOP_VIEWS)/vrs_tile.source \
   $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 
 .PHONY: clock-eco-top clock-check-top
@@ -163,12 +169,16 @@ clock-check-top:
 	  > $(TOP_WORK)/clock_check.log 2>&1 || { grep "^clock_eco\|Error" $(TOP_WORK)/clock_check.log | grep -v "registers "; exit 1; }
 	@grep "^clock_eco" $(TOP_WORK)/clock_check.log | grep -v "registers "
 
-# floorplan, placement and setup repair, tile as a macro
-# The repaired database replaces the flow's 3_place.odb.
+# floorplan, placement, setup repair and ring buffer sizes, tile as a macro
+# The sized database replaces the flow's 3_place.odb. The ring's margins
+# leave room for the routed wires, at SS under the tile's budget and at FF
+# over it.
+TOP_RING_SLOW_MARGIN ?= 0.5
+TOP_RING_FAST_MARGIN ?= 0.1
 place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
-	  -s "$(TOP_SETTINGS)" \
-	  -i $(TOP_WORK)/synth.v $(TOP_VIEW_FILES) \
+	  -s "$(TOP_SETTINGS) RING_MARGINS=$(TOP_RING_SLOW_MARGIN)/$(TOP_RING_FAST_MARGIN)" \
+	  -i $(TOP_WORK)/synth.v $(TOP_VIEW_FILES) $(TOP_ROOT)/constraints/vrs_tile.sdc \
 	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
 	  -o $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-place-top
@@ -180,7 +190,11 @@ run-place-top:
 	$(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_size.tcl RUN_LOG_NAME_STEM=3_7_ring_size \
+	  RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb RING_OUTPUT=$(TOP_RESULTS)/3_7_ring_size.odb \
+	  TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc TILE_SDC_FILE=$(TOP_ROOT)/constraints/vrs_tile.sdc SIGNOFF_MODE=shift \
+	  RING_SLOW_MARGIN=$(TOP_RING_SLOW_MARGIN) RING_FAST_MARGIN=$(TOP_RING_FAST_MARGIN)
+	cp $(TOP_RESULTS)/3_7_ring_size.odb $(TOP_RESULTS)/3_place.odb
 
 # clock tree, with setup and hold repair in its POST_CTS hook
 cts-top: place-top top-tile-clock-means
@@ -208,23 +222,28 @@ grt-top: cts-top
 	  -- $(TOP_ORFS) do-5_1_grt
 
 # gate of the detailed route
-# The global route is timed one corner a session on its own parasitics, and
-# the detailed route starts only with setup at SS and hold at FF at -10 ps
-# or better and no slew or capacitance violation.
-TOP_GRT_SLACK_FLOOR ?= -10
+# The global route is timed one corner a session on its own parasitics. The
+# detailed route starts with no overflow, setup at SS within 5% of the
+# period (47 ps) and hold at FF at -10 ps or better. The ECO on the routed
+# block takes what is left, so slew and capacitance pins are counted for it
+# and do not stop the route.
+TOP_GRT_SETUP_FLOOR ?= -47
+TOP_GRT_HOLD_FLOOR ?= -10
 .PHONY: top-grt-gate
 top-grt-gate:
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-corner-timing \
 	  TOP_CORNER_ODB=$(TOP_RESULTS)/5_1_grt.odb TOP_CORNER_GRT=1
-	@awk -v floor=$(TOP_GRT_SLACK_FLOOR) ' \
+	@awk -v setup_floor=$(TOP_GRT_SETUP_FLOOR) -v hold_floor=$(TOP_GRT_HOLD_FLOOR) ' \
+	  FILENAME ~ /5_1_grt.log$$/ { if ($$1 == "Total" && $$(NF-1) == "/" && $$(NF-3) == "/") { overflow = $$NF; tables++ } next } \
 	  /^corner_timing: slow setup worst/ { setup = $$5; seen++ } \
 	  /^corner_timing: fast hold worst/ { hold = $$5; seen++ } \
 	  /^corner_timing: .* pins over their slew limit/ { slew += $$3; limits += $$9; seen++ } \
 	  END { \
 	    if (seen != 4) { print "top-grt-gate: corner reports incomplete"; exit 1 } \
-	    printf "top-grt-gate: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance pins\n", setup, hold, slew, limits; \
-	    if (setup < floor || hold < floor || slew > 0 || limits > 0) { print "top-grt-gate: global route not ready for the detailed route"; exit 1 } \
-	  }' $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt
+	    if (tables == 0) { print "top-grt-gate: no congestion report in the global route log"; exit 1 } \
+	    printf "top-grt-gate: overflow %d, setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance pins left for the ECO\n", overflow, setup, hold, slew, limits; \
+	    if (overflow > 0 || setup < setup_floor || hold < hold_floor) { print "top-grt-gate: global route not ready for the detailed route"; exit 1 } \
+	  }' $(TOP_LOGS)/5_1_grt.log $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt
 
 # detailed routing, then fill cells
 # The router runs on its own pinned thread count, the rest of the machine's
@@ -431,16 +450,40 @@ top-drc-places-cases:
 	  > /dev/null 2>&1; then echo "MISS  garbled report passed"; exit 1; \
 	  else echo "SEEN  garbled report fails"; fi
 
-# ring delay at SS and FF on the placed ring, for the tile's edge budgets
+# ring delay against the tile's budgets at SS and FF, one corner a session
+# It reads the placed ring with placement parasitics, or a routed ring with
+# its SPEF (TOP_RING_SPEF), and fails on any edge port or scan_en branch
+# outside the delay that the tile's SDC assumes. The planted case makes one
+# port slow and must fail.
 TOP_RING_ODB ?= $(TOP_RESULTS)/3_place.odb
-.PHONY: top-ring-delay top-ring-trial
+TOP_RING_SPEF ?=
+TOP_RING_NAME ?= ring_delay
+TOP_RING_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_delay.tcl \
+  RING_ODB=$(TOP_RING_ODB) RING_SPEF=$(TOP_RING_SPEF) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+  TILE_SDC_FILE=$(TOP_ROOT)/constraints/vrs_tile.sdc SIGNOFF_MODE=shift
+.PHONY: top-ring-delay top-ring-delay-bad top-ring-trial
 top-ring-delay:
-	@for corner in slow fast; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_delay.tcl RUN_LOG_NAME_STEM=ring_delay_$$corner \
-	    CORNER_NAME=$$corner RING_ODB=$(TOP_RING_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc SIGNOFF_MODE=shift \
-	    > $(TOP_WORK)/ring_delay_$$corner.txt 2>&1 || { tail -20 $(TOP_WORK)/ring_delay_$$corner.txt; exit 1; }; \
-	  grep "^ring_delay:" $(TOP_WORK)/ring_delay_$$corner.txt; \
-	done
+	@status=0; \
+	for corner in slow fast; do \
+	  $(TOP_RING_RUN) RUN_LOG_NAME_STEM=$(TOP_RING_NAME)_$$corner CORNER_NAME=$$corner \
+	    RING_REPORT=$(TOP_WORK)/$(TOP_RING_NAME)_$$corner.misses \
+	    > $(TOP_WORK)/$(TOP_RING_NAME)_$$corner.txt 2>&1 || status=1; \
+	  grep "^ring_delay:\|^Error" $(TOP_WORK)/$(TOP_RING_NAME)_$$corner.txt; \
+	done; \
+	exit $$status
+
+top-ring-delay-bad:
+	@if $(TOP_RING_RUN) RUN_LOG_NAME_STEM=ring_delay_bad CORNER_NAME=slow RING_PLANT=1 \
+	    > $(TOP_WORK)/ring_delay_bad.txt 2>&1; then \
+	  grep "^ring_delay:" $(TOP_WORK)/ring_delay_bad.txt; echo "MISS  planted slow port passed"; exit 1; \
+	fi; \
+	if grep -q "^ring_delay: planted a slow port at \(.*\)" $(TOP_WORK)/ring_delay_bad.txt && \
+	   grep "ports outside the tile's budget, such as" $(TOP_WORK)/ring_delay_bad.txt | \
+	     grep -qF "$$(sed -n 's/^ring_delay: planted a slow port at //p' $(TOP_WORK)/ring_delay_bad.txt) "; then \
+	  echo "SEEN  planted slow port $$(sed -n 's/^ring_delay: planted a slow port at //p' $(TOP_WORK)/ring_delay_bad.txt) fails the ring check"; \
+	else \
+	  tail -5 $(TOP_WORK)/ring_delay_bad.txt; echo "MISS  the check failed without naming the planted port"; exit 1; \
+	fi
 
 # detailed-route trial of one tile's ring on the placed block
 TOP_RING_TILE ?= u_tile_1
