@@ -47,7 +47,7 @@ TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
   $(addprefix $(TOP_ROOT)/flow/vrs_top/,cts.tcl clock_balance.tcl clock_groups.tcl post_cts.tcl layer_rc.tcl ring_band.tcl route_layers.tcl tile_source.tcl) \
   $(TOP_ROOT)/flow/scripts/corner_slack.tcl $(TOP_TILE_CLOCK_MEANS) $(TOP_VIEW_FILES) $(TOP_VIEWS)/vrs_tile.source $(TOP_FLOW_SCRIPTS)
-TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_layers.tcl grt_check.tcl tile_repeaters.tcl)
+TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(addprefix $(TOP_ROOT)/flow/vrs_top/,route_layers.tcl grt_layers.tcl grt_check.tcl scan_en_feed.tcl tile_repeaters.tcl)
 
 .PHONY: synth-top ci-top-synth top-views place-top cts-top route-top final-top top-timing early-ir \
   check-top-floorplan check-top-floorplan-bad top-grt top-feed-points top-tile-power \
