@@ -26,9 +26,6 @@ proc legalize_repair {stage} {
   puts "grt_check: after $stage, $moved cells moved off the tiles and out of the ring"
 }
 
-# feed the scan_en ring branches
-source [file join [file dirname [info script]] scan_en_feed.tcl]
-
 # repair slew and capacitance on the global route's parasitics
 # Routed slews came out up to 1.4 times the global route's estimate on the
 # crossbar's outputs into the bank queues (run s4: 334 pins over the limit

@@ -11,6 +11,8 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "grt_layers: clock nets on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
+# feed the scan_en ring branches
+source [file join [file dirname [info script]] scan_en_feed.tcl]
 
 # fence the ring under the tiles for this stage
 # The legalizer takes a new buffer to the nearest free site, and beside the

@@ -10,9 +10,14 @@
 # read 190 ps at the repeaters and 100 ps at the feeds. The feed's net runs
 # from the band to the channel's foot, which is neither ring nor band, so
 # it joins no ring to the band. The feeds keep the ring branch's
-# do-not-touch.
+# do-not-touch. The route stage inserts them ahead of its global route, so
+# that the router takes their nets with all others.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+if {[$block findInst scan_en_south_feed] ne "NULL"} {
+  puts "scan_en_feed: the feeds are in place already"
+  return
+}
 set split [$block findNet scan_en_split]
 if {$split eq "NULL"} {
   error "scan_en_feed: no net scan_en_split"
@@ -23,7 +28,6 @@ set tile_1 [[$block findInst u_tile_1] getBBox]
 set tile_4 [[$block findInst u_tile_4] getBBox]
 set feed_x [expr {([$tile_0 xMax] + [$tile_1 xMin] - [$feed_master getWidth]) / 4}]
 set feeds {}
-global_route -start_incremental
 
 # strengthen the port buffer that drives the split
 foreach iterm [$split getITerms] {
@@ -61,9 +65,8 @@ foreach side {south north} y [list [expr {[$tile_0 yMax] + $units}] [expr {[$til
 }
 global_connect
 
-# legalize the feeds in the channel and route their nets
+# legalize the feeds
 detailed_placement -max_displacement {10 10}
-global_route -end_incremental
 foreach feed $feeds {
   $feed setPlacementStatus FIRM
   $feed setDoNotTouch 1
