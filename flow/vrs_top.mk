@@ -254,8 +254,15 @@ route-top: grt-top
 	  -s "$(TOP_SETTINGS) ROUTE_CORES=$(TOP_ROUTE_CORES)" \
 	  -i $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_INPUTS) \
 	  -o $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  -- sh -c '$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-grt-gate && \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-route-top
+
+# The gate and the route are recipe lines of their own, because inside one
+# quoted shell command the quoted list of cells that TOP_ORFS passes split
+# into make targets, and ORFS then rebuilt synthesis.
+.PHONY: run-route-top
+run-route-top:
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-grt-gate
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # tile GDS for the merge, with its via cells renamed apart from the block's
 TOP_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -515,10 +522,11 @@ top-path-read:
 # Each round repairs slew, setup and SS hold in a session with the slow
 # corner alone, then hold at FF in one with the fast corner alone, the
 # tiles' inputs included, in mode func and then, where its check fails, in
-# mode shift. Each routes the nets it changed globally. The
-# changed nets are then routed in detail against the held wires of all
-# others (eco_route.tcl, step route), spliced back into the block and
-# extracted (step splice). Before the first round and after each, a check
+# mode shift. Each routes the nets it changed globally. The repaired block
+# is then routed in full and extracted (eco_route.tcl, step full), or its
+# changed nets are routed against the held wires of all others (step
+# route), spliced back into the block and extracted (step splice). Before
+# the first round and after each, a check
 # session at each corner in each sign-off mode counts the failing
 # endpoints. Rounds stop when all four read none, when a round changes no
 # net, or after TOP_ECO_ROUNDS. Slack that is still short does not stop the
@@ -541,6 +549,12 @@ TOP_ECO_PROTECT_MARGIN ?= 20
 TOP_ECO_ROUTE_ITERATIONS ?= 12
 TOP_ECO_ROUTE_RETRIES ?= 2
 TOP_ECO_RELEASE_MARGIN ?= 0
+# The changed nets' route against held wires did not converge on this block
+# (run q5), so the repaired block is routed in full by default, as the
+# route stage routes it, on the route stage's thread count. With
+# TOP_ECO_ROUTE_MODE = incremental the changed nets are routed first, and a
+# route that does not end clean falls back to the full route.
+TOP_ECO_ROUTE_MODE ?= full
 TOP_ECO_HOLD_REACH ?= 2
 TOP_ECO_FINAL ?= do-6_report do-gds
 TOP_ECO_VARIANT := eco
@@ -548,13 +562,14 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
-  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl ring_band.tcl route_layers.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl grt_layers.tcl ring_band.tcl route_layers.tcl) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl fastroute.tcl rcx_patterns.rules) \
   $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 TOP_ECO_SETTINGS = $(TOP_SETTINGS) ECO_THREADS=$(TOP_ECO_THREADS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
   ECO_SETUP_ITERATIONS=$(TOP_ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_PROTECT_MARGIN=$(TOP_ECO_PROTECT_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-  ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_RELEASE_MARGIN=$(TOP_ECO_RELEASE_MARGIN) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH) ECO_FINAL=$(TOP_ECO_FINAL)
+  ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_RELEASE_MARGIN=$(TOP_ECO_RELEASE_MARGIN) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH) ECO_FINAL=$(TOP_ECO_FINAL) \
+  ECO_ROUTE_MODE=$(TOP_ECO_ROUTE_MODE) ROUTE_CORES=$(TOP_ROUTE_CORES)
 TOP_ECO_OUTPUTS = $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc \
   $(TOP_ECO_RESULTS)/6_eco_slow.spef $(TOP_ECO_RESULTS)/6_eco_fast.spef \
   $(if $(TOP_ECO_FINAL),$(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.gds))
@@ -638,18 +653,33 @@ run-eco-top:
 	  $(TOP_ECO_ROUND); \
 	  if [ ! -s $(TOP_ECO_RESULTS)/6_eco_touched.txt ]; then \
 	    echo "eco-top: round $$round changed no net" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
-	  stem=6_eco_$${round}_route; echo "eco-top: round $$round, detailed route of the changed nets"; \
-	  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=route \
-	    ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
-	    ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.guide ECO_SCRATCH_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.guide \
-	    ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_route_drc.rpt > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
-	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
-	  stem=6_eco_$${round}_splice; echo "eco-top: round $$round, splice and extraction"; \
-	  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=splice \
-	    ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
-	    ECO_SPLICED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_spliced.def ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
-	    ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
-	    > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	  routed=full; \
+	  if [ "$(TOP_ECO_ROUTE_MODE)" = incremental ]; then \
+	    stem=6_eco_$${round}_route; echo "eco-top: round $$round, detailed route of the changed nets"; \
+	    if $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=route \
+	      ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
+	      ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.guide ECO_SCRATCH_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.guide \
+	      ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_route_drc.rpt > /dev/null 2>&1; then routed=incremental; \
+	    else echo "eco-top: round $$round, the changed nets' route did not end clean, the full route follows"; fi; \
+	    grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
+	  fi; \
+	  if [ $$routed = incremental ]; then \
+	    stem=6_eco_$${round}_splice; echo "eco-top: round $$round, splice and extraction"; \
+	    $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=splice \
+	      ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
+	      ECO_SPLICED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_spliced.def ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
+	      ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
+	      > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	  else \
+	    stem=6_eco_$${round}_full; echo "eco-top: round $$round, full route and extraction"; \
+	    $(TOP_ECO_SESSION) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=full \
+	      ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
+	      ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_full.guide ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full_drc.rpt \
+	      ECO_CONGESTION_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full.congestion.rpt \
+	      ECO_SPLICED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_spliced.def ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
+	      ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
+	      > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	  fi; \
 	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
 	  input=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb; \
 	  spef_slow=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef; spef_fast=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef; \

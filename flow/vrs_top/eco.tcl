@@ -26,7 +26,7 @@ if {$::eco_corner eq "slow"} {
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 
-  # repair hold at SS, away from the ports that meet their tile pins
+  # repair hold at SS, away from the ports that meet their tile pins or ring buffers
   set port_nets [eco_port_nets]
   if {[llength $port_nets]} {
     set_dont_touch $port_nets
@@ -70,7 +70,7 @@ if {$::eco_corner eq "fast"} {
   set nets [lsort -unique $nets]
   puts "eco: fast [llength $nets] nets of setup-critical endpoints kept from hold repair"
   set port_nets [eco_port_nets]
-  puts "eco: fast [llength $port_nets] ports that meet their tile pins kept from hold repair"
+  puts "eco: fast [llength $port_nets] ports that meet their tile pins or ring buffers kept from hold repair"
   set nets [concat $nets $port_nets]
   if {[llength $nets]} {
     set_dont_touch $nets

@@ -184,21 +184,24 @@ dict for {name value} $::eco_touched {
 }
 puts "eco: $::eco_corner corner, [file tail $::env(ECO_INPUT)] with [file tail $::env(ECO_SPEF)], $estimated changed nets estimated"
 
-# ports that meet their tile pins
+# ports that meet their tile pins or ring buffers
 # Each such port reaches across the edge margin onto its pin, and no row
 # lies between them, so a hold buffer there lands in a channel up to 95 um
 # away. In the first ECO trial on run q5, 3,429 of them were placed so, and
 # global route of their nets did not converge. Hold repair leaves these
 # nets alone, and their misses are reported apart. With the port ring
-# every block port has its own buffer, and the list is empty.
+# every block port drives its own ring buffer, fixed at the floorplan, and
+# repair cannot buffer ahead of it (run s4's ECO stopped on RSZ-3009 at
+# exp_valid[4]), so those nets are left alone too and hold is repaired
+# behind the ring buffer.
 proc eco_port_nets {} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]]} continue
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]] || [$net isDoNotTouch]} continue
     set tiles_only 1
     foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
+      if {![[[$iterm getInst] getMaster] isBlock] && ![[$iterm getInst] isDoNotTouch]} {
         set tiles_only 0
       }
     }

@@ -1,10 +1,12 @@
 # Block ECO route and extraction
 
-# The route runs in two sessions on the repaired database's DEF. The first
-# (ECO_STEP route) makes every net that the round left alone a special net,
-# with its wires as special wires, and routes the changed nets against
-# them. The second (ECO_STEP splice) puts the routed nets back into the
-# repaired DEF, fills, checks and extracts.
+# Each session reads the repaired database's DEF. ECO_STEP full routes the
+# whole block again, then fills, checks and extracts. The incremental
+# route takes two sessions: the first (ECO_STEP route) makes every net that
+# the round left alone a special net, with its wires as special wires, and
+# routes the changed nets against them, and the second (ECO_STEP splice)
+# puts the routed nets back into the repaired DEF, fills, checks and
+# extracts.
 foreach name {ECO_STEP ECO_DEF ECO_TOUCHED ECO_ROUTED_DEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco_route: $name is not set"
@@ -16,7 +18,7 @@ foreach input [list $::env(ECO_DEF) $::env(ECO_TOUCHED)] {
   }
 }
 set step $::env(ECO_STEP)
-if {$step ni {route splice}} {
+if {$step ni {route splice full}} {
   error "eco_route: unknown step $step"
 }
 
@@ -358,6 +360,97 @@ foreach name {ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SPLICED_DEF} {
     error "eco_route: $name is not set"
   }
 }
+
+# Check the routed BLOCK, fill, connect, extract and write it.
+proc eco_finish {block} {
+  # Every net with two pins or more must have a wire, except the ports that
+  # meet their tile pins by overlap (run q5, without the port ring).
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} continue
+    if {[llength $iterms] == 1 && [llength $bterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      set pin [[lindex $iterms 0] getBBox]
+      set port [[lindex $bterms 0] getBBox]
+      if {[$port xMin] <= [$pin xMax] && [$port xMax] >= [$pin xMin]
+          && [$port yMin] <= [$pin yMax] && [$port yMax] >= [$pin yMin]} continue
+    }
+    lappend unrouted [$net getName]
+  }
+  if {[llength $unrouted]} {
+    error "eco_route: [llength $unrouted] nets without a wire, first [lindex $unrouted 0]"
+  }
+  set antennas [check_antennas]
+  puts "eco_route: $antennas antenna violations"
+  if {$antennas > 0} {
+    error "eco_route: the route leaves $antennas antenna violations"
+  }
+
+  # fill and connect
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  # extract as the flow's final report does
+  # The platform has one set of extraction rules, so the slow and the fast
+  # SPEF hold the same values. Each corner still has its own file, so that
+  # every reader names the corner it reads.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF_SLOW)
+  file copy -force $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
+  write_db $::env(ECO_OUTPUT)
+  puts "eco_route: wrote [file tail $::env(ECO_OUTPUT)], [file tail $::env(ECO_SPEF_SLOW)] and [file tail $::env(ECO_SPEF_FAST)]"
+}
+
+# route the repaired block in full
+# The changed nets' route against held wires did not converge on this
+# block (run q5: 217, 292 and 242 violations left in three tries of about
+# 70 minutes), while the route stage's full route ended with a handful.
+# This step takes every signal wire off the repaired DEF and routes it as
+# the route stage does: its layers and ring derating, a global route, and
+# the detailed route with the stage's arguments. Violations that remain are
+# counted and left to sign-off, as the route stage leaves them.
+if {$step eq "full"} {
+  foreach name {ECO_DRC_REPORT ECO_GUIDES} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "eco_route: $name is not set"
+    }
+  }
+  read_def $::env(ECO_DEF)
+  set block [ord::get_db_block]
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "eco_route: wires of $taken nets taken off for the full route"
+
+  # global route with the route stage's layers
+  # grt_layers.tcl also fences the ring under the tiles for the route
+  # stage's legalization, which this step does not run, so the fence goes.
+  source $::env(FASTROUTE_TCL)
+  source [file join [file dirname [info script]] grt_layers.tcl]
+  odb::dbGroup_destroy $::ring_group
+  odb::dbRegion_destroy $::ring_region
+  global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_CONGESTION_REPORT) -verbose
+  write_guides $::env(ECO_GUIDES)
+
+  # route in detail
+  if {[catch {detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
+    error "eco_route: detailed route stopped on $message, the router's lines above"
+  }
+  puts "eco_route: full route leaves [detailed_route_num_drvs] router violations ($::env(ECO_DRC_REPORT))"
+  eco_finish $block
+  exit
+}
+
 if {![file exists $::env(ECO_ROUTED_DEF)]} {
   error "eco_route: no input $::env(ECO_ROUTED_DEF)"
 }
@@ -458,46 +551,5 @@ if {$added_vias && ![llength $vias]} {
 }
 puts "eco_route: $replaced nets and $added_vias vias spliced into [file tail $::env(ECO_SPLICED_DEF)]"
 read_def $::env(ECO_SPLICED_DEF)
-set block [ord::get_db_block]
+eco_finish [ord::get_db_block]
 
-# check the route
-# Every net with two pins or more must have a wire, except the ports that
-# meet their tile pins by overlap (run q5, without the port ring).
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  if {[llength $iterms] + [llength $bterms] < 2} continue
-  if {[llength $iterms] == 1 && [llength $bterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-    set pin [[lindex $iterms 0] getBBox]
-    set port [[lindex $bterms 0] getBBox]
-    if {[$port xMin] <= [$pin xMax] && [$port xMax] >= [$pin xMin]
-        && [$port yMin] <= [$pin yMax] && [$port yMax] >= [$pin yMin]} continue
-  }
-  lappend unrouted [$net getName]
-}
-if {[llength $unrouted]} {
-  error "eco_route: [llength $unrouted] nets without a wire, first [lindex $unrouted 0]"
-}
-set antennas [check_antennas]
-puts "eco_route: $antennas antenna violations"
-if {$antennas > 0} {
-  error "eco_route: the route leaves $antennas antenna violations"
-}
-
-# fill and connect
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# extract as the flow's final report does
-# The platform has one set of extraction rules, so the slow and the fast
-# SPEF hold the same values. Each corner still has its own file, so that
-# every reader names the corner it reads.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF_SLOW)
-file copy -force $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
-write_db $::env(ECO_OUTPUT)
-puts "eco_route: wrote [file tail $::env(ECO_OUTPUT)], [file tail $::env(ECO_SPEF_SLOW)] and [file tail $::env(ECO_SPEF_FAST)]"
