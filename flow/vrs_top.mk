@@ -673,6 +673,7 @@ run-eco-top:
 	  else \
 	    stem=6_eco_$${round}_full; echo "eco-top: round $$round, full route and extraction"; \
 	    $(TOP_ECO_SESSION) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=full \
+	      ECO_REPAIRED_ODB=$$database \
 	      ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
 	      ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_full.guide ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full_drc.rpt \
 	      ECO_CONGESTION_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full.congestion.rpt \

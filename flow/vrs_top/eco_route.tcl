@@ -23,10 +23,13 @@ if {$step ni {route splice full}} {
 }
 
 # read the cells and the tile
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
+# The full route reads the repaired database itself, which holds them.
+if {$step ne "full"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
 }
 
 set file [open $::env(ECO_TOUCHED)]
@@ -413,13 +416,17 @@ proc eco_finish {block} {
 # the route stage does: its layers and ring derating, a global route, and
 # the detailed route with the stage's arguments. Violations that remain are
 # counted and left to sign-off, as the route stage leaves them.
+# The step reads the last repair session's database, not its DEF. A block
+# read from the DEF keeps its hierarchical names as flat names with the
+# divider in them, and the SPEF written from it did not read back onto the
+# database (run s4's ECO: 2,178 nets and pins not found).
 if {$step eq "full"} {
-  foreach name {ECO_DRC_REPORT ECO_GUIDES} {
+  foreach name {ECO_DRC_REPORT ECO_GUIDES ECO_REPAIRED_ODB} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "eco_route: $name is not set"
     }
   }
-  read_def $::env(ECO_DEF)
+  read_db $::env(ECO_REPAIRED_ODB)
   set block [ord::get_db_block]
   set taken 0
   foreach net [$block getNets] {
