@@ -46,6 +46,10 @@ report_worst_slack -min -digits 1
 # check that repair joined no ring to the band
 ring_band_check
 
+# check that no instance shares its name with a net
+source [file join [file dirname [info script]] clock_groups.tcl]
+check_distinct_names grt_check
+
 # take the ring fence off again
 foreach inst [$::ring_group getInsts] {
   $::ring_group removeInst $inst

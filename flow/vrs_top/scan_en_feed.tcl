@@ -9,7 +9,9 @@
 # port buffer is made stronger for the rest. On run s4's global route this
 # read 190 ps at the repeaters and 100 ps at the feeds. The feed's net runs
 # from the band to the channel's foot, which is neither ring nor band, so
-# it joins no ring to the band. The feeds keep the ring branch's
+# it joins no ring to the band. Each feed drives net scan_en_SIDE_branch,
+# named apart from the buffer (in run u1 the two shared their names, and the
+# parasitics reader lost the feed's pins). The feeds keep the ring branch's
 # do-not-touch. The route stage inserts them ahead of its global route, so
 # that the router takes their nets with all others.
 set block [ord::get_db_block]
@@ -52,7 +54,7 @@ foreach side {south north} y [list [expr {[$tile_0 yMax] + $units}] [expr {[$til
   $repeater setDoNotTouch 0
   $split setDoNotTouch 0
   set feed [odb::dbInst_create $block $feed_master scan_en_${side}_feed]
-  set net [odb::dbNet_create $block scan_en_${side}_feed]
+  set net [odb::dbNet_create $block scan_en_${side}_branch]
   $input disconnect
   $input connect $net
   [$feed findITerm A] connect $split
