@@ -528,3 +528,75 @@ check passes run s4's tree and fails its planted clash; C24's port
 registers average 1.0 ps ahead of the FF mean and 2,850 input hold buffers
 remain (4,358 before); C25's tile passes shift timing on the branch's
 measured delay. The block's flat timing in shift has not run.
+
+Changes after the block's global route with the ring
+----------------------------------------------------
+
+Run "top s4" took the block with the ring and the ``scan_en`` split to a
+global route with no overflow, and run "tile r3" signed off. The gate
+before the detailed route then showed these faults between the two levels
+and in the flow's own bookkeeping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C26
+     - The block's tree was balanced on another tile run's register means.
+       Run s4 padded to tile r2's means (375.5 ps at SS, 220.7 ps at FF)
+       while its global route and repair read tile r3's views (363.9 and
+       216.7 ps), so the tiles' capture registers sat 11.6 ps earlier than
+       planned at SS and eleven ``dpw_ready`` inputs missed.
+     - high
+     - The views carry a record of the tile database they were written
+       from and of their own hashes, the means name their database, and
+       the tree stage and the clock ECO stop when the two differ. The
+       stage's stamp covers the record.
+     - ``make check-top-tile-source-cases`` (in CI); group insertions
+       against the tile's own means in the tree stage's log
+   * - C27
+     - Nothing compared the ring's delay with the tile's budget. Run s2
+       measured 44.5 and 45.4 ps at SS on the ring against the 38.2 and
+       39.1 ps in the tile's budgets, and run s4's placement read 104
+       ports over at SS and 9 under at FF.
+     - high
+     - A check of every edge port's ring delay (longest at SS, shortest at
+       FF, placed and routed) against the tile's budget; the placement
+       stage steps each ring buffer along a ladder of sizes and threshold
+       voltages until its port lies inside the window.
+     - ``make top-ring-delay`` on the placed and the routed block;
+       ``make top-ring-delay-bad`` on a planted slow port
+   * - C28
+     - The ECO's incremental detailed route did not converge on the block.
+       Run q5's ECO trial left 217, 292 and 242 violations in three tries
+       of about 70 minutes, so no repaired block was ever extracted.
+     - high
+     - When the incremental route does not end clean within its passes,
+       the repaired database is routed in full as the route stage does
+       (run q5's full route was clean after 14 passes).
+     - a routed block with no violation after each ECO round
+   * - C29
+     - Stage stamps were rewritten without their stages. The block's
+       stamps in the build cache were edited after two refactors and a
+       resumed repair, and the stamp of the tile's register means named
+       tile r3's database while the file held tile r2's means.
+     - medium
+     - ``make signoff`` from an empty build folder reproduces the final
+       figures before release.
+     - the release run's figures against the README
+
+Where these stand after run u1: C26's check passes on tile r3's views and
+means and ``make check-top-tile-source-cases`` fails on each planted
+mismatch; the tree's groups lie within 8 ps of the tiles at SS and 18 ps
+at FF on its global route, and the eleven ``dpw_ready`` misses are gone
+(global route +0.2 ps at SS). C27's check passes every edge port of run
+u1's placement at SS and FF and fails on its planted slow port, while the
+``scan_en`` branch to ``u_tile_5`` stays 1.3 ps under the tile's FF budget,
+which the tile's next run takes from the measured branch. C28's full route
+is the ECO stage's default. C29's ``make signoff`` from an empty build
+folder has not run.
