@@ -562,7 +562,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
-  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl grt_layers.tcl ring_band.tcl route_layers.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl grt_layers.tcl ring_band.tcl route_layers.tcl \
+    scan_en_feed.tcl tile_repeaters.tcl clock_groups.tcl) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl fastroute.tcl rcx_patterns.rules) \
   $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 TOP_ECO_SETTINGS = $(TOP_SETTINGS) ECO_THREADS=$(TOP_ECO_THREADS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \

@@ -382,6 +382,46 @@ produce the figure.
      - -
      - 111,754 (die)
      - block, third round
+   * - top s4 routed
+     - top
+     - detailed route of run s4's global route and extraction, outside the stage stamps; one corner a session
+     - -22.6
+     - -160
+     - -6.9
+     - 0
+     - 6 (router)
+     - 111,754 (die)
+     - block, fourth round
+   * - top s4 whole run
+     - top
+     - whole sign-off run on run s4 routed, SIGNOFF FAIL
+     - -34.8
+     - -292.3
+     - -5.9
+     - 0
+     - 9 (231 windows)
+     - 111,754 (die)
+     - block, fourth round
+   * - top u1 global route
+     - top
+     - ring sized at placement, tree on tile r3's means, global route with the scan_en feeds and its repair; one corner a session
+     - +0.2
+     - 0.0
+     - +1.8
+     - 0
+     - -
+     - 111,754 (die)
+     - block, fourth round
+   * - top u1 routed
+     - top
+     - detailed route and extraction; one corner a session
+     - -5.1
+     - -30.7
+     - -1.3
+     - 0
+     - 3 (router)
+     - 111,754 (die)
+     - block, fourth round
    * - tile r3
      - tile
      - whole sign-off run, SIGNOFF PASS

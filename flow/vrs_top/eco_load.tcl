@@ -1,5 +1,7 @@
 # Block ECO session setup
 
+source [file join [file dirname [info script]] tile_repeaters.tcl]
+
 # check the inputs
 foreach name {ECO_CORNER ECO_INPUT ECO_SPEF ECO_TOUCHED TOP_SDC_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -309,6 +311,12 @@ proc eco_legalize {cells} {
       lappend locked $inst
     }
   }
+
+  # move new cells out of the ring under the tiles
+  # The legalizer takes a new buffer to the nearest free site, which for a
+  # band net near a long die edge can be in the ring under a tile (run u1's
+  # ECO: two bank-7 arbiter nets joined the ring to the band).
+  puts "eco: [move_cells_out_of_ring] new cells moved out of the ring under the tiles"
   detailed_placement -max_displacement {40 80}
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -94,8 +94,8 @@ bench, mutant and coverage checks at both levels, the tile's flow through
 placement with its floorplan and scan-chain checks, the top's synthesis,
 `signoff run --early` on each level, the four-state reset check with its
 bad case, the virus run's count cases, and the idle run on two spine faults
-(a registered gate enable and a repeated bank word). It takes about 15
-minutes.
+(a registered gate enable and a repeated bank word), and the tree stage's
+tile-run check on its planted cases. It takes about 15 minutes.
 
 The RTL is frozen (see the plan, "RTL freeze"). A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -105,13 +105,15 @@ reason from a report, a review or a failing test.
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make synth-tile`, `make place-tile` | tile synthesis, floorplan and placement |
 | `make final-tile` | tile scan chains, clock tree, routing and GDS |
-| `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner |
+| `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner, with a record of the database they were written from |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
 | `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top's clock tree, global route with repair, detailed route (only once `top-grt-gate` passes), and final database with the tile's GDS merged |
-| `make top-grt-gate` | the top's global route timed one corner a session; fails below -10 ps at SS or FF or on any slew or capacitance pin |
+| `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow, on setup worse than -47 ps (5% of the period) at SS or on hold worse than -10 ps at FF, and counts slew and capacitance pins for the ECO |
 | `make cts-resume-top` | the top's tree repair again from the balanced tree that the tree stage keeps |
 | `make top-tile-clock-means`, `make check-top-clock-cases` | the tile's mean register arrival at SS and FF from its routed database, and the tree stage's checks on their planted cases |
+| `make check-top-tile-source-cases` | the tree stage's check that the tile's means and views come from one tile database, on its planted mismatches |
 | `make clock-eco-top`, `make clock-check-top` | the clock ECO on the extracted top, and its shares and flat spread on any extracted database |
+| `make eco-top` | the timing ECO on the routed top in sign-off's modes and corners, routing the repaired block in full (`TOP_ECO_ROUTE_MODE=incremental` routes only the changed nets first) |
 | `make check-ring-band`, `check-ring-band-bad` | no net but the `scan_en` split joins a port ring to the band, and the check on a planted crossing net |
 | `make check-supply-top`, `check-supply-top-bad` | every supply pin connected, and the check on a planted open pin |
 | `make top-tile-gds` | the tile's GDS with its via cells renamed for the merge into the block |
@@ -120,7 +122,8 @@ reason from a report, a review or a failing test.
 | `make top-corner-timing` | the top's timing one corner a session, with the tiles' own views |
 | `make top-drc-places`, `top-drc-places-cases` | the router's violations sorted by floorplan place, and the sorter on its two cases |
 | `make four-state` | four-state reset check and its bad case |
-| `make top-ring-delay`, `top-ring-trial` | the port ring's delay at SS and FF, and a detailed-route trial of one tile's ring nets |
+| `make top-ring-delay`, `top-ring-delay-bad` | every edge port's ring delay against the tile's budget, longest at SS and shortest at FF, on the placed block or a routed one (`TOP_RING_ODB`, `TOP_RING_SPEF`), and the check on a planted slow port |
+| `make top-ring-trial` | a detailed-route trial of one tile's ring nets |
 | `make check-scan-shift`, `check-slvt`, `check-gated` | own checks of the final netlists: scan shift through every chain, SLVT share, flops behind clock gates |
 | `make check-flat-timing`, `check-flat-skew`, `check-idle-power`, `check-ir-1p25` | own checks of the block: flat timing and skew in OpenSTA, idle against full-load power, IR at 1.25 times virus power |
 | `make check-scan-cases`, `check-block-cases`, `check-virus-cases` | the own checks on their bad inputs, each of which must fail; the virus run's window counts on four injected faults |
