@@ -312,12 +312,15 @@ proc eco_legalize {cells} {
     }
   }
 
-  # move new cells out of the ring under the tiles
-  # The legalizer takes a new buffer to the nearest free site, which for a
-  # band net near a long die edge can be in the ring under a tile (run u1's
-  # ECO: two bank-7 arbiter nets joined the ring to the band).
+  # keep new cells out of the ring under the tiles
+  # The legalizer takes a new buffer to the nearest free site, which beside
+  # the strip's full corners can be in the ring under a tile (run u1's ECO:
+  # two bank-7 arbiter nets joined the ring to the band). The ring is fenced
+  # while it runs, as in the route stage.
   puts "eco: [move_cells_out_of_ring] new cells moved out of the ring under the tiles"
+  lassign [fence_ring_under_tiles eco_ring_fence] region group boxes members
   detailed_placement -max_displacement {40 80}
+  unfence_ring $region $group
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

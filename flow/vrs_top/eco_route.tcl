@@ -456,8 +456,7 @@ if {$step eq "full"} {
   # stage's legalization, which this step does not run, so the fence goes.
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] grt_layers.tcl]
-  odb::dbGroup_destroy $::ring_group
-  odb::dbRegion_destroy $::ring_region
+  unfence_ring $::ring_region $::ring_group
   global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_CONGESTION_REPORT) -verbose
   write_guides $::env(ECO_GUIDES)
 

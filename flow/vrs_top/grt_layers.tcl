@@ -20,39 +20,9 @@ source [file join [file dirname [info script]] scan_en_feed.tcl]
 # the strip (run s4: 28 bank_count nets of banks 6 and 7). An exclusive
 # region over the ring under each tile, holding the cells already there,
 # keeps this stage's new cells out; grt_check.tcl takes it off again.
+source [file join [file dirname [info script]] tile_repeaters.tcl]
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < [$die yMax] / 2} {
-    lappend boxes [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
-  } else {
-    lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
-  }
-}
-set ::ring_region [odb::dbRegion_create $block ring_under_tiles]
-$::ring_region setRegionType EXCLUSIVE
-foreach box $boxes {
-  odb::dbBox_create $::ring_region {*}$box
-}
-set ::ring_group [odb::dbGroup_create $::ring_region ring_under_tiles]
-set members 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-  set inst_box [$inst getBBox]
-  set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
-  set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
-  foreach box $boxes {
-    lassign $box x_low y_low x_high y_high
-    if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
-      $::ring_group addInst $inst
-      incr members
-      break
-    }
-  }
-}
+lassign [fence_ring_under_tiles ring_under_tiles] ::ring_region ::ring_group boxes members
 puts "grt_layers: ring fence over [llength $boxes] rings under the tiles, $members cells in it"
 
 # keep band nets out of the ring's horizontal tracks

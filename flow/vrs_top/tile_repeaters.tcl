@@ -80,3 +80,53 @@ proc move_cells_out_of_ring {} {
   }
   return $moved
 }
+
+# Fence the ring under each tile with an exclusive region that holds the
+# cells already there, so that a legalizer keeps new cells out. Returns the
+# region, its group, the fenced boxes in database units and the count of
+# cells in it.
+proc fence_ring_under_tiles {name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$die yMax] / 2} {
+      lappend boxes [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    } else {
+      lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set inst_box [$inst getBBox]
+    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+    set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  return [list $region $group $boxes $members]
+}
+
+# Take a fence from fence_ring_under_tiles off again.
+proc unfence_ring {region group} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
