@@ -400,11 +400,14 @@ proc eco_finish {block} {
   # The platform has one set of extraction rules, so the slow and the fast
   # SPEF hold the same values. Each corner still has its own file, so that
   # every reader names the corner it reads.
+  # The database is written ahead of the extraction, which rewrites the
+  # wires it reads (a database written after it lost more than half of its
+  # wire data and read 56,034 violations in sign-off's routing check).
+  write_db $::env(ECO_OUTPUT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF_SLOW)
   file copy -force $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
-  write_db $::env(ECO_OUTPUT)
   puts "eco_route: wrote [file tail $::env(ECO_OUTPUT)], [file tail $::env(ECO_SPEF_SLOW)] and [file tail $::env(ECO_SPEF_FAST)]"
 }
 
