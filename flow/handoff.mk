@@ -62,7 +62,9 @@ tile-signoff-inputs:
 	$(MAKE) --no-print-directory eco-tile report-tile views-tile image-tile
 
 top-signoff-inputs:
-	$(MAKE) --no-print-directory final-top top-typical-view top-routed-image
+	$(MAKE) --no-print-directory final-top top-typical-view
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory top-routed-image
 
 signoff:
 	scripts/signoff_all.sh

@@ -297,16 +297,18 @@ top-image: place-top
 	@echo "top-image: wrote doc/images/vrs_top_placed.png ($$(stat -c %s $(TOP_ROOT)/doc/images/vrs_top_placed.png) bytes)"
 
 # picture of the routed block for the documents
-top-routed-image: final-top
+# The picture is of the timing ECO's final database, the block as signed.
+TOP_IMAGE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+top-routed-image:
 	@$(TOP_STAGE) top-routed-image $(TOP_STAMPS)/routed_image \
 	  -s "$(TOP_SETTINGS)" \
-	  -i $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/vrs_top/routed_image.tcl \
+	  -i $(TOP_IMAGE_ODB) $(TOP_ROOT)/flow/vrs_top/routed_image.tcl \
 	  -o $(TOP_ROOT)/doc/images/vrs_top_routed.png \
 	  -- $(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-top-routed-image
 
 .PHONY: run-top-routed-image
 run-top-routed-image:
-	env IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_RAW=$(TOP_WORK)/vrs_top_routed_raw.png QT_QPA_PLATFORM=offscreen \
+	env IMAGE_ODB=$(TOP_IMAGE_ODB) IMAGE_RAW=$(TOP_WORK)/vrs_top_routed_raw.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads 1 $(TOP_ROOT)/flow/vrs_top/routed_image.tcl
 	convert $(TOP_WORK)/vrs_top_routed_raw.png -resize 1400x -colors 64 $(TOP_ROOT)/doc/images/vrs_top_routed.png
 	@size=$$(stat -c %s $(TOP_ROOT)/doc/images/vrs_top_routed.png); \
@@ -555,6 +557,13 @@ TOP_ECO_RELEASE_MARGIN ?= 0
 # TOP_ECO_ROUTE_MODE = incremental the changed nets are routed first, and a
 # route that does not end clean falls back to the full route.
 TOP_ECO_ROUTE_MODE ?= full
+# Repairs run in mode func alone. The stage's own shift session at FF reads
+# hold misses into the tiles' ports that sign-off's shift timing does not
+# (run u1: 1,197 against none), and its repair put hold buffers on 1,663
+# ring nets, which the legalizer, fenced out of the ring, took into the
+# band. Sign-off's shift misses at FF were the func ones. Both modes are
+# still checked.
+TOP_ECO_REPAIR_MODES ?= func
 TOP_ECO_HOLD_REACH ?= 2
 TOP_ECO_FINAL ?= do-6_report do-gds
 TOP_ECO_VARIANT := eco
@@ -570,7 +579,7 @@ TOP_ECO_SETTINGS = $(TOP_SETTINGS) ECO_THREADS=$(TOP_ECO_THREADS) ECO_ROUNDS=$(T
   ECO_SETUP_ITERATIONS=$(TOP_ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_PROTECT_MARGIN=$(TOP_ECO_PROTECT_MARGIN) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
   ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_RELEASE_MARGIN=$(TOP_ECO_RELEASE_MARGIN) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH) ECO_FINAL=$(TOP_ECO_FINAL) \
-  ECO_ROUTE_MODE=$(TOP_ECO_ROUTE_MODE) ROUTE_CORES=$(TOP_ROUTE_CORES)
+  ECO_ROUTE_MODE=$(TOP_ECO_ROUTE_MODE) ROUTE_CORES=$(TOP_ROUTE_CORES) ECO_REPAIR_MODES=$(TOP_ECO_REPAIR_MODES)
 TOP_ECO_OUTPUTS = $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc \
   $(TOP_ECO_RESULTS)/6_eco_slow.spef $(TOP_ECO_RESULTS)/6_eco_fast.spef \
   $(if $(TOP_ECO_FINAL),$(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.gds))
@@ -623,7 +632,7 @@ TOP_ECO_CHECK = \
 # before it, and each writes the DEF and guides that the route reads.
 TOP_ECO_ROUND = \
   database=$$input; \
-  for mode in func shift; do \
+  for mode in $(TOP_ECO_REPAIR_MODES); do \
     for corner in slow fast; do \
       if [ "$$mode$$corner" != funcslow ] && [ "$$(eval echo \$$failing_$${mode}_$$corner)" = 0 ]; then continue; fi; \
       stem=6_eco_$${round}_$${mode}_$$corner; spef=$$(eval echo \$$spef_$$corner); \

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/vrs_top/synth.v"
-odb = "build/vrs_top/results/asap7/vrs_top/base/6_final.odb"
-gds = "build/vrs_top/results/asap7/vrs_top/base/6_final.gds"
+odb = "build/vrs_top/results/asap7/vrs_top/eco/6_final.odb"
+gds = "build/vrs_top/results/asap7/vrs_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
