@@ -90,10 +90,13 @@ export DIE_AREA := $(call TOP_GEOMETRY,die)
 export CORE_AREA := $(call TOP_GEOMETRY,core)
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/tiles.tcl
-# The flow cuts rows only beside the tiles, so that the ring's rows reach
-# their outer edges. The band's halo is a placement blockage (tiles.tcl).
+# The flow cuts rows beside the tiles and one row height above and below
+# them. A row on the tile's edge puts its rail on that edge, where no via
+# stack can land without overlapping the tile, and the rail touched the
+# tile's M2 obstruction (run s4: VSS 103 mV at the ring's west end and 8
+# shorts). The band's halo is a placement blockage (tiles.tcl).
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.27
 export TOP_TILE_HALO_X = $(MACRO_ROWS_HALO_X)
 export TOP_TILE_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
