@@ -23,6 +23,10 @@ if {[info exists ::env(RING_SPEF)] && $::env(RING_SPEF) ne ""} {
 }
 puts "ring_delay: $corner, $::env(RING_ODB), $parasitics"
 
+# time the block once, because the arrival property of a pin whose graph is
+# not built yet crashed the session after read_spef
+report_worst_slack -max -digits 1
+
 # read the tile's budgets
 source [file join [file dirname [info script]] ring_budget.tcl]
 set tile_ring [read_ring_budgets $::env(TILE_SDC_FILE)]
