@@ -49,8 +49,8 @@ proc read_tile_spread {path} {
 }
 
 # Estimate clock wires at M6 (horizontal) and M7 (vertical) for every
-# scene, at half the layer's resistance for the double width and at the
-# layer's capacitance.
+# scene, at the layer's capacitance and its resistance, halved on M7 for the
+# rule's double width.
 proc set_clock_pair_rc {prefix} {
   set_wire_rc -clock -layers {M6 M7}
   foreach scene [sta::scenes] {
@@ -58,7 +58,8 @@ proc set_clock_pair_rc {prefix} {
     foreach layer {M6 M7} {
       set tech_layer [[ord::get_db_tech] findLayer $layer]
       set per_micron [sta::distance_ui_sta 1.0]
-      lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / 2}]] \
+      set width_factor [expr {$layer eq "M7" ? 2 : 1}]
+      lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / $width_factor}]] \
         [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * $per_micron}]]
     }
     lassign $values h_resistance h_capacitance v_resistance v_capacitance

@@ -3,9 +3,11 @@
 # clock layers and rule
 # Every clock net above the leaves (trunk, branches, taps, the nets down to
 # the clock gates and the upper levels of the builder's trees) is routed on
-# M6 and M7 at double width and spacing. They have the lowest resistance of
-# the block's routing layers (11.9 and 12.5 ohm/um, against 19 and 20 on M5
-# and M4). The trunk and the branches run along the band, outside the tiles,
+# M6 and M7 at double spacing, and on M7 at double width. They have the
+# lowest resistance of the block's routing layers (11.9 and 12.5 ohm/um,
+# against 19 and 20 on M5 and M4). M6 keeps its own width, because a
+# double-width M6 jog is an even multiple of the minimum width (M6.W.3) and
+# bends (M6.AUX.3): 9 markers and 6 router violations in run s4. The trunk and the branches run along the band, outside the tiles,
 # which own M1 to M6 inside their outline, and over the band and the strip
 # M7 keeps only every fourth strap pair. The global router applies
 # its clock range to exactly these nets, and the range is kept in the
@@ -13,13 +15,13 @@
 # layers, because about 6,100 of their sinks sit in the strip's crowded
 # columns.
 set_routing_layers -clock M6-M7
-create_ndr -name clock_double -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+create_ndr -name clock_double -width {M6 *1 M7 *2} -spacing {M6 *2 M7 *2}
 
 # estimate clock wires on the pair
 # The platform's clock estimate is 51 ohm/um, an average of the lower
 # layers. The nets above the leaves are estimated at M6 (horizontal) and M7
-# (vertical) from the platform's layer RC, with half the resistance for the
-# double width. The capacitance stays at the layer's value. The extraction
+# (vertical) from the platform's layer RC, with half the resistance on M7
+# for the double width. The capacitance stays at the layer's value. The extraction
 # rules hold one width a layer, so the rule's real capacitance is known only
 # once the routed block is extracted, and the clock ECO trims what is left.
 source [file join [file dirname [info script]] clock_groups.tcl]

@@ -442,18 +442,6 @@ if {$step eq "full"} {
   }
   puts "eco_route: wires of $taken nets taken off for the full route"
 
-  # give the clock rule M6's own width
-  # At double width the clock nets' wrong-way M6 jogs are an even multiple
-  # of the minimum width (M6.W.3) and bend (M6.AUX.3, "Rect Only" in the
-  # router), 9 markers and 6 router violations in run s4's route, all on
-  # the rule's nets. The rule keeps its double spacing.
-  set m6 [[ord::get_db_tech] findLayer M6]
-  set clock_rule [$block findNonDefaultRule clock_double]
-  if {$clock_rule ne "NULL"} {
-    [$clock_rule getLayerRule $m6] setWidth [$m6 getWidth]
-    puts "eco_route: clock_double on M6 at the layer's width, [$m6 getWidth] nm"
-  }
-
   # global route with the route stage's layers
   # grt_layers.tcl also fences the ring under the tiles for the route
   # stage's legalization, which this step does not run, so the fence goes.
