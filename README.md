@@ -6,65 +6,58 @@ fine pixels against the depth cache, and writes the surviving fine quads to
 eight render-target banks. It is built as eight identical hardened tiles
 around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
-![Routed block: eight tiles in two mirrored rows (outlines), the spine band between them and the bank strip at the east end](doc/images/vrs_top_routed.png)
+![Routed block, run u1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
-**The block is not signed off.** The tile was rebuilt from its clock tree
-and its whole sign-off run gives `SIGNOFF PASS` (run "tile r3"), with its
-own register spread at 32.1 ps at SS and 23.9 ps at FF. The top now splits
-`scan_en` into a band branch and two ring branches, so that no net joins a
-port ring to the band across a tile, and its grid and GDS merge carry the
-fixes that a whole sign-off run on the last routed block (run q5, without
-the ring) asked for (record "Block, third round"). Run s4 of the top has
-its tree and a global route with no overflow, but on the global route's
-parasitics it misses setup at SS by 32.9 ps on the tiles' `dpw_ready`
-inputs (the spine by 5.9 ps) and leaves 12 slew pins, so the detailed
-route was not started. The top
-has no routed database with the ring and no whole sign-off run on one.
-Every open item stands in `signoff/pending`.
+**The block is not signed off.** The tile's whole sign-off run gives
+`SIGNOFF PASS` (run "tile r3"). The top is now routed in detail with its
+port ring: run u1 balances its tree on tile r3's own register means, sizes
+every ring buffer to the tile's port budget, and reads setup -5.1 ps at SS
+and hold -10.0 ps at FF once routed, before its timing ECO. Its whole
+sign-off run passes the netlist checks, equivalence, the RTL match,
+crossings, LVS, gate-level simulation and power, and fails on the VSS drop
+along the port ring's rails (the limit is 1.9% at the top), a few slew
+pins and the remaining slack (record "Block, fourth round"). Every open
+item stands in `signoff/pending`.
 
 ## Targets
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
 r3"), at SS and FF with extracted parasitics and propagated clocks.
-Top figures after the tree are from the flow's sessions with estimated
-parasitics unless a one-corner session is named. A dash means not measured
-yet.
+Top figures are from the whole sign-off run on run u1's routed database
+unless a stage is named. A dash means not measured yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
 | core clock at SS, top | slack 0 or more at 943 ps | -32.9 ps at global route, one corner a session (11 tile inputs; spine -5.9 ps), with the ring; routed only without the ring: -166.5 ps | top s4, top q5 |
-| hold at FF, top | 0 or more | +5.1 ps at global route, one corner a session, with the ring; routed only without the ring: sign-off's `slack` -33.0 ps | top s4, top q5 |
-| clock skew across tiles and spine | 100 ps | tile alone 32.1 ps at SS, 23.9 ps at FF; top groups after run s4's tree 725 to 757 ps at SS (estimate), flat skew not measured; the clock ECO on run q5's block (estimated, not routed) reached 103.9 ps at SS with tile r2's 98.0 ps spread | tile r3, top s4, top q5 |
+| hold at FF, top | 0 or more | -10.0 ps routed before the ECO (sign-off's `slack`, 32 `bank_ready` endpoints) | top u1 |
+| clock skew across tiles and spine | 100 ps | tile alone 32.1 ps at SS, 23.9 ps at FF; the tree's groups within 7.7 ps of the tiles at SS and 17.8 ps at FF on its global route; flat skew not measured (the flat check failed to read the top's parasitics) | tile r3, top u1 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
 | spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top s4 |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top u1 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
-| SLVT share | 25% of cells at most | tile 3.18%; block 2.22% on run q5's netlists (not measured with the rebuilt tile) | tile r2 ECO, top q5, own check |
-| flops behind clock gates | 90% at least | tile 99.73%; the top's own 95.70% on the synthesized netlist of the new spine RTL (measured before the launch register's hold was dropped, with the same flops and gates), block 99.18% (run q5's netlists) | tile r2 ECO, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%, fed at the block grid's vias; top VDD 1.529% (10.7 mV), VSS 1.353% (9.47 mV) on run q5, without the ring and before the M9 fingers | tile r3, top q5 (sign-off `ir`, --only run) |
-| static IR at 1.25 times virus power | 3% per rail | tile r2 with run q5's top: worst tile instance VDD 0.59%, VSS 0.58%; not measured with the ring | tile r2 ECO, top q5, own check |
+| SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u1 netlists, own check |
+| flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u1 netlists, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VDD passes, VSS 14.35% (100 mV on a port-ring rail, see the record) | tile r3, top u1 (sign-off `ir`) |
+| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.13% to 0.17% (tile and top drops added); spine VDD 1.32%, VSS 17.93% on the port ring | top u1, own check |
 | idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT) on the tile before its rebuild; block - | tile 6 ECO, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
-| detailed route, top | no violation | run q5 (no ring) 0 after 14 passes; run s4 global route with no overflow, not routed in detail | top q5, top s4 |
-| cells placed, block | about 232,000 | 345,627 after run r3's tree (eight tiles of 37,087 and the spine's 48,931 with its 10,079 port buffers) | tile r2 ECO, top r3 |
+| detailed route, top | no violation | 3 router violations (Rect Only on M6 at the `clk` port) | top u1 |
+| cells placed, block | about 232,000 | 338,134 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,606, port buffers and tree included) | top u1 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
 
 The spine is larger than first estimated because each stage of a word's
-path holds all 168 bits (see the plan, "Spine size"). The top's IR figures come from sign-off's
-`ir` check on the routed block of run "top q5", with the virus run's
-activity on the spine and each tile at the 6.074 mW of its own run, and the
-supplies fed at 16 points over each bump's pad. That database's timing is
-not closed, so these are not yet the figures after the last grid or clock
-change. The tile's idle figure comes from a gate-level
-simulation of the eight tile netlists, with the spine as RTL.
+path holds all 168 bits (see the plan, "Spine size"). The top's figures
+come from run u1's routed database before its timing ECO, with the tile's
+r3 views; its IR figures use the virus run's activity, with the supplies
+fed at points over each bump's pad.
 
 ## Repository
 
