@@ -49,6 +49,14 @@ check-ir-1p25:
 
 check-block: check-flat-timing check-flat-skew check-idle-power check-ir-1p25
 
+# IR drop maps of the block per rail from its sign-off run, drawn to the
+# top's share (1.9% at full red)
+.PHONY: top-ir-maps
+top-ir-maps:
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(BLOCK_TOP_IR)/$$rail.voltage.csv doc/images/vrs_top_ir_$$rail.png --rail $$rail || exit 1; \
+	done
+
 # stand-in top inputs from the placed block
 # A netlist and placement-estimated parasitics of the placed top, for
 # running the checks before the top's sign-off run exists, for example

@@ -119,6 +119,7 @@ reason from a report, a review or a failing test.
 | `make top-ring-trial` | a detailed-route trial of one tile's ring nets |
 | `make check-scan-shift`, `check-slvt`, `check-gated` | own checks of the final netlists: scan shift through every chain, SLVT share, flops behind clock gates |
 | `make check-flat-timing`, `check-flat-skew`, `check-idle-power`, `check-ir-1p25` | own checks of the block: flat timing and skew in OpenSTA, idle against full-load power, IR at 1.25 times virus power |
+| `make top-ir-maps` | IR drop maps of the block per rail from its sign-off run, drawn by `scripts/ir_map.py` into `doc/images` |
 | `make check-scan-cases`, `check-block-cases`, `check-virus-cases` | the own checks on their bad inputs, each of which must fail; the virus run's window counts on four injected faults |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and timing reports |
 | `make signoff` | every level from its sources to GDS, the `signoff` command on each, the own checks and the views, with each step's run time in `build/signoff/times.txt` |
