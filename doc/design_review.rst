@@ -598,5 +598,8 @@ at FF on its global route, and the eleven ``dpw_ready`` misses are gone
 u1's placement at SS and FF and fails on its planted slow port, while the
 ``scan_en`` branch to ``u_tile_5`` stays 1.3 ps under the tile's FF budget,
 which the tile's next run takes from the measured branch. C28's full route
-is the ECO stage's default. C29's ``make signoff`` from an empty build
-folder has not run.
+is the ECO stage's default: on run u1 it ended with no violation, but
+without the route stage's repair on its own global route it read setup
+-120.5 ps, so that repair is the next change and run u1's database stands
+without its ECO. C29's ``make signoff`` from an empty build folder has not
+run.

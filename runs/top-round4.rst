@@ -229,8 +229,8 @@ down to 3.5 million): its sign-off routing check read 56,034 violations
 writes its database before it extracts, and its full route takes every wire
 off and routes again, so the copy's wires do not reach the ECO's result.
 
-Whole sign-off run on run u1
-----------------------------
+Sign-off run on the rewritten copy
+----------------------------------
 
 On that copy, before the ECO, sign-off passes structure, equivalence, the
 RTL match, crossings, grid, parasitics, LVS, power, gate-level simulation,
@@ -327,4 +327,39 @@ round's result.
 Whole sign-off run on run u1
 ----------------------------
 
-(filled below)
+The round's result is run u1's routed database before its ECO. A copy of
+it with the two feed nets renamed and nothing else changed (its 8.0
+million wire entries kept) had the whole run, on twelve jobs with the
+machine to itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, design, structure, equivalence, RTL match,
+       crossings, grid, macros, bench, coverage, parasitics, corners,
+       gate-level simulation, power, LVS, mutants
+     - pass
+   * - slack
+     - setup -5.1 ps at SS (4 endpoints, launch words into bank 7's
+       queue), hold -10.0 ps at FF in both modes (32 endpoints,
+       ``bank_ready`` into the bank queues' read slots)
+   * - electrical
+     - 19 slew pins at SS, 10 at TT, 4 at FF (worst 530.8 ps at
+       ``wire16360/A``)
+   * - ir
+     - VDD passes (7.39 mV, 1.06%); VSS 14.35% (100.42 mV at the north
+       ring's tile-edge rail)
+   * - routing
+     - 3 "Rect Only" on M6 at the ``clk`` port; 8 shorts of the ring's
+       VSS rail on the tile edge to the tiles' M2 obstruction
+   * - drc
+     - 231 of 1,155 windows: M6.W.3 9, all on the double-width clock rule's
+       M6 jogs in the strip; no other judged rule
+   * - clocks and the timing audits
+     - CLOCKS_RESULT
+
+The IR maps of this run are ``doc/images/vrs_top_ir_VDD.png`` and
+``vrs_top_ir_VSS.png`` (drawn by ``scripts/ir_map.py``, full red at the
+top's 1.9% share).
