@@ -422,6 +422,26 @@ produce the figure.
      - 3 (router)
      - 111,754 (die)
      - block, fourth round
+   * - top u1 ECO
+     - top
+     - one ECO round in mode func, repaired block routed in full and extracted; one corner a session; not taken
+     - -120.5
+     - -376
+     - -3.2
+     - 0
+     - 0 (router)
+     - 111,754 (die)
+     - block, fourth round
+   * - top u1 whole run
+     - top
+     - whole sign-off run on run u1 routed, feed nets renamed; no SIGNOFF PASS
+     - -5.1
+     - -12.7
+     - -10.0
+     - 0
+     - 9 (231 windows)
+     - 111,754 (die)
+     - block, fourth round
    * - tile r3
      - tile
      - whole sign-off run, SIGNOFF PASS

@@ -9,15 +9,17 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 ![Routed block, run u1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
 **The block is not signed off.** The tile's whole sign-off run gives
-`SIGNOFF PASS` (run "tile r3"). The top is now routed in detail with its
-port ring: run u1 balances its tree on tile r3's own register means, sizes
-every ring buffer to the tile's port budget, and reads setup -5.1 ps at SS
-and hold -10.0 ps at FF once routed, before its timing ECO. Its whole
-sign-off run passes the netlist checks, equivalence, the RTL match,
-crossings, LVS, gate-level simulation and power, and fails on the VSS drop
-along the port ring's rails (the limit is 1.9% at the top), a few slew
-pins and the remaining slack (record "Block, fourth round"). Every open
-item stands in `signoff/pending`.
+`SIGNOFF PASS` (run "tile r3"). The top is routed in detail with its port
+ring (run u1): its tree is balanced on tile r3's own register means and
+every ring buffer is sized to the tile's port budget. Its whole sign-off run
+passes the netlist checks, equivalence, the RTL match, crossings, LVS,
+gate-level simulation and power. It fails on the VSS drop along the port
+ring's rails (14.35% against the top's 1.9% share), on setup -5.1 ps at SS
+and hold -10.0 ps at FF, on 19 slew pins, and on the double-width clock
+rule's M6 jogs and the ring rail on the tile edge in DRC and routing. The
+timing ECO's round on it routed clean but read setup -120.5 ps, so the
+release figures are run u1's without its ECO (record "Block, fourth
+round"). Every open item stands in `signoff/pending`.
 
 ## Targets
 
