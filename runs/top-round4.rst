@@ -360,6 +360,13 @@ machine to itself:
    * - clocks and the timing audits
      - CLOCKS_RESULT
 
+The clock ECO's check (``make clock-check-top``, check mode, on the
+renamed copy's extraction at SS and FF) reads a flat spread of 95.4 ps at
+SS and 80.8 ps at FF over every ``clk`` register, inside the 100 ps, but
+not its shares: the tiles' means lie 19.4 and 24.9 ps apart (limit 10 ps)
+and spine registers up to +64.8 and +49.4 ps from the tiles' mean (limit
+20 ps). The clock ECO's edit was not run in this round.
+
 The IR maps of this run are ``doc/images/vrs_top_ir_VDD.png`` and
 ``vrs_top_ir_VSS.png`` (drawn by ``scripts/ir_map.py``, full red at the
 top's 1.9% share).

@@ -35,7 +35,7 @@ unless a stage is named. A dash means not measured yet.
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
 | core clock at SS, top | slack 0 or more at 943 ps | -32.9 ps at global route, one corner a session (11 tile inputs; spine -5.9 ps), with the ring; routed only without the ring: -166.5 ps | top s4, top q5 |
 | hold at FF, top | 0 or more | -10.0 ps routed before the ECO (sign-off's `slack`, 32 `bank_ready` endpoints) | top u1 |
-| clock skew across tiles and spine | 100 ps | tile alone 32.1 ps at SS, 23.9 ps at FF; the tree's groups within 7.7 ps of the tiles at SS and 17.8 ps at FF on its global route; flat skew not measured (the flat check failed to read the top's parasitics) | tile r3, top u1 |
+| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 95.4 ps at SS and 80.8 ps at FF (`make clock-check-top` on the extraction); its shares miss: the tiles' means 19.4 and 24.9 ps apart (10 ps), spine registers up to +64.8 and +49.4 ps from the tiles' mean (20 ps); the tile alone 32.1 and 23.9 ps | top u1, tile r3 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
 | spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
