@@ -271,6 +271,9 @@ The project's own checks on run u1's netlist and on its sign-off outputs
      - every tile instance 0.13 to 0.17% (VDD) and 0.14 to 0.16% (VSS), the
        top's drop at the tile read at its instance node; spine VDD 1.32%,
        spine VSS 17.93% at the ring buffer above (limit 3%)
+   * - scan shift
+     - all 80 chains shift correctly through the final netlists (the top's
+       from the whole run below, the tile's from tile r3)
 
 Run u1: timing ECO
 ------------------
