@@ -274,6 +274,10 @@ The project's own checks on run u1's netlist and on its sign-off outputs
    * - scan shift
      - all 80 chains shift correctly through the final netlists (the top's
        from the whole run below, the tile's from tile r3)
+   * - idle against full-load power
+     - block 5.803 mW idle against 103.100 mW (5.6%, limit 15%), every
+       tile 5.5%, from gate-level activity of both runs on the final
+       netlists at TT; the clock trees' share was not split out
 
 Run u1: timing ECO
 ------------------

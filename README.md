@@ -46,7 +46,7 @@ unless a stage is named. A dash means not measured yet.
 | flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u1 netlists, own check |
 | static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VDD passes, VSS 14.35% (100 mV on a port-ring rail, see the record) | tile r3, top u1 (sign-off `ir`) |
 | static IR at 1.25 times virus power | 3% per rail | every tile instance 0.13% to 0.17% (tile and top drops added); spine VDD 1.32%, VSS 17.93% on the port ring | top u1, own check |
-| idle power | 15% of full load at most | every tile 5.5% to 5.6% (0.430 mW against 7.75 mW, TT) on the tile before its rebuild; block - | tile 6 ECO, own check |
+| idle power | 15% of full load at most | block 5.6% (5.803 mW idle against 103.100 mW), every tile 5.5%, TT, gate-level activity on the final netlists | top u1, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
