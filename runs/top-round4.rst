@@ -336,8 +336,8 @@ Whole sign-off run on run u1
 
 The round's result is run u1's routed database before its ECO. A copy of
 it with the two feed nets renamed and nothing else changed (its 8.0
-million wire entries kept) had the whole run, on twelve jobs with the
-machine to itself:
+million wire entries kept) had the whole run, on twelve jobs. It has no
+verdict yet, since its timing audits had not finished:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,8 @@ machine to itself:
      - 231 of 1,155 windows: M6.W.3 9, all on the double-width clock rule's
        M6 jogs in the strip; no other judged rule
    * - clocks and the timing audits
-     - CLOCKS_RESULT
+     - not finished: the audits, which list the paths of every endpoint,
+       were still running after 71 minutes when this round landed
 
 The clock ECO's check (``make clock-check-top``, check mode, on the
 renamed copy's extraction at SS and FF) reads a flat spread of 95.4 ps at
