@@ -589,6 +589,45 @@ and in the flow's own bookkeeping.
      - ``make signoff`` from an empty build folder reproduces the final
        figures before release.
      - the release run's figures against the README
+   * - C30
+     - The ring's supply was planned for a light load. Run u1 read VSS
+       14.35% (100.4 mV on the ring row at the tile edge); the inner VSS
+       rails ran unfed over each tile's west half.
+     - high
+     - One-row halo at the tile edges; a second stack for the other net in
+       every ring window and M6 straps along the ring's VSS rails and middle
+       VDD rail.
+     - ``make early-ir`` with the virus power table on the placed block;
+       sign-off's ``ir`` on the routed block
+   * - C31
+     - The ECO's full route drops the route stage's repair and the tree's
+       clock rule (run u1's ECO: -5.1 ps before, -120.5 ps after).
+     - high
+     - The ECO routes with the route stage's own recipe; a round is taken
+       only if sign-off reads no worse than its input.
+     - sign-off's slack before and after each ECO round
+   * - C32
+     - The ECO's timing is not sign-off's (1,197 shift hold misses into the
+       tiles' ports; ``bank_ready`` -1.3 ps against -10.0 ps).
+     - high
+     - Find the difference and make the ECO time the block as its SDC and
+       limits state it.
+     - the ECO's figures against sign-off's at every corner and mode
+   * - C33
+     - The flat checks cannot read the routed block's SPEF names (91,395
+       drivers without parasitics in run u1).
+     - high
+     - Match the top's SPEF names to its netlist; a dropped net still
+       fails the parasitics test.
+     - the flat checks on the final outputs and a planted dropped net
+   * - C34
+     - The tile signs off against budgets the routed ring does not keep (20
+       ports 0.1 ps under at FF; ``scan_en`` branch 101.2 ps against
+       229.5 ps).
+     - medium
+     - Ring sizing with at least 1 ps of margin at FF; the tile's
+       ``scan_en`` budget from the routed branch at its next run.
+     - ``make top-ring-delay`` on the routed block; flat timing in shift
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted
@@ -603,3 +642,9 @@ without the route stage's repair on its own global route it read setup
 -120.5 ps, so that repair is the next change and run u1's database stands
 without its ECO. C29's ``make signoff`` from an empty build folder has not
 run.
+
+C30's ring supply is in the flow and was judged on run "halo try"'s placed
+block with the virus run's power: the early estimate of the ring's VSS drop
+fell from 151.1 to 25.6 mV, still over the top's 1.9% share (13.3 mV), and no
+block has been routed with it. C31 to C34 are open: no ECO, flat check or
+ring sizing change has been made for them.

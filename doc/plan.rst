@@ -401,8 +401,16 @@ Port ring
    under it, so the port's two wires cross the ring straight. The
    buffers and tap cells fill 36.4% of the ring. Over the ring the grid
    keeps only the M7 straps whose via stacks to the rails cover no tile pin
-   (16 a tile, at the same places in every tile), because the ring draws
-   little current and each stack closes two or three M3 and M5 tracks.
+   (16 a tile, at the same places in every tile), because each stack
+   closes two or three M3 and M5 tracks. Under the power virus the ring
+   draws 0.71 mW in the south and 0.79 mW in the north at TT (run u1's
+   sign-off power table), about 1.1 mA a ring on thin rails, which is not
+   little: fed only at those windows, whose nets fall by strap parity, the
+   VSS rails ran about 50 um unfed over each tile's pin-dense west half.
+   Every ring window therefore also carries a stack up to M6 for the other
+   net, and M6 straps run along the ring over every VSS rail and the middle
+   VDD rail, tying each net's stacks together (``ring_supply.tcl``). No ring
+   row stands on a tile edge, because the rows there keep a one-row halo.
    The ring's height comes from a detailed-route trial of one tile's ring
    nets alone (``make top-ring-trial``): six rows and five rows both
    routed with no violation after two passes (25 after the first). Six

@@ -40,7 +40,7 @@ TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/p
 # The SDC sources sign-off's helpers, so they count as an input of every
 # stage that reads it.
 TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
-TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl \
+TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl ring_supply.tcl \
     place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_budget.tcl ring_place.tcl ring_size.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
 TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
@@ -414,9 +414,15 @@ top-tile-power:
 	  TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) TILE_POWER_REPORT=$(TOP_TILE_POWER)
 
 # early IR estimate on the placed block
+# EARLY_IR_POWER_TABLE and EARLY_IR_TILE_POWER_TABLE name the power tables
+# of earlier sign-off runs of the block and the tile (power/instances.tsv),
+# which hold the virus run's power per instance.
+EARLY_IR_POWER_TABLE ?=
+EARLY_IR_TILE_POWER_TABLE ?=
 early-ir: place-top top-tile-power
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/early_ir.tcl RUN_LOG_NAME_STEM=early_ir \
-	  IR_ODB=$(TOP_RESULTS)/3_place.odb IR_REPORT=$(TOP_WORK)/early_ir.txt TILE_POWER_REPORT=$(TOP_TILE_POWER)
+	  IR_ODB=$(TOP_RESULTS)/3_place.odb IR_REPORT=$(TOP_WORK)/early_ir.txt TILE_POWER_REPORT=$(TOP_TILE_POWER) \
+	  IR_POWER_TABLE=$(EARLY_IR_POWER_TABLE) IR_TILE_POWER_TABLE=$(EARLY_IR_TILE_POWER_TABLE)
 
 # timing at each corner in a session of its own, on the tree's database or
 # a later one (TOP_CORNER_ODB, with TOP_CORNER_SPEF_<corner> once extracted)

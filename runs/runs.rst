@@ -442,6 +442,16 @@ produce the figure.
      - 9 (231 windows)
      - 111,754 (die)
      - block, fourth round
+   * - top halo try, ring supply
+     - top
+     - placement (run u1's flow with the row halo, ring supply added to the placed database); early IR VSS 25.6 mV at virus power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 111,754 (die)
+     - block, fifth round
    * - tile r3
      - tile
      - whole sign-off run, SIGNOFF PASS

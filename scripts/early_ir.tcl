@@ -14,13 +14,48 @@
 #   tree is not in it. It is injected at the tile's M6 pins. The drop inside
 #   the tile is the tile's own share and is not in this figure.
 # - The spine's cells draw the power that OpenSTA gives at the typical corner
-#   with every net toggling at IR_ACTIVITY (default 0.5) per clock cycle.
+#   with every net toggling at IR_ACTIVITY (default 0.5) per clock cycle,
+#   or, with IR_POWER_TABLE, the virus run's power per instance from an
+#   earlier sign-off run, and IR_TILE_POWER_TABLE the same for each tile.
+#   Cells missing from the table (the clock tree, new repair buffers) are
+#   still computed at IR_ACTIVITY.
+# - IR_SCALE multiplies every power, 1.25 for the specification's limit.
 # - The bumps of each rail are the only sources, each a 20 um square landing
 #   pad on its M9 strap, from the bump array of the floorplan.
 # - M8 and M9 get the extraction rules' resistance, since the platform gives
 #   them none.
 
 source [file join [file dirname [info script]] .. flow vrs_top geometry.tcl]
+
+proc power_table {path} {
+  set table [dict create]
+  set stream [open $path r]
+  gets $stream header
+  if {[lindex [split $header \t] end] ne "total_w"} {
+    error "early_ir: $path is not a power table (header '$header')"
+  }
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set power [lindex $fields end]
+    if {[llength $fields] != 6 || ![string is double -strict $power]} {
+      error "early_ir: unparsed line in $path: $line"
+    }
+    dict set table [lindex $fields 0] $power
+  }
+  close $stream
+  if {![dict size $table]} {
+    error "early_ir: no instance in $path"
+  }
+  return $table
+}
+
+proc power_table_total {path} {
+  set total 0.0
+  dict for {name power} [power_table $path] {
+    set total [expr {$total + $power}]
+  }
+  return $total
+}
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -31,6 +66,7 @@ proc setting {name default} {
 
 set supply 0.70
 set activity [setting IR_ACTIVITY 0.5]
+set scale [setting IR_SCALE 1.0]
 set limit_pct [setting IR_LIMIT_PCT 1.9]
 set report_file [setting IR_REPORT early_ir.txt]
 set work [file dirname $report_file]
@@ -57,27 +93,69 @@ set die_width [expr {double([$die dx]) / $units}]
 set die_height [expr {double([$die dy]) / $units}]
 
 # spine power
+# With IR_POWER_TABLE (a block sign-off run's power table, from its virus
+# run's activity), every instance named in it draws its power from there,
+# and only the rest is computed at IR_ACTIVITY.
 set_power_activity -global -activity $activity
-# The tiles' Liberty has no power, so the design's total is the spine's.
-set spine_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+set matched 0
+set matched_power 0.0
+set unmatched 0
+set unmatched_power 0.0
+if {[setting IR_POWER_TABLE ""] ne ""} {
+  set table [power_table $::env(IR_POWER_TABLE)]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    # The table's names carry no escapes.
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $table $plain]} {
+      set power [expr {[dict get $table $plain] * $scale}]
+      set_pdnsim_inst_power -inst $name -power $power
+      incr matched
+      set matched_power [expr {$matched_power + $power}]
+    } else {
+      set sta_inst [sta::find_instance $name]
+      if {$sta_inst eq "NULL"} continue
+      set power [expr {[lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3] * $scale}]
+      set_pdnsim_inst_power -inst $name -power $power
+      incr unmatched
+      set unmatched_power [expr {$unmatched_power + $power}]
+    }
+  }
+  set spine_power [expr {$matched_power + $unmatched_power}]
+} else {
+  # The tiles' Liberty has no power, so the design's total is the spine's.
+  set spine_power [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * $scale}]
+}
 
 # tile power
+# With IR_TILE_POWER_TABLE, each tile draws the total of a tile sign-off
+# run's power table (its virus run's activity), else the power in
+# TILE_POWER_REPORT.
 set tile_master [[ord::get_db] findMaster vrs_tile]
 set tile_area [expr {double([$tile_master getWidth]) * [$tile_master getHeight] / $units / $units}]
 set tile_power_mw ""
-if {![info exists ::env(TILE_POWER_REPORT)] || ![file exists $::env(TILE_POWER_REPORT)]} {
-  error "early_ir: no tile power report (TILE_POWER_REPORT)"
-}
-set stream [open $::env(TILE_POWER_REPORT) r]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^tile_power_mw\s+(\S+)$} $line -> value]} {
-    set tile_power_mw $value
+set tile_source ""
+if {[setting IR_TILE_POWER_TABLE ""] ne ""} {
+  set tile_power_mw [expr {1000.0 * [power_table_total $::env(IR_TILE_POWER_TABLE)]}]
+  set tile_source [file tail [file dirname [file dirname $::env(IR_TILE_POWER_TABLE)]]]
+} else {
+  if {![info exists ::env(TILE_POWER_REPORT)] || ![file exists $::env(TILE_POWER_REPORT)]} {
+    error "early_ir: no tile power report (TILE_POWER_REPORT)"
   }
+  set stream [open $::env(TILE_POWER_REPORT) r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^tile_power_mw\s+(\S+)$} $line -> value]} {
+      set tile_power_mw $value
+    }
+  }
+  close $stream
+  set tile_source [file tail $::env(TILE_POWER_REPORT)]
 }
-close $stream
 if {![string is double -strict $tile_power_mw] || $tile_power_mw <= 0.0} {
-  error "early_ir: no tile_power_mw line in $::env(TILE_POWER_REPORT)"
+  error "early_ir: no tile power from $tile_source"
 }
+set tile_power_mw [expr {$tile_power_mw * $scale}]
 for {set tile 0} {$tile < 8} {incr tile} {
   set_pdnsim_inst_power -inst u_tile_$tile -power [expr {$tile_power_mw / 1000.0}]
 }
@@ -104,9 +182,16 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set lines {}
 lappend lines "Early IR drop estimate of vrs_top (placed database [file tail $::env(IR_ODB)])"
 lappend lines [format "die %.3f x %.3f um, supply %.2f V" $die_width $die_height $supply]
-lappend lines [format "tile power %.2f mW each (%.2f W/mm2, from %s), spine power %.2f mW at activity %s" \
-  $tile_power_mw [expr {$tile_power_mw / $tile_area * 1000.0}] [file tail $::env(TILE_POWER_REPORT)] \
-  [expr {$spine_power * 1000.0}] $activity]
+lappend lines [format "power scale %s" $scale]
+lappend lines [format "tile power %.2f mW each (%.2f W/mm2, from %s)" \
+  $tile_power_mw [expr {$tile_power_mw / $tile_area * 1000.0}] $tile_source]
+if {$matched || $unmatched} {
+  lappend lines [format "spine power %.2f mW: %d instances %.2f mW from %s, %d instances %.2f mW at activity %s" \
+    [expr {$spine_power * 1000.0}] $matched [expr {$matched_power * 1000.0}] \
+    [file tail [file dirname [file dirname $::env(IR_POWER_TABLE)]]] $unmatched [expr {$unmatched_power * 1000.0}] $activity]
+} else {
+  lappend lines [format "spine power %.2f mW at activity %s" [expr {$spine_power * 1000.0}] $activity]
+}
 lappend lines [format "total %.2f mW" [expr {8 * $tile_power_mw + $spine_power * 1000.0}]]
 set failed 0
 foreach net {VDD VSS} {

@@ -242,3 +242,6 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn_trim: $pads stranded stack vias and pads removed"
+
+# feed the port ring's rails
+source [file join [file dirname [info script]] ring_supply.tcl]

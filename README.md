@@ -19,7 +19,11 @@ and hold -10.0 ps at FF, on 19 slew pins, and on the double-width clock
 rule's M6 jogs and the ring rail on the tile edge in DRC and routing. The
 timing ECO's round on it routed clean but read setup -120.5 ps, so the
 release figures are run u1's without its ECO (record "Block, fourth
-round"). Every open item stands in `signoff/pending`.
+round"). The flow now feeds the ring's rails (a stack for each net in every
+ring window, M6 straps along the rails, a row halo at the tile edges); on a
+placed block the early VSS estimate at virus power fell from 151.1 to
+25.6 mV, still over the share, and no block has been routed with it yet
+(record "Block, fifth round"). Every open item stands in `signoff/pending`.
 
 ## Targets
 
