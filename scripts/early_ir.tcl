@@ -176,6 +176,46 @@ foreach net {VDD VSS} {
   dict set bump_count $net $count
 }
 
+# regions
+# The rings lie between the die edges and the tile rows, the strip east of
+# the last tile column, and the band between the rows.
+set tile_boxes {}
+set south_top $die_height
+set north_bottom 0.0
+set strip_x 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set tile_box [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+    [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
+  lappend tile_boxes $tile_box
+  set strip_x [expr {max($strip_x, [lindex $tile_box 2])}]
+  if {[lindex $tile_box 1] < $die_height / 2} {
+    set south_top [expr {min($south_top, [lindex $tile_box 1])}]
+  } else {
+    set north_bottom [expr {max($north_bottom, [lindex $tile_box 3])}]
+  }
+}
+
+proc region_of {x y} {
+  if {$x > $::strip_x} {
+    return strip
+  }
+  if {$y < $::south_top} {
+    return south_ring
+  }
+  if {$y > $::north_bottom} {
+    return north_ring
+  }
+  foreach box $::tile_boxes {
+    lassign $box x_low y_low x_high y_high
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+      return tiles
+    }
+  }
+  return band
+}
+
 # analysis
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -199,18 +239,24 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $work/bumps_$net.loc -voltage_file $work/ir_$net.csv
   set worst 0.0
   set worst_place ""
+  set region_worst [dict create]
   set stream [open $work/ir_$net.csv r]
   gets $stream
   while {[gets $stream line] >= 0} {
     set fields [split $line ,]
     set voltage [lindex $fields end]
-    if {![string is double -strict $voltage]} {
+    lassign [lrange $fields end-2 end-1] x y
+    if {![string is double -strict $voltage] || ![string is double -strict $x] || ![string is double -strict $y]} {
       error "early_ir: unparsed line in ir_$net.csv: $line"
     }
     set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     if {$drop > $worst} {
       set worst $drop
       set worst_place [lrange $fields end-3 end-1]
+    }
+    set region [region_of $x $y]
+    if {![dict exists $region_worst $region] || $drop > [lindex [dict get $region_worst $region] 0]} {
+      dict set region_worst $region [list $drop $x $y]
     }
   }
   close $stream
@@ -226,6 +272,14 @@ foreach net {VDD VSS} {
   }
   lappend lines [format "%s: %d bumps, worst drop %.2f mV (%.2f%%) on %s at (%s, %s) um, %s" $net [dict get $bump_count $net] \
     [expr {1000.0 * $worst}] $pct {*}$worst_place $verdict]
+  foreach region {south_ring north_ring tiles band strip} {
+    if {![dict exists $region_worst $region]} {
+      error "early_ir: no $net node in the region $region"
+    }
+    lassign [dict get $region_worst $region] drop x y
+    lappend lines [format "%s %s: worst drop %.2f mV (%.2f%%) at (%.3f, %.3f) um" $net $region \
+      [expr {1000.0 * $drop}] [expr {100.0 * $drop / $supply}] $x $y]
+  }
 }
 
 set stream [open $report_file w]

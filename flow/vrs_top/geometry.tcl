@@ -247,3 +247,22 @@ proc geometry_bumps {die_width die_height} {
   }
   return $bumps
 }
+
+# Return the ring windows of STRAPS (a list of {net x}, in x order) with the
+# net that each one feeds, as {net x}. Along the tile the windows alternate
+# between the nets. A VDD window that the alternation gives to VSS is turned
+# over, and a VSS window stays VSS, since only VSS has an M8 strap over the
+# ring to tie a window to.
+proc geometry_ring_feeds {straps} {
+  set feeds {}
+  set wanted VDD
+  foreach strap $straps {
+    lassign $strap net x
+    if {$wanted eq "VSS"} {
+      set net VSS
+    }
+    lappend feeds [list $net $x]
+    set wanted [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  }
+  return $feeds
+}

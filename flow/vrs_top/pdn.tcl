@@ -47,7 +47,19 @@ define_pdn_grid -name block -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.752 -pitch 2.592 -offset 0.376 -starts_with POWER
-add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0 -starts_with POWER
+
+# Both rings need a VSS strap on M8 over them, to tie down the ring windows
+# that ring_supply.tcl turns over to VSS. A VSS pair at each die edge needs
+# a whole number of pitches between them, so the pitch is stretched from
+# 5.4 um to the nearest such pitch above it, on a 2 nm grid. pdngen counts
+# the offset from the core, which starts one row above the die.
+set die_height [expr {double([[$block getDieArea] dy]) / $units}]
+set core_low [expr {double([[$block getCoreArea] yMin]) / $units}]
+set m8_pitches [expr {int(floor(($die_height - 2.0) / 5.4))}]
+set m8_pitch [expr {floor(($die_height - 2.0) / $m8_pitches / 0.002) * 0.002}]
+puts [format "pdn: M8 pitch %.3f um, %d pitches between the VSS straps at the die edges" $m8_pitch $m8_pitches]
+add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing [expr {$m8_pitch / 2 - 2.0}] -pitch $m8_pitch \
+  -offset [expr {1.0 - $core_low}] -starts_with GROUND
 foreach offset $::geometry_m9_offsets {
   add_pdn_stripe -grid block -layer M9 -width $::geometry_m9_finger \
     -spacing [expr {$::geometry_bump_column - $::geometry_m9_finger}] \

@@ -152,7 +152,9 @@ foreach strap $straps {
 
 # remove the vias under the removed spans
 # Stacks from the rails (M2) up to M7 and the M7-to-M8 vias lie within the
-# strap's width. The rails' own M1-to-M2 vias stay.
+# strap's width. The rails' own M1-to-M2 vias stay. A span that ends at the
+# die edge takes the stacks on the edge's rail too, since the straps reach
+# the edge to meet the VSS strap on M8 there.
 set spans [dict create]
 foreach span $removed {
   dict lappend spans [expr {([lindex $span 0] + [lindex $span 1]) / 2}] $span
@@ -175,7 +177,9 @@ foreach net_name {VDD VSS} {
       if {![dict exists $spans $strap_x]} continue
       foreach span [dict get $spans $strap_x] {
         lassign $span x_low x_high y_low y_high
-        if {$x >= $x_low && $x <= $x_high && $y > $y_low && $y < $y_high} {
+        set above [expr {$y > $y_low || ($y_low == [$die yMin] && $y >= $y_low)}]
+        set below [expr {$y < $y_high || ($y_high == [$die yMax] && $y <= $y_high)}]
+        if {$x >= $x_low && $x <= $x_high && $above && $below} {
           lappend doomed $shape
           break
         }
@@ -242,6 +246,55 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn_trim: $pads stranded stack vias and pads removed"
+
+# remove the edge pins of removed straps
+# pdngen gives every strap that reaches the die edge a supply pin there. The
+# M7 straps reach the south and north edges to meet the VSS straps on M8,
+# so each removed span leaves a pin without a wire. A net's pins are boxes
+# of one pin, so the pin is made again without them.
+set edge_pins 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set wires {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+        lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      set orphans 0
+      foreach box [$bpin getBoxes] {
+        set covered [expr {[$box getTechLayer] ne $m7}]
+        foreach wire $wires {
+          if {$covered} break
+          lassign $wire x_low y_low x_high y_high
+          if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+            set covered 1
+          }
+        }
+        if {$covered} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr orphans
+        }
+      }
+      if {!$orphans} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $kept {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+      incr edge_pins $orphans
+    }
+  }
+}
+puts "pdn_trim: $edge_pins supply pins on M7 removed with their straps"
 
 # feed the port ring's rails
 source [file join [file dirname [info script]] ring_supply.tcl]

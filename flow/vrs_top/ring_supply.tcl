@@ -191,3 +191,156 @@ foreach ring {south north} {
   }
 }
 puts "ring_supply: [llength $windows] windows, $stacks stacks added for the other net, $straps M6 straps"
+
+# turn ring windows over to VSS
+# Over each tile's pin-dense west half every window is a VDD strap, so the
+# VSS rails there hang on the M6 straps alone, fed from about 50 um away.
+# The windows along the ring alternate between the nets instead. A window
+# turned over to VSS keeps its VDD strap over the tile, which feeds the
+# tile's own M6 pins, and gets a VSS segment of its own over the whole
+# ring, from the die edge to 0.2 um short of the tile edge, tied up to the VSS strap on M8 above the
+# ring and down to the VSS stacks added above.
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set segment_gap [expr {round(0.2 * $units)}]
+set rings [list south [$die yMin] [expr {$south_top - $segment_gap}] north [expr {$north_bottom + $segment_gap}] [$die yMax]]
+
+proc shapes_on {block net_name layer x_low x_high y_low y_high} {
+  set found {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+      if {[$shape xMax] < $x_low || [$shape xMin] > $x_high} continue
+      if {[$shape yMax] <= $y_low || [$shape yMin] >= $y_high} continue
+      lappend found $shape
+    }
+  }
+  return $found
+}
+
+proc vias_on {block net_name layer_names x_low x_high y_low y_high} {
+  set found {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      set name [[$via getBottomLayer] getName]/[[$via getTopLayer] getName]
+      if {$name ni $layer_names} continue
+      lassign [$shape getViaXY] x y
+      if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+      lappend found $shape
+    }
+  }
+  return $found
+}
+
+# find the templates: an M6-to-M7 via of a VSS stack on a ring rail, and
+# a VSS M7-to-M8 via
+set feeds [geometry_ring_feeds [geometry_ring_straps [geometry_tile_outer_pins $tile_master $units] \
+  [expr {double([$tile_master getWidth]) / $units}]]]
+set rail_via ""
+set strap_via ""
+foreach feed $feeds {
+  lassign $feed net_name x
+  if {$net_name ne "VSS"} continue
+  set x [expr {[lindex $columns 0] + round($x * $units)}]
+  set half [expr {round(0.3 * $units)}]
+  foreach shape [vias_on $block VSS {M6/M7} [expr {$x - $half}] [expr {$x + $half}] [$die yMin] $south_top] {
+    set rail_via [$shape getBlockVia]
+    break
+  }
+  if {$rail_via ne "" && $rail_via ne "NULL"} break
+}
+foreach shape [vias_on $block VSS {M7/M8} [$die xMin] [$die xMax] [$die yMin] [$die yMax]] {
+  set strap_via [$shape getBlockVia]
+  if {$strap_via ne "NULL"} break
+}
+if {$rail_via eq "" || $rail_via eq "NULL" || $strap_via eq "" || $strap_via eq "NULL"} {
+  error "ring_supply: no VSS via on M6 to M7 in a ring window, or none on M7 to M8, to copy"
+}
+
+# M7-to-M8 via for a segment's overlap with the M8 strap
+# The copy keeps the template's cuts, spacing and enclosures, with as many
+# rows of cuts as the overlap holds.
+proc segment_via {block template height units} {
+  set params [$template getViaParams]
+  set cut [$params getYCutSize]
+  set space [$params getYCutSpacing]
+  set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set rows [expr {($height - 2 * $enclosure + $space) / ($cut + $space)}]
+  if {$rows < 1} {
+    error "ring_supply: an overlap of [expr {double($height) / $units}] um holds no M7-to-M8 cut"
+  }
+  set name "ring_feed_via7_$rows"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  $params setNumCutRows $rows
+  set via [odb::dbVia_create $block $name]
+  if {[$template getViaGenerateRule] ne "NULL"} {
+    $via setViaGenerateRule [$template getViaGenerateRule]
+  }
+  $via setViaParams $params
+  return $via
+}
+
+set turned 0
+set segment_vias 0
+foreach column $columns {
+  foreach feed $feeds {
+    lassign $feed net_name x_rel
+    if {$net_name ne "VSS"} continue
+    set x [expr {$column + round($x_rel * $units)}]
+    set vdd_straps [shapes_on $block VDD $m7 [expr {$x - 1}] [expr {$x + 1}] [$die yMin] [$die yMax]]
+    if {![llength $vdd_straps]} continue
+    foreach {ring low high} $rings {
+      foreach strap [shapes_on $block VDD $m7 [expr {$x - 1}] [expr {$x + 1}] $low $high] {
+        set x_low [$strap xMin]
+        set x_high [$strap xMax]
+        set y_low [$strap yMin]
+        set y_high [$strap yMax]
+        set type [$strap getWireShapeType]
+        set swire [$strap getSWire]
+
+        # cut the VDD strap back to the tile
+        odb::dbSBox_destroy $strap
+        if {$ring eq "south" && $y_high > $south_top} {
+          odb::dbSBox_create $swire $m7 $x_low $south_top $x_high $y_high $type
+        }
+        if {$ring eq "north" && $y_low < $north_bottom} {
+          odb::dbSBox_create $swire $m7 $x_low $y_low $x_high $north_bottom $type
+        }
+        foreach via [vias_on $block VDD {M6/M7 M7/M8} $x_low $x_high $low $high] {
+          odb::dbSBox_destroy $via
+        }
+
+        # lay the VSS segment and tie it down
+        set segment_low $low
+        set segment_high $high
+        odb::dbSBox_create [dict get $swires VSS] $m7 $x_low $segment_low $x_high $segment_high STRIPE
+        set center [expr {($x_low + $x_high) / 2}]
+        foreach y [dict get $strapped $ring,VSS] {
+          odb::dbSBox_create [dict get $swires VSS] $rail_via $center $y STRIPE
+        }
+
+        # tie it up to the M8 strap over the ring
+        set m8_straps [shapes_on $block VSS $m8 $x_low $x_high $segment_low $segment_high]
+        if {[llength $m8_straps] != 1} {
+          error "ring_supply: [llength $m8_straps] VSS straps on M8 over the $ring ring at x [expr {double($x) / $units}] um"
+        }
+        set m8_strap [lindex $m8_straps 0]
+        set overlap_low [expr {max($segment_low, [$m8_strap yMin])}]
+        set overlap_high [expr {min($segment_high, [$m8_strap yMax])}]
+        set via [segment_via $block $strap_via [expr {$overlap_high - $overlap_low}] $units]
+        odb::dbSBox_create [dict get $swires VSS] $via $center [expr {($overlap_low + $overlap_high) / 2}] STRIPE
+        incr segment_vias
+        incr turned
+      }
+    }
+  }
+}
+puts "ring_supply: [llength $feeds] windows a tile, $turned ring segments turned over to VSS, $segment_vias tied to M8"
