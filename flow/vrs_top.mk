@@ -174,7 +174,7 @@ clock-check-top:
 # leave room for the routed wires, at SS under the tile's budget and at FF
 # over it.
 TOP_RING_SLOW_MARGIN ?= 0.5
-TOP_RING_FAST_MARGIN ?= 0.1
+TOP_RING_FAST_MARGIN ?= 1.0
 place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
 	  -s "$(TOP_SETTINGS) RING_MARGINS=$(TOP_RING_SLOW_MARGIN)/$(TOP_RING_FAST_MARGIN)" \
@@ -531,16 +531,18 @@ top-path-read:
 # corner alone, then hold at FF in one with the fast corner alone, the
 # tiles' inputs included, in mode func and then, where its check fails, in
 # mode shift. Each routes the nets it changed globally. The repaired block
-# is then routed in full and extracted (eco_route.tcl, step full), or its
-# changed nets are routed against the held wires of all others (step
-# route), spliced back into the block and extracted (step splice). Before
-# the first round and after each, a check
-# session at each corner in each sign-off mode counts the failing
-# endpoints. Rounds stop when all four read none, when a round changes no
-# net, or after TOP_ECO_ROUNDS. Slack that is still short does not stop the
-# stage, since sign-off judges it. A route with a violation, an unwired
-# net, an antenna violation or a parasitics read that drops a net or warns
-# does.
+# is then routed in full by the route stage's own steps and extracted, or
+# its changed nets are routed against the held wires of all others
+# (eco_route.tcl, step route), spliced back into the block and extracted
+# (step splice). Before the first round and after each, a check session at
+# each corner in each sign-off mode counts the failing endpoints and reads
+# the worst slacks and the slew pins. A round is taken only if it reads no
+# worse than its input. Rounds stop when all four views read no failing
+# endpoint, when a round changes no net or is not taken, or after
+# TOP_ECO_ROUNDS. Slack that is still short does not stop the stage, since
+# sign-off judges it, unless no round was taken and the input itself reads
+# failing endpoints. A route with an unwired net or an antenna violation,
+# or a parasitics read that drops a net or warns, does.
 # The input is the routed block with its extraction (the final stage's by
 # default, or the clock ECO's). The output is the flow variant eco's
 # 6_1_fill.odb with an extraction per corner, from which ORFS writes the
@@ -559,9 +561,9 @@ TOP_ECO_ROUTE_RETRIES ?= 2
 TOP_ECO_RELEASE_MARGIN ?= 0
 # The changed nets' route against held wires did not converge on this block
 # (run q5), so the repaired block is routed in full by default, as the
-# route stage routes it, on the route stage's thread count. With
-# TOP_ECO_ROUTE_MODE = incremental the changed nets are routed first, and a
-# route that does not end clean falls back to the full route.
+# route stage routes it. With TOP_ECO_ROUTE_MODE = incremental the changed
+# nets are routed first, and a route that does not end clean falls back to
+# the full route.
 TOP_ECO_ROUTE_MODE ?= full
 # Repairs run in mode func alone. The stage's own shift session at FF reads
 # hold misses into the tiles' ports that sign-off's shift timing does not
@@ -577,8 +579,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS := $(TOP_WORK)/reports/asap7/vrs_top/$(TOP_ECO_VARIANT)
 TOP_ECO_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \
-  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl grt_layers.tcl ring_band.tcl route_layers.tcl \
-    scan_en_feed.tcl tile_repeaters.tcl clock_groups.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/vrs_top/,eco.tcl eco_load.tcl eco_route.tcl eco_compare.tcl grt_layers.tcl grt_check.tcl \
+    ring_band.tcl route_layers.tcl scan_en_feed.tcl tile_repeaters.tcl clock_groups.tcl) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/,setRC.tcl fastroute.tcl rcx_patterns.rules) \
   $(TOP_VIEW_FILES) $(TOP_FLOW_SCRIPTS)
 TOP_ECO_SETTINGS = $(TOP_SETTINGS) ECO_THREADS=$(TOP_ECO_THREADS) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
@@ -613,10 +615,11 @@ TOP_ECO_ROUTE = $(TOP_ROOT)/flow/vrs_top/eco_route.tcl
 TOP_ECO_FAILED = { echo "eco-top: session $$stem failed"; tail -20 $(TOP_ECO_LOGS)/$$stem.log; exit 1; }
 
 # Checks read the four sign-off views of a round's database, which has no
-# changed net left unrouted. Each view's count of failing endpoints is kept
-# in failing_MODE_CORNER, and a count missing from a log stops the stage.
+# changed net left unrouted. Each view's reading goes to the round's
+# readings file and its count of failing endpoints to failing_MODE_CORNER.
+# A reading missing from a log stops the stage.
 TOP_ECO_CHECK = \
-  clean=1; \
+  clean=1; readings=$(TOP_ECO_RESULTS)/6_eco_$${round}_readings.txt; rm -f $$readings; \
   for mode in func shift; do \
     for corner in slow fast; do \
       stem=6_eco_$${round}_check_$${mode}_$$corner; spef=$$(eval echo \$$spef_$$corner); \
@@ -625,8 +628,10 @@ TOP_ECO_CHECK = \
         ECO_CORNER=$$corner ECO_ROUND=$$round ECO_REPAIR=0 ECO_INPUT=$$input ECO_SPEF=$$spef \
         > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
       grep -h "^eco round $$round before" $(TOP_ECO_LOGS)/$$stem.log | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; \
-      failing=$$(sed -n "s/^eco: round $$round $$mode $$corner failing \([0-9]*\) .*/\1/p" $(TOP_ECO_LOGS)/$$stem.log); \
-      if [ -z "$$failing" ]; then echo "eco-top: $$stem left no count of failing endpoints" >&2; exit 1; fi; \
+      reading=$$(sed -n "s/^eco: round $$round \($$mode $$corner failing .*\)/\1/p" $(TOP_ECO_LOGS)/$$stem.log); \
+      if [ -z "$$reading" ]; then echo "eco-top: $$stem left no reading of its checks" >&2; exit 1; fi; \
+      echo "$$reading" >> $$readings; \
+      failing=$$(echo "$$reading" | cut -d' ' -f4); \
       eval failing_$${mode}_$$corner=$$failing; \
       if [ "$$failing" != 0 ]; then clean=0; fi; \
     done; \
@@ -653,17 +658,70 @@ TOP_ECO_ROUND = \
     done; \
   done
 
+# A round's database is taken only if none of its checks reads worse than
+# the same check on its input (eco_compare.tcl). A round that reads worse
+# leaves its input as the stage's result and ends the rounds, because the
+# next round would start from the same database.
+TOP_ECO_TAKE = \
+  tclsh $(TOP_ROOT)/flow/vrs_top/eco_compare.tcl $(TOP_ECO_RESULTS)/6_eco_$${taken}_readings.txt \
+    $(TOP_ECO_RESULTS)/6_eco_$${round}_readings.txt > $(TOP_ECO_RESULTS)/6_eco_$${round}_compare.txt; \
+  verdict=$$?; \
+  tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt < $(TOP_ECO_RESULTS)/6_eco_$${round}_compare.txt; \
+  case $$verdict in \
+    0) taken=$$round; echo "eco-top: round $$round reads no worse than its input, taken" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt ;; \
+    3) echo "eco-top: round $$round reads worse than its input, not taken" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; \
+       input=$$kept; spef_slow=$$kept_slow; spef_fast=$$kept_fast ;; \
+    *) echo "eco-top: the comparison of round $$round with its input did not run" >&2; exit 1 ;; \
+  esac
+
+# The full route is the route stage's own. The round's repaired block,
+# without its signal wires, and the input's SDC become the ECO variant's
+# 4_cts.odb and 4_cts.sdc. ORFS's global route step then runs with the
+# stage's hooks (grt_layers.tcl ahead of it, grt_check.tcl's repair and
+# ring-band check after it) on grt-top's thread count, and its detailed
+# route step with the stage's arguments on TOP_ROUTE_CORES threads. Each
+# round's copy of their logs keeps the round's name, since the next round
+# writes ORFS's own again. A global route log without both hooks' last
+# lines stops the stage. The last session fills, checks and extracts.
+TOP_ECO_FULL_ROUTE = \
+  echo "eco-top: round $$round, full route with the route stage's steps"; \
+  rm -f $(addprefix $(TOP_ECO_RESULTS)/,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb route.guide); \
+  stem=6_eco_$${round}_unroute; \
+  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=unroute \
+    ECO_REPAIRED_ODB=$$database ECO_UNROUTED_ODB=$(TOP_ECO_RESULTS)/4_cts.odb > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
+  cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/4_cts.sdc; \
+  stem=5_1_grt; \
+  $(TOP_ECO_ORFS) NUM_CORES=$(TOP_NUM_CORES) do-5_1_grt > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+  cp $(TOP_ECO_LOGS)/5_1_grt.log $(TOP_ECO_LOGS)/6_eco_$${round}_5_1_grt.log; \
+  grep -h "^grt_layers\|^grt_check\|^ring_band" $(TOP_ECO_LOGS)/5_1_grt.log; \
+  if ! grep -q "^grt_layers: ring fence over" $(TOP_ECO_LOGS)/5_1_grt.log \
+    || ! grep -q "^grt_check: ring fence removed" $(TOP_ECO_LOGS)/5_1_grt.log; then \
+    echo "eco-top: round $$round, the global route ran without the route stage's hooks" >&2; exit 1; fi; \
+  stem=5_2_route; \
+  $(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+  cp $(TOP_ECO_LOGS)/5_2_route.log $(TOP_ECO_LOGS)/6_eco_$${round}_5_2_route.log; \
+  stem=6_eco_$${round}_full; \
+  $(TOP_ECO_SESSION) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=full \
+    ECO_ROUTED_ODB=$(TOP_ECO_RESULTS)/5_2_route.odb ECO_ROUTE_LOG=$(TOP_ECO_LOGS)/6_eco_$${round}_5_2_route.log \
+    ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
+    ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
+    > /dev/null 2>&1 || $(TOP_ECO_FAILED)
+
 .PHONY: run-eco-top
 run-eco-top:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS)
-	rm -f $(TOP_ECO_RESULTS)/6_eco_summary.txt
-	@input=$(TOP_ECO_INPUT); spef_slow=$(TOP_ECO_INPUT_SPEF); spef_fast=$(TOP_ECO_INPUT_SPEF); round=0; \
+	rm -f $(TOP_ECO_RESULTS)/6_eco_summary.txt $(TOP_ECO_OUTPUTS)
+	@input=$(TOP_ECO_INPUT); spef_slow=$(TOP_ECO_INPUT_SPEF); spef_fast=$(TOP_ECO_INPUT_SPEF); round=0; taken=0; \
 	while :; do \
 	  echo "eco-top: round $$round, checks"; \
 	  $(TOP_ECO_CHECK); \
+	  if [ $$round = 0 ]; then input_clean=$$clean; else $(TOP_ECO_TAKE); fi; \
+	  if [ $$taken != $$round ]; then break; fi; \
 	  if [ $$clean = 1 ]; then echo "eco-top: round $$round reads no failing endpoint" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
 	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then \
 	    echo "eco-top: slack still short after $$round rounds" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; break; fi; \
+	  kept=$$input; kept_slow=$$spef_slow; kept_fast=$$spef_fast; \
 	  round=$$((round + 1)); \
 	  rm -f $(TOP_ECO_RESULTS)/6_eco_touched.txt $(TOP_ECO_RESULTS)/6_eco_cells.txt $(TOP_ECO_RESULTS)/6_eco_protected.txt; \
 	  $(TOP_ECO_ROUND); \
@@ -687,23 +745,18 @@ run-eco-top:
 	      ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
 	      > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
 	  else \
-	    stem=6_eco_$${round}_full; echo "eco-top: round $$round, full route and extraction"; \
-	    $(TOP_ECO_SESSION) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=$$stem ECO_STEP=full \
-	      ECO_REPAIRED_ODB=$$database \
-	      ECO_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_repaired.def ECO_ROUTED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_routed.def \
-	      ECO_GUIDES=$(TOP_ECO_RESULTS)/6_eco_$${round}_full.guide ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full_drc.rpt \
-	      ECO_CONGESTION_REPORT=$(TOP_ECO_REPORTS)/6_eco_$${round}_full.congestion.rpt \
-	      ECO_SPLICED_DEF=$(TOP_ECO_RESULTS)/6_eco_$${round}_spliced.def ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb \
-	      ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
-	      > /dev/null 2>&1 || $(TOP_ECO_FAILED); \
+	    $(TOP_ECO_FULL_ROUTE); \
 	  fi; \
 	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
 	  input=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb; \
 	  spef_slow=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef; spef_fast=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef; \
 	done; \
+	echo "eco-top: $$taken rounds taken, the stage's result is $$(basename $$input)" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; \
 	cp $$input $(TOP_ECO_RESULTS)/6_1_fill.odb; cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/6_1_fill.sdc; \
 	cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/6_final.sdc; \
-	cp $$spef_slow $(TOP_ECO_RESULTS)/6_eco_slow.spef; cp $$spef_fast $(TOP_ECO_RESULTS)/6_eco_fast.spef
+	cp $$spef_slow $(TOP_ECO_RESULTS)/6_eco_slow.spef; cp $$spef_fast $(TOP_ECO_RESULTS)/6_eco_fast.spef; \
+	if [ $$taken = 0 ] && [ $$input_clean = 0 ]; then \
+	  echo "eco-top: no round taken, and the input reads failing endpoints" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; exit 1; fi
 	$(if $(TOP_ECO_FINAL),$(TOP_ECO_ORFS) $(TOP_ECO_FINAL))
 
 # the parasitics check on faulty copies of the input's extraction
@@ -728,4 +781,46 @@ eco-top-spef-cases:
 	    echo "MISS  $$fault.spef: stopped without \"$$expect\""; status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# the round comparison on planted readings
+# The input takes run u1's setup, hold and slew pins in mode func before
+# its ECO, and its other values are arbitrary. The worse readings are run
+# u1's after the ECO's full route, planted in one view each. A round that
+# reads better, equal or worse only where the comparison does not judge
+# must be taken, each worse reading must keep its round out, and a garbled
+# or missing reading must stop the comparison.
+TOP_ECO_COMPARE_CASES := $(TOP_WORK)/eco_compare_cases
+.PHONY: eco-top-compare-cases
+eco-top-compare-cases:
+	@mkdir -p $(TOP_ECO_COMPARE_CASES)
+	@cd $(TOP_ECO_COMPARE_CASES) && \
+	printf '%s\n' "func slow failing 12 setup -5.1 hold 20.0 slew 19 capacitance 0" \
+	  "func fast failing 3 setup 80.0 hold -1.3 slew 0 capacitance 0" \
+	  "shift slow failing 0 setup 12.0 hold 25.0 slew 19 capacitance 0" \
+	  "shift fast failing 2 setup 90.0 hold -1.3 slew 0 capacitance 0" > input.txt && \
+	cp input.txt equal.txt && \
+	sed 's/setup -5.1 hold 20.0 slew 19/setup -4.3 hold 20.0 slew 3/; s/hold -1.3/hold 5.0/' input.txt > better.txt && \
+	sed 's/^func fast failing 3 setup 80.0/func fast failing 3 setup 60.0/' input.txt > fast_setup.txt && \
+	sed 's/^func slow failing 12 setup -5.1/func slow failing 40 setup -120.5/' input.txt > setup.txt && \
+	sed 's/^shift fast failing 2 setup 90.0 hold -1.3/shift fast failing 5 setup 90.0 hold -3.2/' input.txt > hold.txt && \
+	sed 's/^func slow \(.*\) slew 19/func slow \1 slew 104/' input.txt > slew.txt && \
+	sed 's/ hold -1.3//' input.txt > garbled.txt && \
+	sed '$$d' input.txt > missing.txt
+	@cd $(TOP_ECO_COMPARE_CASES); status=0; \
+	expect() { \
+	  tclsh $(TOP_ROOT)/flow/vrs_top/eco_compare.tcl input.txt $$1.txt > $$1.out 2>&1; verdict=$$?; \
+	  if [ $$verdict != $$2 ] || ! grep -qF "$$3" $$1.out || [ "$$(grep -c ', worse$$' $$1.out)" != $$4 ]; then \
+	    echo "MISS  $$1: status $$verdict, expected $$2 with \"$$3\""; status=1; \
+	  elif [ $$2 = 0 ]; then echo "PASS  $$1: taken"; \
+	  else echo "SEEN  $$1: $$(grep -F "$$3" $$1.out)"; fi; \
+	}; \
+	expect equal 0 "func slow worst setup -5.1 -> -5.1 ps, no worse" 0; \
+	expect better 0 "func slow worst setup -5.1 -> -4.3 ps, no worse" 0; \
+	expect fast_setup 0 "func fast worst hold -1.3 -> -1.3 ps, no worse" 0; \
+	expect setup 3 "func slow worst setup -5.1 -> -120.5 ps, worse" 1; \
+	expect hold 3 "shift fast worst hold -1.3 -> -3.2 ps, worse" 1; \
+	expect slew 3 "func slow slew pins 19 -> 104, worse" 1; \
+	expect garbled 2 "unread line in garbled.txt" 0; \
+	expect missing 2 "missing.txt has no reading of shift fast" 0; \
 	exit $$status

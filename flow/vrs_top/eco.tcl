@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] eco_load.tcl]
 
 set round $::env(ECO_ROUND)
 set failing [eco_report "round $round before"]
-puts "eco: round $round $::eco_mode $::eco_corner failing $failing slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+puts [format "eco: round %s %s %s failing %d setup %.1f hold %.1f slew %d capacitance %d" $round $::eco_mode $::eco_corner \
+  $failing [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {!$::env(ECO_REPAIR)} {
   exit
 }

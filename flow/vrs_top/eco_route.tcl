@@ -1,30 +1,23 @@
 # Block ECO route and extraction
 
-# Each session reads the repaired database's DEF. ECO_STEP full routes the
-# whole block again, then fills, checks and extracts. The incremental
-# route takes two sessions: the first (ECO_STEP route) makes every net that
-# the round left alone a special net, with its wires as special wires, and
-# routes the changed nets against them, and the second (ECO_STEP splice)
-# puts the routed nets back into the repaired DEF, fills, checks and
-# extracts.
-foreach name {ECO_STEP ECO_DEF ECO_TOUCHED ECO_ROUTED_DEF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco_route: $name is not set"
+# Stop on any setting of ARGS that is unset or empty.
+proc eco_require {args} {
+  foreach name $args {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "eco_route: $name is not set"
+    }
   }
 }
-foreach input [list $::env(ECO_DEF) $::env(ECO_TOUCHED)] {
-  if {![file exists $input]} {
-    error "eco_route: no input $input"
-  }
-}
+
+eco_require ECO_STEP
 set step $::env(ECO_STEP)
-if {$step ni {route splice full}} {
+if {$step ni {route splice unroute full}} {
   error "eco_route: unknown step $step"
 }
 
 # read the cells and the tile
-# The full route reads the repaired database itself, which holds them.
-if {$step ne "full"} {
+# The steps of the full route read databases, which hold them.
+if {$step in {route splice}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
@@ -32,21 +25,26 @@ if {$step ne "full"} {
   }
 }
 
-set file [open $::env(ECO_TOUCHED)]
-set touched [dict create]
-foreach name [split [string trim [read $file]] \n] {
-  if {$name ne ""} {
-    dict set touched $name 1
-  }
-}
-close $file
-
+# route the changed nets against the held wires of all others
+# The splice step then puts them back into the repaired DEF.
 if {$step eq "route"} {
-  foreach name {ECO_DRC_REPORT ECO_ROUTE_ITERATIONS ECO_ROUTE_RETRIES ECO_RELEASE_MARGIN ECO_HOLD_REACH ECO_CELLS ECO_GUIDES ECO_SCRATCH_GUIDES} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      error "eco_route: $name is not set"
+  eco_require ECO_DEF ECO_TOUCHED ECO_ROUTED_DEF ECO_DRC_REPORT ECO_ROUTE_ITERATIONS ECO_ROUTE_RETRIES \
+    ECO_RELEASE_MARGIN ECO_HOLD_REACH ECO_CELLS ECO_GUIDES ECO_SCRATCH_GUIDES
+  foreach input [list $::env(ECO_DEF) $::env(ECO_TOUCHED)] {
+    if {![file exists $input]} {
+      error "eco_route: no input $input"
     }
   }
+
+  # read the repaired block and the round's changed nets
+  set file [open $::env(ECO_TOUCHED)]
+  set touched [dict create]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  close $file
   read_def $::env(ECO_DEF)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -358,12 +356,6 @@ if {$step eq "route"} {
   exit
 }
 
-foreach name {ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SPLICED_DEF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco_route: $name is not set"
-  }
-}
-
 # Check the routed BLOCK, fill, connect, extract and write it.
 proc eco_finish {block} {
   # Every net with two pins or more must have a wire, except the ports that
@@ -411,24 +403,50 @@ proc eco_finish {block} {
   puts "eco_route: wrote [file tail $::env(ECO_OUTPUT)], [file tail $::env(ECO_SPEF_SLOW)] and [file tail $::env(ECO_SPEF_FAST)]"
 }
 
-# route the repaired block in full
-# The changed nets' route against held wires did not converge on this
-# block (run q5: 217, 292 and 242 violations left in three tries of about
-# 70 minutes), while the route stage's full route ended with a handful.
-# This step takes every signal wire off the repaired DEF and routes it as
-# the route stage does: its layers and ring derating, a global route, and
-# the detailed route with the stage's arguments. Violations that remain are
-# counted and left to sign-off, as the route stage leaves them.
+# Report each non-default rule with its nets and widths on the clock
+# layers, and the block's clock layer range, after LABEL.
+proc eco_clock_rules {block label} {
+  set tech [ord::get_db_tech]
+  set counts [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict incr counts [$rule getName]
+    }
+  }
+  foreach rule [$block getNonDefaultRules] {
+    set name [$rule getName]
+    set nets [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    set widths {}
+    foreach layer {M6 M7} {
+      set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
+      if {$layer_rule ne "NULL"} {
+        lappend widths "$layer width [$layer_rule getWidth] spacing [$layer_rule getSpacing]"
+      }
+    }
+    puts "eco_route: $label, rule $name on $nets nets, [join $widths {, }]"
+  }
+  set layers {}
+  foreach level [list [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
+    set layer [$tech findRoutingLayer $level]
+    lappend layers [expr {$layer eq "NULL" ? "unset" : [$layer getName]}]
+  }
+  puts "eco_route: $label, clock layers [join $layers { to }]"
+}
+
+# take every signal wire off the repaired block
+# The full route is the route stage's own: ORFS's global route step reads
+# the result as the ECO variant's 4_cts.odb, with the stage's hooks, and
+# its detailed route step follows (flow/vrs_top.mk). The ECO sets no net's
+# rule, and the clock layer range that grt_layers.tcl sets is the one the
+# route stage left in the block. Both are reported here and again on the
+# routed block, so that a change shows.
 # The step reads the last repair session's database, not its DEF. A block
 # read from the DEF keeps its hierarchical names as flat names with the
 # divider in them, and the SPEF written from it did not read back onto the
 # database (run s4's ECO: 2,178 nets and pins not found).
-if {$step eq "full"} {
-  foreach name {ECO_DRC_REPORT ECO_GUIDES ECO_REPAIRED_ODB} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      error "eco_route: $name is not set"
-    }
-  }
+if {$step eq "unroute"} {
+  eco_require ECO_REPAIRED_ODB ECO_UNROUTED_ODB
   read_db $::env(ECO_REPAIRED_ODB)
   set block [ord::get_db_block]
   set taken 0
@@ -441,27 +459,42 @@ if {$step eq "full"} {
     }
   }
   puts "eco_route: wires of $taken nets taken off for the full route"
+  eco_clock_rules $block repaired
+  write_db $::env(ECO_UNROUTED_ODB)
+  puts "eco_route: wrote [file tail $::env(ECO_UNROUTED_ODB)]"
+  exit
+}
 
-  # global route with the route stage's layers
-  # grt_layers.tcl also fences the ring under the tiles for the route
-  # stage's legalization, which this step does not run, so the fence goes.
-  source $::env(FASTROUTE_TCL)
-  source [file join [file dirname [info script]] grt_layers.tcl]
-  unfence_ring $::ring_region $::ring_group
-  global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_CONGESTION_REPORT) -verbose
-  write_guides $::env(ECO_GUIDES)
+# check, fill and extract the block that the route stage's steps routed
+# Violations that remain are counted from the router's log and left to
+# sign-off, as the route stage leaves them.
+if {$step eq "full"} {
+  eco_require ECO_ROUTED_ODB ECO_ROUTE_LOG ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST
+  read_db $::env(ECO_ROUTED_ODB)
+  set block [ord::get_db_block]
+  eco_clock_rules $block routed
 
-  # route in detail
-  if {[catch {detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$::env(DETAILED_ROUTE_ARGS)} message]} {
-    error "eco_route: detailed route stopped on $message, the router's lines above"
+  # count the violations of the router's last pass
+  set violations ""
+  set log [open $::env(ECO_ROUTE_LOG)]
+  while {[gets $log line] >= 0} {
+    regexp {Number of violations = (\d+)} $line -> violations
   }
-  puts "eco_route: full route leaves [detailed_route_num_drvs] router violations ($::env(ECO_DRC_REPORT))"
+  close $log
+  if {$violations eq ""} {
+    error "eco_route: no violation count in [file tail $::env(ECO_ROUTE_LOG)]"
+  }
+  puts "eco_route: full route leaves $violations router violations"
   eco_finish $block
   exit
 }
 
-if {![file exists $::env(ECO_ROUTED_DEF)]} {
-  error "eco_route: no input $::env(ECO_ROUTED_DEF)"
+# splice the routed nets into the repaired DEF
+eco_require ECO_DEF ECO_ROUTED_DEF ECO_SPLICED_DEF ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST
+foreach input [list $::env(ECO_DEF) $::env(ECO_ROUTED_DEF)] {
+  if {![file exists $input]} {
+    error "eco_route: no input $input"
+  }
 }
 
 # read the routed nets and the router's vias
