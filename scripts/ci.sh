@@ -57,6 +57,7 @@ signoff_check() {
   check virus_count_cases tests/cases/virus_count_cases.sh build/virus_cases
   check idle_enable_cases tests/cases/idle_enable_cases.sh build/idle_enable_cases
   check tile_source_cases make --no-print-directory -f flow/vrs_top.mk check-top-tile-source-cases
+  check eco_compare_cases make --no-print-directory -f flow/vrs_top.mk eco-top-compare-cases
 ) &
 
 # top synthesis and early sign-off
@@ -72,4 +73,4 @@ wait
 passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

@@ -93,8 +93,9 @@ bench, mutant and coverage checks at both levels, the tile's flow through
 placement with its floorplan and scan-chain checks, the top's synthesis,
 `signoff run --early` on each level, the four-state reset check with its
 bad case, the virus run's count cases, and the idle run on two spine faults
-(a registered gate enable and a repeated bank word), and the tree stage's
-tile-run check on its planted cases. It takes about 15 minutes.
+(a registered gate enable and a repeated bank word), the tree stage's
+tile-run check on its planted cases, and the ECO's round comparison on
+planted readings. It takes about 15 minutes.
 
 The RTL is frozen (see the plan, "RTL freeze"). A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -112,7 +113,8 @@ reason from a report, a review or a failing test.
 | `make top-tile-clock-means`, `make check-top-clock-cases` | the tile's mean register arrival at SS and FF from its routed database, and the tree stage's checks on their planted cases |
 | `make check-top-tile-source-cases` | the tree stage's check that the tile's means and views come from one tile database, on its planted mismatches |
 | `make clock-eco-top`, `make clock-check-top` | the clock ECO on the extracted top, and its shares and flat spread on any extracted database |
-| `make eco-top` | the timing ECO on the routed top in sign-off's modes and corners, routing the repaired block in full (`TOP_ECO_ROUTE_MODE=incremental` routes only the changed nets first) |
+| `make eco-top` | the timing ECO on the routed top in sign-off's modes and corners, routing the repaired block in full with the route stage's own steps (`TOP_ECO_ROUTE_MODE=incremental` routes only the changed nets first); a round is taken only if its checks read no worse than its input |
+| `make eco-top-compare-cases` | the ECO's round comparison on planted readings |
 | `make check-ring-band`, `check-ring-band-bad` | no net but the `scan_en` split joins a port ring to the band, and the check on a planted crossing net |
 | `make check-supply-top`, `check-supply-top-bad` | every supply pin connected, and the check on a planted open pin |
 | `make top-tile-gds` | the tile's GDS with its via cells renamed for the merge into the block |
