@@ -43,6 +43,7 @@ proc ring_edge_ports {block} {
   set die [$block getDieArea]
   set ports {}
   foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set box [$bterm getBBox]
     if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} continue
     if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind chain] && $chain >= 64} continue
