@@ -175,6 +175,17 @@ clock-check-top:
 # over it.
 TOP_RING_SLOW_MARGIN ?= 0.5
 TOP_RING_FAST_MARGIN ?= 1.0
+# Ring sizing measures every edge port with each cell of its ladder, the
+# two corners side by side in sessions of their own, then chooses.
+TOP_RING_LADDER := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+TOP_RING_TABLES = $(TOP_RESULTS)/3_7_ring_size_tables
+TOP_RING_ODB_SIZED = $(TOP_RESULTS)/3_7_ring_size.odb
+TOP_RING_SESSION = $(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_size.tcl \
+  RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb RING_OUTPUT=$(TOP_RING_ODB_SIZED) \
+  TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc TILE_SDC_FILE=$(TOP_ROOT)/constraints/vrs_tile.sdc SIGNOFF_MODE=shift \
+  RING_SLOW_MARGIN=$(TOP_RING_SLOW_MARGIN) RING_FAST_MARGIN=$(TOP_RING_FAST_MARGIN)
 place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
 	  -s "$(TOP_SETTINGS) RING_MARGINS=$(TOP_RING_SLOW_MARGIN)/$(TOP_RING_FAST_MARGIN)" \
@@ -190,11 +201,29 @@ run-place-top:
 	$(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_size.tcl RUN_LOG_NAME_STEM=3_7_ring_size \
-	  RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb RING_OUTPUT=$(TOP_RESULTS)/3_7_ring_size.odb \
-	  TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc TILE_SDC_FILE=$(TOP_ROOT)/constraints/vrs_tile.sdc SIGNOFF_MODE=shift \
-	  RING_SLOW_MARGIN=$(TOP_RING_SLOW_MARGIN) RING_FAST_MARGIN=$(TOP_RING_FAST_MARGIN)
-	cp $(TOP_RESULTS)/3_7_ring_size.odb $(TOP_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-ring-size-top
+	cp $(TOP_RING_ODB_SIZED) $(TOP_RESULTS)/3_place.odb
+
+# ring buffer sizes on the repaired placement
+.PHONY: run-ring-size-top
+run-ring-size-top:
+	rm -rf $(TOP_RING_TABLES)
+	mkdir -p $(TOP_RING_TABLES)
+	@for cell in $(TOP_RING_LADDER); do \
+	  for corner in slow fast; do \
+	    $(TOP_RING_SESSION) RUN_LOG_NAME_STEM=3_7_ring_size_$${cell}_$$corner RING_STEP=measure RING_CELL=$$cell \
+	      CORNER_NAME=$$corner RING_TABLE=$(TOP_RING_TABLES)/$${cell}_$$corner.txt > /dev/null 2>&1 & \
+	    eval pid_$$corner=$$!; \
+	  done; \
+	  for corner in slow fast; do \
+	    wait $$(eval echo \$$pid_$$corner) || { echo "place-top: ring delays with $$cell at $$corner failed"; \
+	      tail -20 $(TOP_LOGS)/3_7_ring_size_$${cell}_$$corner.log; exit 1; }; \
+	  done; \
+	  grep -h "^ring_size:" $(TOP_LOGS)/3_7_ring_size_$${cell}_slow.log $(TOP_LOGS)/3_7_ring_size_$${cell}_fast.log; \
+	done
+	$(TOP_RING_SESSION) RUN_LOG_NAME_STEM=3_7_ring_size RING_STEP=choose RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	  RING_TABLES=$(TOP_RING_TABLES) > /dev/null 2>&1 || { tail -20 $(TOP_LOGS)/3_7_ring_size.log; exit 1; }
+	@grep -h "^ring_size: cells\|^ring_size: [0-9]* ports\|^ring_size: [0-9]* ring cells" $(TOP_LOGS)/3_7_ring_size.log
 
 # clock tree, with setup and hold repair in its POST_CTS hook
 cts-top: place-top top-tile-clock-means
