@@ -183,12 +183,12 @@ TOP_RING_LADDER := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_
 TOP_RING_TABLES = $(TOP_RESULTS)/3_7_ring_size_tables
 TOP_RING_ODB_SIZED = $(TOP_RESULTS)/3_7_ring_size.odb
 TOP_RING_SESSION = $(TOP_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/ring_size.tcl \
-  RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb RING_OUTPUT=$(TOP_RING_ODB_SIZED) \
+  RING_ODB=$(TOP_RING_INPUT) RING_OUTPUT=$(TOP_RING_ODB_SIZED) \
   TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc TILE_SDC_FILE=$(TOP_ROOT)/constraints/vrs_tile.sdc SIGNOFF_MODE=shift \
   RING_SLOW_MARGIN=$(TOP_RING_SLOW_MARGIN) RING_FAST_MARGIN=$(TOP_RING_FAST_MARGIN)
 place-top: synth-top top-views
 	@$(TOP_STAGE) place-top $(TOP_STAMPS)/place \
-	  -s "$(TOP_SETTINGS) RING_MARGINS=$(TOP_RING_SLOW_MARGIN)/$(TOP_RING_FAST_MARGIN)" \
+	  -s "$(TOP_SETTINGS) RING_MARGINS=$(TOP_RING_SLOW_MARGIN)/$(TOP_RING_FAST_MARGIN) RING_LADDER=$(TOP_RING_LADDER) RING_PASSES=2" \
 	  -i $(TOP_WORK)/synth.v $(TOP_VIEW_FILES) $(TOP_ROOT)/constraints/vrs_tile.sdc \
 	     $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_FLOW_SCRIPTS) \
 	  -o $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
@@ -201,10 +201,17 @@ run-place-top:
 	$(TOP_ORFS) do-floorplan
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-ring-size-top
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-ring-size-top TOP_RING_INPUT=$(TOP_RESULTS)/3_6_place_repair_timing.odb
+	cp $(TOP_RING_ODB_SIZED) $(TOP_RESULTS)/3_7_ring_size_first.odb
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk run-ring-size-top TOP_RING_INPUT=$(TOP_RESULTS)/3_7_ring_size_first.odb
 	cp $(TOP_RING_ODB_SIZED) $(TOP_RESULTS)/3_place.odb
 
 # ring buffer sizes on the repaired placement
+# The sizing runs twice, the second time on the first's legalized cells,
+# because the legalizer moves the larger cells and their wires with them
+# (run u2's first pass left 7 depth-return inputs up to 0.5 ps over the SS
+# budget once legalized).
+TOP_RING_INPUT ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb
 .PHONY: run-ring-size-top
 run-ring-size-top:
 	rm -rf $(TOP_RING_TABLES)
@@ -221,7 +228,7 @@ run-ring-size-top:
 	  done; \
 	  grep -h "^ring_size:" $(TOP_LOGS)/3_7_ring_size_$${cell}_slow.log $(TOP_LOGS)/3_7_ring_size_$${cell}_fast.log; \
 	done
-	$(TOP_RING_SESSION) RUN_LOG_NAME_STEM=3_7_ring_size RING_STEP=choose RING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	$(TOP_RING_SESSION) RUN_LOG_NAME_STEM=3_7_ring_size RING_STEP=choose \
 	  RING_TABLES=$(TOP_RING_TABLES) > /dev/null 2>&1 || { tail -20 $(TOP_LOGS)/3_7_ring_size.log; exit 1; }
 	@grep -h "^ring_size: cells\|^ring_size: [0-9]* ports\|^ring_size: [0-9]* ring cells" $(TOP_LOGS)/3_7_ring_size.log
 
