@@ -567,8 +567,9 @@ and in the flow's own bookkeeping.
      - high
      - A check of every edge port's ring delay (longest at SS, shortest at
        FF, placed and routed) against the tile's budget; the placement
-       stage steps each ring buffer along a ladder of sizes and threshold
-       voltages until its port lies inside the window.
+       stage measures each port with every buffer of a list of sizes and
+       threshold voltages, one corner a session, and takes the weakest
+       that lies inside the window.
      - ``make top-ring-delay`` on the placed and the routed block;
        ``make top-ring-delay-bad`` on a planted slow port
    * - C28
@@ -596,16 +597,20 @@ and in the flow's own bookkeeping.
      - high
      - One-row halo at the tile edges; a second stack for the other net in
        every ring window and M6 straps along the ring's VSS rails and middle
-       VDD rail.
-     - ``make early-ir`` with the virus power table on the placed block;
-       sign-off's ``ir`` on the routed block
+       VDD rail; ring windows alternating between the nets, the turned-over
+       ones tied to a VSS strap on M8 over each ring.
+     - ``make early-ir`` on the placed block; sign-off's ``ir`` on the
+       routed block
    * - C31
      - The ECO's full route drops the route stage's repair and the tree's
        clock rule (run u1's ECO: -5.1 ps before, -120.5 ps after).
      - high
      - The ECO routes with the route stage's own recipe; a round is taken
-       only if sign-off reads no worse than its input.
-     - sign-off's slack before and after each ECO round
+       only if its checks read no worse than its input's (worst setup at
+       SS and hold at FF per mode, slew pins), which stands for sign-off's
+       once C32 makes the two agree.
+     - ``make eco-top-compare-cases``; sign-off's slack before and after
+       each ECO round
    * - C32
      - The ECO's timing is not sign-off's (1,197 shift hold misses into the
        tiles' ports; ``bank_ready`` -1.3 ps against -10.0 ps).
@@ -628,6 +633,17 @@ and in the flow's own bookkeeping.
      - Ring sizing with at least 1 ps of margin at FF; the tile's
        ``scan_en`` budget from the routed branch at its next run.
      - ``make top-ring-delay`` on the routed block; flat timing in shift
+   * - C35
+     - The early IR estimate that ranks the ring's supply is not calibrated
+       against sign-off: it read VDD 2.81% in the strip where sign-off read
+       1.06% on the same design, so a VSS estimate over the share may pass
+       or fail at sign-off.
+     - high
+     - Early estimate and sign-off's ``ir`` on one block, with sign-off's
+       power table, give the ratio per rail and region; choices are ranked
+       with the estimate and decided by sign-off on the routed block.
+     - the ratio per rail and region in the round's record; sign-off's
+       ``ir`` on the routed block
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted

@@ -407,10 +407,17 @@ Port ring
    sign-off power table), about 1.1 mA a ring on thin rails, which is not
    little: fed only at those windows, whose nets fall by strap parity, the
    VSS rails ran about 50 um unfed over each tile's pin-dense west half.
-   Every ring window therefore also carries a stack up to M6 for the other
-   net, and M6 straps run along the ring over every VSS rail and the middle
-   VDD rail, tying each net's stacks together (``ring_supply.tcl``). No ring
-   row stands on a tile edge, because the rows there keep a one-row halo.
+   The windows therefore alternate between the nets along the tile, in
+   x order. A VDD window that falls to VSS keeps its strap over the tile,
+   which feeds the tile's M6 pins, and gets a VSS segment of its own on M7
+   over the ring, from the die edge to 0.2 um short of the tile edge, tied
+   to a VSS strap on M8 that lies over each ring (see "Power"). Four of a
+   tile's sixteen windows are turned over, which leaves VSS feeds at most
+   33.7 um apart and VDD feeds at most 28.5 um apart. Every window also
+   carries a stack up to M6 for the other net, and M6 straps run along the
+   ring over every VSS rail and the middle VDD rail, tying each net's
+   stacks together (``ring_supply.tcl``). No ring row stands on a tile
+   edge, because the rows there keep a one-row halo.
    The ring's height comes from a detailed-route trial of one tile's ring
    nets alone (``make top-ring-trial``): six rows and five rows both
    routed with no violation after two passes (25 after the first). Six
@@ -632,7 +639,11 @@ one vertical layer with long-wire resistance low enough for the crossbar
 columns, and the stacks at every rail blocked M3 to M6 tracks. The spine's
 own current is a small part of the block's (the early estimate took each
 tile at 33.6 mW against 6.07 mW in the tile's virus run), so the sparser
-straps are sized to it. The tile grid uses M1 and M2
+straps are sized to it. The M8 straps are 2 um wide, VSS and VDD
+alternating. Their pitch is stretched from 5.4 um to 5.476 um, 37 pitches
+between a VSS strap centred 1 um inside the south die edge and one 1 um
+inside the north edge, so that each port ring has a VSS strap over it for
+its turned-over windows. The tile grid uses M1 and M2
 rails and M5 and M6 straps, with the supply pins on M6.
 
 The limit is 3% static drop per rail at 1.25 times power-virus power. Drop

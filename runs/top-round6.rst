@@ -1,0 +1,146 @@
+Block, sixth round
+==================
+
+This round builds run u2, the block with the port ring's supply, the row
+halo, the clock rule at M6's own width from the tree stage on and the ring
+sized with a margin at FF. The build cache had been lost with the machine,
+so the tile was rebuilt first, from its committed sources.
+
+Tile rebuilt from its sources
+-----------------------------
+
+``make tile-signoff-inputs`` ran from an empty build folder in 86.5 minutes
+(synthesis to the ECO, its timing reports, views and picture). The views'
+record names the same tile database as tile r3::
+
+   tile_odb 28154e8840a2ff002ab4068967efd50df559ac116951aa9c9ccb38b326eac594
+
+Sign-off's ``slack`` on it reads setup +15.0 ps and hold +5.9 ps, tile r3's
+figures. The tile's whole run was not repeated, since its views did not
+change. Run u1's databases, extractions and sign-off power tables were lost
+with the cache, so nothing below is measured on run u1.
+
+Ring supply
+-----------
+
+Over each tile's pin-dense west half every ring window was a VDD strap, so
+the ring's VSS rails there were fed only through the M6 straps along the
+ring, from about 50 um away. The windows stand where a stack covers no
+tile pin, and cannot move. Their nets can. The windows now alternate
+between the nets in x order. A VDD window that falls to VSS keeps its VDD
+strap over the tile and gets a VSS segment of its own on M7 over the ring,
+from the die edge to 0.2 um short of the tile edge, tied to the VSS stacks
+below it (M6 to M7 vias) and to a VSS strap on M8 above it. The south ring
+had no VSS strap on M8 over it, so the M8 pitch is stretched from 5.4 to
+5.476 um, which puts a VSS strap centred 1 um inside each die edge. Four of
+a tile's sixteen windows turn over, 32 segments in all.
+
+The change was judged on a floorplan of the block, with the ring's own
+cells alone drawing power (tiles at 5.76 mW each, every ring cell at
+activity 0.5, 4.42 mW in the two rings, about three times their virus
+power). Both estimates read the same cells and bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS worst
+     - place
+     - VDD worst
+   * - run u1's flow (halo, ring supply)
+     - 19.48 mV
+     - (17.199, 0.810)
+     - 7.82 mV
+   * - windows alternating, VSS on M8 over each ring
+     - 10.93 mV
+     - (19.521, 0.810)
+     - 8.22 mV
+
+The first try stopped the early estimate on unconnected shapes
+(PSM-0069). With the M8 strap at the die edge, pdngen carried every M7
+strap to the edge and gave it a supply pin there, and the grid trim left
+both the pins (177) and the stacks on the edge rail under the removed
+spans. The trim now takes out the stacks on the edge rail with their span
+and rebuilds each supply net's pin without the orphaned M7 boxes. The
+supply pins on M9 then reach both die edges, which made the ring budget
+take VSS for an edge port; it now leaves supply ports out.
+
+Ring sizing
+-----------
+
+The margin at FF went from 0.1 to 1 ps (run u1 routed had 20 ports 0.1 ps
+under the tile's FF budget). The sizing step as it stood, one session with
+both corners loaded, stepping each buffer along a list, then found no cell
+for 1,311 depth-write ports, and stepped them back to the cells they
+started from::
+
+   ring_size: dpw_depth[0], no cell fits its window (SS longest / FF shortest 42.4 / 17.7 ps when it stopped)
+
+The ring check, one corner a session, read the same placement inside the
+budget at SS (38.6 ps at most on the outputs), so the two-corner session
+misread the tile view's output arcs. The sizing now measures every edge
+port with each of 13 buffers (BUFx2 to BUFx10, RVT and LVT), one corner a
+session with every ring buffer swapped to that cell, and each port takes
+the weakest cell that lies inside the budget with the margins (0.5 ps at
+SS, 1 ps at FF). It runs twice, the second time on the first pass's
+legalized cells, because the legalizer moved the larger cells and left 7
+depth-return inputs up to 0.5 ps over the SS budget after the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed ring, ``make top-ring-delay``
+     - SS longest in / out
+     - FF shortest in / out
+   * - budget
+     - 38.2 / 39.1 ps
+     - 10.7 / 14.1 ps
+   * - run u1 (stepping, 0.1 ps margin)
+     - 37.7 / 38.6 ps
+     - 10.8 / 14.1 ps
+   * - run u2 (every cell measured, 1 ps margin)
+     - 37.7 / 38.6 ps
+     - 12.3 / 15.1 ps
+
+Run u2's ring holds 3,075 BUFx2 and 4,136 BUFx3 in RVT, 652 BUFx4f and 8
+BUFx5 in RVT, and 801 LVT cells. The ``scan_en`` branch to ``u_tile_5``
+stays 1.3 ps under the tile's FF budget (228.2 against 229.5 ps), as in run
+u1; the tile's budget is to take the routed branch at its next run.
+
+Early IR on the placed block
+----------------------------
+
+``make early-ir`` on run u2's placed database, with no sign-off power
+table (run u1's was lost), puts every spine cell at activity 0.5
+(78.3 mW, against 29.6 mW that run u1's virus run gave 57,890 of them)
+and has no clock tree. Worst drop per region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - tiles at activity 0.5 (28.4 mW each)
+     - tiles at 5.76 mW (tile r3's virus power)
+   * - south ring, VSS / VDD
+     - 14.20 / 12.12 mV
+     - 11.42 / 11.89 mV
+   * - north ring, VSS / VDD
+     - 10.44 / 14.93 mV
+     - 10.02 / 12.54 mV
+   * - band, VSS / VDD
+     - 11.29 / 12.59 mV
+     - 10.99 / 12.18 mV
+   * - strip, VSS / VDD
+     - 19.35 / 19.15 mV
+     - 19.06 / 19.15 mV
+   * - over the tiles, VSS / VDD
+     - 9.12 / 9.61 mV
+     - 2.00 / 2.20 mV
+
+With the tiles at their virus power both rings lie inside the top's share
+(13.3 mV) on both rails, with the spine's power overstated. The strip reads
+over it, where run u1's sign-off read 7.4 mV on VDD; its cells are the
+spine's, whose power here is about 2.6 times the virus run's. The estimate
+is not calibrated: run u1's placed database and power table no longer
+exist, so the ratio to sign-off is to come from run u2 itself, its sign-off
+power table fed back into this estimate against its sign-off ``ir``.
