@@ -462,3 +462,23 @@ produce the figure.
      - 0
      - 5,451
      - tile clock tree, round 3
+   * - top u2 placed
+     - top
+     - placement with the ring's windows turned over to VSS and the ring sized one corner a session with 1 ps at FF; ideal clocks
+     - +6.9
+     - 0.0
+     - -
+     - -
+     - -
+     - 111,754 (die)
+     - block, sixth round
+   * - top u2 global route
+     - top
+     - tree on tile r3's means, global route with its repair; one corner a session (the detailed route's gate)
+     - -7.2
+     - -20.1
+     - +4.0
+     - 0
+     - -
+     - 111,754 (die)
+     - block, sixth round

@@ -144,3 +144,45 @@ spine's, whose power here is about 2.6 times the virus run's. The estimate
 is not calibrated: run u1's placed database and power table no longer
 exist, so the ratio to sign-off is to come from run u2 itself, its sign-off
 power table fed back into this estimate against its sign-off ``ir``.
+
+Tree and global route
+---------------------
+
+The tree stage read the means from tile r3's database (363.9 ps at SS and
+216.7 ps at FF behind the ``clk`` pin) and balanced on its own global
+route. Before its repair the flow's sessions read setup -90.6 ps at SS and
+hold -65.6 ps at FF, and after it setup +0.1 ps and hold +5.3 ps. The
+groups on the tree stage's global route lie further from the tiles than
+run u1's (+7.7 to -7.3 ps at SS there), so the clock ECO has more to do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, against the tiles' mean
+     - SS
+     - FF
+   * - tile columns 0 to 3
+     - 761.7 to 786.1 ps
+     - 475.3 to 494.3 ps
+   * - spine groups, least and most
+     - -7.5 to +23.0 ps
+     - -13.6 to +14.3 ps
+   * - worst spine group
+     - ``column_0_free`` +23.0 ps
+     - ``column_0_free`` +14.3 ps
+
+The global route ended with no overflow, and its repair moved 7 cells off
+the tiles and out of the ring. The ring-band check passed over 67,943
+nets. The detailed route's gate, one corner a session on the global
+route's parasitics::
+
+   top-grt-gate: overflow 0, setup -7.2 ps at SS, hold 4.0 ps at FF, 20 slew and 0 capacitance pins left for the ECO
+
+Setup misses only inside the spine (10 endpoints, TNS -20.1 ps), and no
+tile input or output misses at either corner.
+
+The floorplan check on the placed block fails on 41 edge ports: the second
+sizing pass legalized BUFx3 and larger cells in crowded stretches of the
+ring, 1.0 to 3.5 um from their ports, against the check's 1 um. Each such
+port's two wires then jog in the ring. The sizing should keep a port's
+cell to what fits under it, which is not done yet.
