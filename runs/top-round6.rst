@@ -186,3 +186,50 @@ sizing pass legalized BUFx3 and larger cells in crowded stretches of the
 ring, 1.0 to 3.5 um from their ports, against the check's 1 um. Each such
 port's two wires then jog in the ring. The sizing should keep a port's
 cell to what fits under it, which is not done yet.
+
+The ECO's timing against sign-off's
+-----------------------------------
+
+Run u1's ECO read 1,197 hold misses in shift at FF that sign-off did not,
+and ``bank_ready`` hold at -1.3 ps where sign-off read -10.0 ps. Run u1's
+databases are gone, so the causes were found on tile r3, whose sign-off
+``slack`` was run in this round, by timing its routed database one corner
+a session the ways the two differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile r3, session
+     - setup, func, SS
+     - hold, shift, FF
+   * - the flow's extraction, stock cells, constraints before parasitics
+     - +21.2 ps
+     - +14.2 ps
+   * - sign-off's extraction, the same otherwise
+     - +21.2 ps
+     - -
+   * - stock cells replaced by copies without the clock gates' condition
+     - +21.2 ps
+     - +5.9 ps
+   * - those copies, and the parasitics read before the constraints
+     - +15.0 ps
+     - +5.9 ps
+   * - sign-off
+     - +15.0 ps
+     - +5.9 ps
+
+The extraction is not the cause: sign-off's and the flow's read alike.
+Two things are. OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1, so in mode shift the stock cells leave every
+register behind a gate untimed. And the SDC's port budgets take the mean
+register arrival when it is read, so read ahead of the parasitics they
+count from a mean on unannotated wires. The last row equals sign-off at
+every mode and corner tried (func at SS and FF, shift at SS). The block's
+ECO sessions (``eco_load.tcl``) now read copies of the sequential cells
+without the gates' condition, and read the constraints after the
+extraction, then the extraction again, with on-chip variation, recovery
+and removal and gated-clock checks as sign-off sets them. They have not
+been compared with sign-off on a routed block yet. The tile's own timing
+report and ECO read the stock cells too; the tile signs off, so they were
+left as they are, and its shift hold from its own report (+13.9 ps) reads
+higher than sign-off's (+5.9 ps).

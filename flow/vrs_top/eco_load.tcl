@@ -21,19 +21,40 @@ set ::eco_corner $::env(ECO_CORNER)
 if {$::eco_corner ni {slow fast}} {
   error "eco: unknown corner $::eco_corner"
 }
+# The clock gates' arcs lose their 'when' condition, because OpenSTA passes
+# no rising edge through a gate whose SE is held at 1, which leaves every
+# register behind a gate untimed in mode shift and moves the mean arrival
+# that the port budgets count from. On tile r3 the stock cells read shift
+# hold +14.2 ps at FF where sign-off reads +5.9 ps, and the copies read
+# +5.9 ps.
 set libraries [expr {$::eco_corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+set library_copies [file join [file dirname $::env(ECO_TOUCHED)] liberty_$::eco_corner]
+file mkdir $library_copies
 foreach library $libraries {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set input [open $library]
+    set text [read $input]
+    close $input
+    set lines [split $text \n]
+    set kept {}
+    foreach line $lines {
+      if {[string trim $line] ne $gate_condition} {
+        lappend kept $line
+      }
+    }
+    if {[llength $kept] == [llength $lines]} {
+      error "eco: no clock gate condition to take out of [file tail $library]"
+    }
+    set copy [file join $library_copies [file tail $library]]
+    set output [open $copy w]
+    puts $output [join $kept \n]
+    close $output
+    set library $copy
+  }
   read_liberty $library
 }
 read_db $::env(ECO_INPUT)
-
-# read the constraints with the tree built
-# Each session reads one of sign-off's modes (SIGNOFF_MODE func or shift).
-# The flow's own mode, with scan_en free, read no hold miss from the tiles
-# at FF on run q5, where mode func reads 138.
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
 set ::eco_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
 
 # nets changed earlier in the round
@@ -172,6 +193,25 @@ set_wire_rc -clock -layer M5
 eco_read_spef $::env(ECO_SPEF)
 eco_check_annotation $::env(ECO_SPEF)
 estimate_parasitics -placement
+sta::set_path_divider $::eco_divider
+tee -quiet -variable text [list read_spef $::env(ECO_SPEF)]
+sta::set_path_divider /
+
+# read the constraints with the tree built
+# Each session reads one of sign-off's modes (SIGNOFF_MODE func or shift).
+# The flow's own mode, with scan_en free, read no hold miss from the tiles
+# at FF on run q5, where mode func reads 138. The SDC is read after the
+# parasitics, as sign-off reads it, because its port budgets take the mean
+# register arrival when it is read. Read ahead of them, tile r3's setup at
+# SS came out at +21.2 ps where sign-off reads +15.0 ps. The extraction is
+# read again afterwards, since the timer keeps each net's reduced model
+# from before a load that the SDC sets.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 sta::set_path_divider $::eco_divider
 tee -quiet -variable text [list read_spef $::env(ECO_SPEF)]
 sta::set_path_divider /
