@@ -179,7 +179,11 @@ route's parasitics::
    top-grt-gate: overflow 0, setup -7.2 ps at SS, hold 4.0 ps at FF, 20 slew and 0 capacitance pins left for the ECO
 
 Setup misses only inside the spine (10 endpoints, TNS -20.1 ps), and no
-tile input or output misses at either corner.
+tile input or output misses at either corner. The gate's sessions read the
+SDC ahead of the parasitics, as the ECO's did (below). Read in sign-off's
+order on the same global route they give setup -7.8 ps at SS (12 spine
+endpoints, TNS -23.1 ps) and hold +1.7 ps at FF, so the gate still passes;
+the gate now reads them so.
 
 The floorplan check on the placed block fails on 41 edge ports: the second
 sizing pass legalized BUFx3 and larger cells in crowded stretches of the

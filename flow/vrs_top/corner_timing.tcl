@@ -11,20 +11,27 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(CORNER_ODB)
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+
 # Parasitics come from the extraction, from the global route kept in a
-# routed stage's database, or from the placement.
-if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
-  read_spef $::env(CORNER_SPEF)
-} elseif {[info exists ::env(CORNER_GLOBAL_ROUTE)] && $::env(CORNER_GLOBAL_ROUTE)} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+# routed stage's database, or from the placement. They are read ahead of
+# the SDC, whose port budgets take the mean register arrival when it is
+# read, and again after it, as sign-off reads them.
+proc read_parasitics {} {
+  if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
+    read_spef $::env(CORNER_SPEF)
+  } elseif {[info exists ::env(CORNER_GLOBAL_ROUTE)] && $::env(CORNER_GLOBAL_ROUTE)} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
+read_parasitics
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics
 
 # endpoints by class
 proc class_of {pin} {
