@@ -664,3 +664,20 @@ block with the virus run's power: the early estimate of the ring's VSS drop
 fell from 151.1 to 25.6 mV, still over the top's 1.9% share (13.3 mV), and no
 block has been routed with it. C31 to C34 are open: no ECO, flat check or
 ring sizing change has been made for them.
+
+Where these stand after run u2's global route: C30's ring windows now
+alternate between the supplies, the VSS ones tied to a VSS strap on M8 over
+each ring. On a floorplan with the ring's own load the early VSS estimate
+fell from 19.48 to 10.93 mV, and on run u2's placed block, with the tiles
+at their virus power and the spine overstated, both rings read inside the
+top's share; no routed block with it has been signed off. C31's ECO routes
+with the route stage's steps and takes a round only if its checks read no
+worse, with planted readings in CI; it has not run on a routed block. C32's
+two causes were found on tile r3 (the clock gates' condition in the stock
+cells, and the SDC read ahead of the parasitics), and a session with both
+corrected equals sign-off there; the block's ECO sessions take both
+corrections and have not been compared with sign-off on the block. C33 is
+open. C34's sizing leaves every edge port of run u2's placement 1.0 ps or
+more over the tile's FF budget; the ``scan_en`` branch to ``u_tile_5``
+stays 1.3 ps under it. C35 is open: run u1's data were lost with the build
+cache, so the ratio is to come from run u2's sign-off.

@@ -9,21 +9,21 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 ![Routed block, run u1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
 **The block is not signed off.** The tile's whole sign-off run gives
-`SIGNOFF PASS` (run "tile r3"). The top is routed in detail with its port
-ring (run u1): its tree is balanced on tile r3's own register means and
-every ring buffer is sized to the tile's port budget. Its whole sign-off run
-passes the netlist checks, equivalence, the RTL match, crossings, LVS,
-gate-level simulation and power. It fails on the VSS drop along the port
-ring's rails (14.35% against the top's 1.9% share), on setup -5.1 ps at SS
-and hold -10.0 ps at FF, on 19 slew pins, and on the double-width clock
-rule's M6 jogs and the ring rail on the tile edge in DRC and routing. The
-timing ECO's round on it routed clean but read setup -120.5 ps, so the
-release figures are run u1's without its ECO (record "Block, fourth
-round"). The flow now feeds the ring's rails (a stack for each net in every
-ring window, M6 straps along the rails, a row halo at the tile edges); on a
-placed block the early VSS estimate at virus power fell from 151.1 to
-25.6 mV, still over the share, and no block has been routed with it yet
-(record "Block, fifth round"). Every open item stands in `signoff/pending`.
+`SIGNOFF PASS` (run "tile r3", rebuilt from its sources to the same
+database). The top's last whole sign-off run is run u1's: it passes the
+netlist checks, equivalence, the RTL match, crossings, LVS, gate-level
+simulation and power, and fails on the VSS drop along the port ring's rails
+(14.35% against the top's 1.9% share), on setup -5.1 ps at SS and hold
+-10.0 ps at FF, on 19 slew pins, and in DRC and routing (record "Block,
+fourth round"). Run u2 is the block rebuilt with the ring's windows
+alternating between the supplies (the VSS ones tied to a VSS strap on M8
+over each ring), the ring sized one corner a session with 1 ps to spare at
+FF, and the clock rule at M6's own width. Its early IR estimate puts both
+rings inside the top's share with the tiles at their virus power, and its
+global route passed the detailed route's gate at setup -7.8 ps (SS) and
+hold +1.7 ps (FF) with no overflow (record "Block, sixth round"). It has no
+sign-off run yet, and the ECO's sessions, now timed as sign-off times, have
+not run on it. Every open item stands in `signoff/pending`.
 
 ## Targets
 
