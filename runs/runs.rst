@@ -482,3 +482,13 @@ produce the figure.
      - -
      - 111,754 (die)
      - block, sixth round
+   * - top u2 routed
+     - top
+     - detailed route and final database; one corner a session on the flow's extraction, SDC after the parasitics
+     - -0.2
+     - -0.2
+     - -2.1
+     - 0
+     - 1 (router)
+     - 111,754 (die)
+     - block, sixth round

@@ -237,3 +237,60 @@ been compared with sign-off on a routed block yet. The tile's own timing
 report and ECO read the stock cells too; the tile signs off, so they were
 left as they are, and its shift hold from its own report (+13.9 ps) reads
 higher than sign-off's (+5.9 ps).
+
+Detailed route
+--------------
+
+The detailed route took 32 minutes on twelve threads with the gate, at
+13.0 GB. Its passes left 25,895, 5,885, 4,270, 170, 18, 9, 9, 4, 4, 4, 4,
+then 2 for eight passes and 1 after the twentieth::
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:scan_out_68_buffered
+           bbox = (237.5950, 0.2430) - (237.6480, 0.2970) on Layer M5
+
+It lies in the channel between ``u_tile_1`` and ``u_tile_2`` on the south
+ring's first VSS rail, between a VSS stack's M5 pad and the wire of one of
+the spine's chain ports. The final stage (fill, GDS merge with the tile's
+renamed copy) took 7.7 minutes.
+
+The routed block, timed one corner a session on the flow's extraction in
+sign-off's order (``make top-corner-timing``), and its routed ring
+(``make top-ring-delay``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - run u1
+     - run u2
+   * - setup at SS
+     - -5.1 ps (4 endpoints)
+     - -0.2 ps (1 spine endpoint)
+   * - hold at FF
+     - -1.3 ps (ECO's session), -10.0 ps (sign-off)
+     - -2.1 ps (10 endpoints launched from the tiles, TNS -8.5 ps)
+   * - slew pins at SS / FF
+     - 19 / 4
+     - 15 / 0
+   * - router violations
+     - 3
+     - 1
+   * - ring, SS longest in / out (budget 38.2 / 39.1 ps)
+     - inside
+     - 37.9 / 38.8 ps
+   * - ring, FF shortest in / out (budget 10.7 / 14.1 ps)
+     - 20 ports 0.1 ps under
+     - 12.1 / 15.0 ps
+
+Every edge port lies inside the tile's budget on the routed ring, the
+depth-write outputs 0.9 ps over it at FF at worst, so routing took 0.1 ps
+of the 1 ps margin. The routed ``scan_en`` branch reaches the tiles in
+105.4 to 197.7 ps at FF, under the 229.5 ps that the tile's shift budget
+assumes (run u1: 101.2 ps), so the tile's next run is to take the routed
+branch as its budget.
+
+Not done in this round: the clock ECO, the timing ECO, sign-off on run u2
+(which calibrates the early estimate with its power table), the flat
+checks' SPEF names, and the sizing that keeps each ring buffer within 1 um
+of its port.

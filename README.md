@@ -6,7 +6,7 @@ fine pixels against the depth cache, and writes the surviving fine quads to
 eight render-target banks. It is built as eight identical hardened tiles
 around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
-![Routed block, run u1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
+![Routed block, run u2: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
 **The block is not signed off.** The tile's whole sign-off run gives
 `SIGNOFF PASS` (run "tile r3", rebuilt from its sources to the same
@@ -37,8 +37,8 @@ unless a stage is named. A dash means not measured yet.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
-| core clock at SS, top | slack 0 or more at 943 ps | -32.9 ps at global route, one corner a session (11 tile inputs; spine -5.9 ps), with the ring; routed only without the ring: -166.5 ps | top s4, top q5 |
-| hold at FF, top | 0 or more | -10.0 ps routed before the ECO (sign-off's `slack`, 32 `bank_ready` endpoints) | top u1 |
+| core clock at SS, top | slack 0 or more at 943 ps | -0.2 ps routed, one spine endpoint, one corner a session on the flow's extraction (not yet sign-off's); sign-off's last: -5.1 ps | top u2, top u1 |
+| hold at FF, top | 0 or more | -2.1 ps routed, 10 endpoints launched from the tiles, one corner a session on the flow's extraction (not yet sign-off's); sign-off's last: -10.0 ps (32 `bank_ready` endpoints) | top u2, top u1 |
 | clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 95.4 ps at SS and 80.8 ps at FF (`make clock-check-top` on the extraction); its shares miss: the tiles' means 19.4 and 24.9 ps apart (10 ps), spine registers up to +64.8 and +49.4 ps from the tiles' mean (20 ps); the tile alone 32.1 and 23.9 ps | top u1, tile r3 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
@@ -54,7 +54,7 @@ unless a stage is named. A dash means not measured yet.
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
-| detailed route, top | no violation | 3 router violations (Rect Only on M6 at the `clk` port) | top u1 |
+| detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire in the south ring, x 237.6 um) | top u2 |
 | cells placed, block | about 232,000 | 338,134 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,606, port buffers and tree included) | top u1 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
