@@ -679,5 +679,7 @@ corrected equals sign-off there; the block's ECO sessions take both
 corrections and have not been compared with sign-off on the block. C33 is
 open. C34's sizing leaves every edge port of run u2's placement 1.0 ps or
 more over the tile's FF budget; the ``scan_en`` branch to ``u_tile_5``
-stays 1.3 ps under it. C35 is open: run u1's data were lost with the build
-cache, so the ratio is to come from run u2's sign-off.
+stays 1.3 ps under it. For C35, sign-off's ``ir`` on run u2 routed passes
+the top's share (VSS 1.09%, VDD 1.06%, the worst at the band's clock
+buffers), and the estimate with the same power reads four to five times
+sign-off in the rings and the strip and 1.6 to 1.8 times in the band.

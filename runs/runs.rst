@@ -492,3 +492,13 @@ produce the figure.
      - 1 (router)
      - 111,754 (die)
      - block, sixth round
+   * - top u2 sign-off IR
+     - top
+     - sign-off's power and ir on run u2 routed, before any ECO; VSS 1.094%, VDD 1.055% (share 1.9%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 111,754 (die)
+     - block, sixth round

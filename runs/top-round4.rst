@@ -375,6 +375,7 @@ not its shares: the tiles' means lie 19.4 and 24.9 ps apart (limit 10 ps)
 and spine registers up to +64.8 and +49.4 ps from the tiles' mean (limit
 20 ps). The clock ECO's edit was not run in this round.
 
-The IR maps of this run are ``doc/images/vrs_top_ir_VDD.png`` and
-``vrs_top_ir_VSS.png`` (drawn by ``scripts/ir_map.py``, full red at the
-top's 1.9% share).
+The IR maps of this run were drawn to ``doc/images/vrs_top_ir_VDD.png`` and
+``vrs_top_ir_VSS.png`` (by ``scripts/ir_map.py``, full red at the top's
+1.9% share); run u2's have since replaced them (record "Block, sixth
+round").

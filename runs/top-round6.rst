@@ -294,3 +294,72 @@ Not done in this round: the clock ECO, the timing ECO, sign-off on run u2
 (which calibrates the early estimate with its power table), the flat
 checks' SPEF names, and the sizing that keeps each ring buffer within 1 um
 of its port.
+
+Sign-off IR on run u2, and the early estimate against it
+--------------------------------------------------------
+
+Sign-off's ``power`` and ``ir`` (``--only power,ir``) ran on run u2's
+routed final database, before any ECO, read through the ECO's output
+paths. Power at the virus run's activity (TT) is 38.72 mW for the top's
+cells (clock 7.66 mW) and 5.76 mW for the tile. The drop passes the top's
+1.9% share on both rails::
+
+   drop/VSS  1.0937 % (at most 1.9), 7.66 mV at clk_column_2_branch_3_buffer (295.65, 102.33)
+   drop/VDD  1.055 % (at most 1.9), 7.38 mV at clk_column_2_tap_pad_1 (295.488, 102.6)
+
+Run u1 read VSS 14.35% (100.4 mV) on the ring's rail at the tile edge. The
+ring is no longer the worst place; the band's clock buffers are. The maps
+``doc/images/vrs_top_ir_VDD.png`` and ``vrs_top_ir_VSS.png`` are drawn from
+this run (``make top-ir-maps``). At 1.25 times virus power the project's
+check (``scripts/check_ir_1p25.py``, with the tile's own ``ir`` run again in
+this round) reads every tile instance at 0.13 to 0.17% and the spine at
+1.32% (VDD) and 1.37% (VSS), against 3%. The clock and timing ECOs have not
+run on this database, so these figures stand before its last clock change.
+
+The early estimate was then run on run u2's placed database with the same
+power, from sign-off's tables (29.78 mW for 62,863 of the top's instances
+that the placed block holds, tiles at 5.76 mW). Worst drop per region and
+the ratio of the estimate to sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VSS estimate / sign-off
+     - ratio
+     - VDD estimate / sign-off
+     - ratio
+   * - south ring
+     - 14.78 / 3.41 mV
+     - 4.3
+     - 15.55 / 3.37 mV
+     - 4.6
+   * - north ring
+     - 12.96 / 3.06 mV
+     - 4.2
+     - 16.24 / 3.44 mV
+     - 4.7
+   * - band
+     - 12.04 / 7.66 mV
+     - 1.6
+     - 13.18 / 7.38 mV
+     - 1.8
+   * - strip
+     - 21.62 / 5.08 mV
+     - 4.3
+     - 19.77 / 4.28 mV
+     - 4.6
+   * - over the tiles
+     - 2.08 / 0.22 mV
+     - 9.5
+     - 2.31 / 0.26 mV
+     - 8.9
+
+The estimate reads four to five times sign-off's drop in the rings and the
+strip, so it ranks grids but its figures are not drops. In the band the
+ratio is lower because sign-off's worst nodes there are the tree's
+buffers, which the placed block does not hold. Where the estimate sits
+against sign-off was not traced (bump points, via resistance and the
+placement's missing tree are candidates), and nothing here is scaled by
+these ratios. The fifth round's estimates (25.6 mV on the ring's VSS) came
+from the same script.
