@@ -47,6 +47,21 @@ check-idle-power:
 check-ir-1p25:
 	python3 scripts/check_ir_1p25.py --tile $(BLOCK_TILE_IR) --top $(BLOCK_TOP_IR)
 
+# static IR table per tile instance and top region, at virus power and at
+# 1.25 times, naming the top's run in BLOCK_IR_RUN and the tile's in
+# BLOCK_IR_TILE_RUN
+BLOCK_TILE_LEF ?= build/vrs_tile/views/vrs_tile.lef
+BLOCK_IR_RUN ?=
+BLOCK_IR_TILE_RUN ?=
+BLOCK_IR_TABLE ?= doc/ir_table.rst
+
+.PHONY: top-ir-report
+top-ir-report:
+	@test -n "$(BLOCK_IR_RUN)" || { echo "top-ir-report: name the top's run in BLOCK_IR_RUN" >&2; exit 1; }
+	python3 scripts/ir_report.py --tile $(BLOCK_TILE_IR) --top $(BLOCK_TOP_IR) \
+	  --def $(BLOCK_TOP_OUT)/layout/final.def --lef $(BLOCK_TILE_LEF) \
+	  --run "$(BLOCK_IR_RUN)" --tile-run "$(BLOCK_IR_TILE_RUN)" --table $(BLOCK_IR_TABLE)
+
 check-block: check-flat-timing check-flat-skew check-idle-power check-ir-1p25
 
 # IR drop maps of the block per rail from its sign-off run, drawn to the
