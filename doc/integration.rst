@@ -2,10 +2,15 @@ Integration notes
 =================
 
 Bogra-VRS is delivered as one hard block, ``vrs_top``, for each shader
-engine of the GPU, and you place six copies. Each copy holds eight hardened
-``vrs_tile`` instances and its own spine, so nothing inside it needs to be
-implemented again. The die is 546.048 x 204.66 um. Signals use M1 to M7,
-and M8 and M9 carry power only.
+engine's pixel backend. Each copy holds eight hardened ``vrs_tile``
+instances and its own spine, so nothing inside it needs to be implemented
+again. The die is 546.048 x 204.66 um. Signals use M1 to M7, and M8 and M9
+carry power only.
+
+The tile is signed off as run "tile r3". The block's current run is "u2",
+which is routed but has not been through its clock and timing ECOs, so
+every block figure below is from run u2 before its ECO unless another run
+is named.
 
 Connections
 -----------
@@ -20,7 +25,7 @@ of the spine.
 
 Every coarse quad whose footprint covers a given fine quad must be sent to
 the same tile. The block keeps the order of color writes to one fine quad
-only under that rule (see :doc:`interface`, "Ordering").
+only under that rule (see the interface, "Ordering").
 
 The depth cache must lock a quad's depth from its return until the tile's
 depth write for that quad arrives. Every export produces exactly one depth
@@ -30,17 +35,16 @@ Pins
 ----
 
 Every pin stands on the die's edge. The two rows of tiles stand 1.89 um in
-from the south and north edges, behind a port ring of six standard-cell
-rows. Every signal pin but the clocks and the unread APB write-data bits
-drives or is driven by a BUFx2 of its own: a slice pin's buffer stands in
-the ring under the pin and has a short wire on to its tile pin, so each
-slice input sees one BUFx2 input and each slice output is driven by one
-BUFx2. A slice pin lies within three routing tracks east or west of its
-tile pin's x position (0.036 um on M3, 0.048 um on M5), counted from the
-tile's column, and the columns start 0, 119.232, 238.464 and 357.696 um
-from the west edge. The north row is mirrored about the x axis, so its
-pins keep the x positions of the south row. The block's LEF gives the exact
-place of every pin.
+from the south and north edges, and the port ring fills the space between
+each row and its die edge. Every signal pin but the clocks and the unread
+APB write-data bits has a buffer of its own, and each clock pin drives the
+root buffer of its tree. A slice pin's buffer stands in the ring under the
+pin and has a short wire on to its tile pin. A slice pin lies within three
+routing tracks east or west of its tile pin's x position (0.036 um on M3,
+0.048 um on M5), counted from the tile's column, and the columns start 0,
+119.232, 238.464 and 357.696 um from the west edge. The north row is
+mirrored about the x axis, so its pins keep the x positions of the south
+row. The block's LEF gives the exact place of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -74,16 +78,17 @@ place of every pin.
 
 The ports of chains 64 to 78 are placed after the spine's chains are
 stitched, each at the free place nearest its chain's end, in a channel
-between tiles or at the south or north end of the east strip.
+between tiles or in the east strip.
 
-The west pins lie in name order at the west end of the band, between 76.14
-and 125.82 um from the south edge. ``clk``, ``presetn``, ``scan_en``,
-``scan_in[79]`` and ``scan_out[79]`` are on M6, and ``pclk`` and ``rst_n``
-on M4.
+The west pins lie in name order at the west end of the band, with their
+centres between 77.72 and 126.93 um from the south edge. ``clk``,
+``presetn``, ``scan_en``, ``scan_in[79]`` and ``scan_out[79]`` are on M6,
+and ``pclk`` and ``rst_n`` on M4.
 
 Each bank's ports lie in its own part of the east edge, beside its queue,
 with valid, ready and data bits 0 to 167 from south to north. Banks 0 to 3
-lie below the crossbar and banks 4 to 7 above it.
+lie below the crossbar and banks 4 to 7 above it. The spans below are those
+of the pins in run u2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -93,60 +98,65 @@ lie below the crossbar and banks 4 to 7 above it.
      - bank
      - from the south edge (um)
    * - 0
-     - 0.27 to 16.47
+     - 0.288 to 16.736
      - 4
-     - 136.62 to 152.82
+     - 138.000 to 154.400
    * - 1
-     - 16.47 to 32.67
+     - 16.800 to 33.440
      - 5
-     - 152.82 to 169.02
+     - 154.464 to 171.168
    * - 2
-     - 32.67 to 48.87
+     - 33.504 to 49.888
      - 6
-     - 169.02 to 185.22
+     - 171.216 to 187.616
    * - 3
-     - 48.87 to 65.34
+     - 49.968 to 66.656
      - 7
-     - 185.22 to 201.69
+     - 187.680 to 204.384
 
-Tile pins
-~~~~~~~~~
+Port buffers
+~~~~~~~~~~~~
 
-You need the tile's pins only to read the block's netlist with the tile's
-abstract (see Views). The tile is 113.184 x 75.6 um. As drawn in R0, its
-outer edge faces south.
+The ring's buffers differ from port to port. Ring sizing gives each of the
+8,672 edge ports (the slices and the tiles' chain ports) the weakest of 13
+buffers whose delay across the ring fits the tile's port budget with 0.5 ps
+to spare at SS and 1 ps at FF. The cells are BUFx2, BUFx3, BUFx4, BUFx4f
+and BUFx5 in RVT, and BUFx2, BUFx3, BUFx4, BUFx4f, BUFx5, BUFx6f, BUFx8 and
+BUFx10 in LVT. The capacitance of a slice input and the drive of a slice
+output therefore vary per port. Read each port's cell from the block's
+netlist (``vrs_top.v``), and its pin capacitance and output arcs from the
+block's Liberty views (see Views). The other ports have a BUFx2, apart
+from ``scan_en`` and the clocks. In run u2 the ports carry these cells,
+which its ECO may still resize:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 10 20
+   :widths: 45 55
 
-   * - edge
-     - pins
-     - count
-     - layers
-   * - outer (south)
-     - ``exp_``, ``msk_``, ``dpr_``, ``dpw_``, ``scan_en``, ``scan_in``
-       and ``scan_out``
-     - 1,085
-     - M3, M5
-   * - inner (north)
-     - ``rt_``, ``clk``, ``rst_n``, ``cfg_`` and ``sts_``
-     - 183
-     - M3, M5
-   * - supply
-     - ``VDD`` and ``VSS``, 14 horizontal straps each, 0.288 um wide at a
-       5.4 um pitch
-     - 2
-     - M6
+   * - ports
+     - cells in run u2
+   * - ``exp_``, ``msk_`` and ``dpr_`` inputs
+     - BUFx2, BUFx3, BUFx4f (RVT), BUFx2, BUFx3 (LVT)
+   * - ``dpw_`` outputs
+     - BUFx3, BUFx4f, BUFx5 (RVT), BUFx2, BUFx3, BUFx4 (LVT)
+   * - ``exp_ready``, ``msk_ready``, ``dpr_ready``
+     - BUFx2 (LVT)
+   * - ``dpw_ready``
+     - BUFx3 (LVT)
+   * - ``scan_in`` 0 to 63
+     - BUFx2, BUFx3, BUFx4f (RVT)
+   * - ``scan_out`` 0 to 63
+     - BUFx4f (RVT), BUFx2, BUFx3, BUFx4f (LVT)
+   * - ``bank_``, ``apb_``, ``rst_n``, ``presetn``, ``scan_in`` and
+       ``scan_out`` 64 to 79
+     - BUFx2 (LVT or RVT)
+   * - ``scan_en``
+     - BUFx12f (LVT), driving the split net to the band and both rings
+   * - ``clk``, ``pclk``
+     - the tree's root, BUFx16f and BUFx12 (LVT)
 
-The tile's ``clk`` is on M3, and ``rst_n`` and ``rt_ready`` on M5. The
-abstract obstructs M1 to M6 over the whole tile except 0.679 um at its west
-and east ends, and leaves M7 and above free. One block port (``scan_en``)
-feeds the ``scan_en`` pins of all eight tiles through the ring, so 1,084 of
-each tile's outer pins have a block port of their own.
-
-Clocks
-------
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +174,33 @@ Clocks
      - 10 ns
      - 28 ps, 8 ps
 
+The block is signed off in two modes. Functional mode holds ``scan_en``
+low and runs both clocks at speed. Shift mode holds ``scan_en`` high and
+runs both clocks at 100 MHz, and only the chains are timed.
+
 The two clocks are asynchronous and need no phase relation. Every path
 between them inside the block ends in a synchronizer or in a register that
-loads data held stable by the configuration handshake. The block is timed
-with 5% derates, early and late, on cells and nets.
+loads data held stable by the configuration handshake, and is bounded by
+one ``clk`` period without clock latency. The block is timed with 5%
+derates, early and late, on cells and nets.
+
+Each tile stops its clock below its input registers when it is empty, and
+the first transfer on any input wakes it without loss. This is not visible
+at the ports, apart from power. Every tile idles at 5.5% of its full-load
+power and the block at 5.6%, against the specification's 15% (the
+project's idle check on run u1's final netlists with tile r3's).
 
 Tile insertion delay
 ~~~~~~~~~~~~~~~~~~~~
 
-The tile's timing views give its insertion delay as the shortest and the
+The tile's Liberty views give its insertion delay as the shortest and the
 longest clock tree path of ``clk``, for the rising edge on which every tile
-register is clocked. The figures below are from the views of the routed
-tile after its timing ECO (run "tile 6 ECO"), each written in a session with
-its corner alone. The mean at the registers was measured on the same
-database and parasitics.
+register is clocked. The figures below are from the views of run tile r3,
+each written in a session with its corner alone and without a driver on
+``clk``. The views' session also measured the mean at the registers. The
+block's tree stage measured the mean again on the same routed database,
+with a BUFx4 driving ``clk`` as in the block and the pin's own arrival
+taken off.
 
 .. list-table::
    :header-rows: 1
@@ -186,68 +209,62 @@ database and parasitics.
      - view
      - shortest (ps)
      - longest (ps)
-     - midpoint (ps)
-     - mean at the registers (ps)
+     - mean, no driver (ps)
+     - mean behind the pin, BUFx4 driver (ps)
    * - slow
      - ``vrs_tile_slow.lib``
-     - 331.5
-     - 413.8
-     - 372.7
-     - 364.2
+     - 320.0
+     - 369.0
+     - 345.2
+     - 363.9 (346.2 to 378.3)
    * - fast
      - ``vrs_tile_fast.lib``
-     - 193.5
-     - 250.3
-     - 221.9
-     - 214.7
+     - 194.2
+     - 226.7
+     - 208.9
+     - 216.7 (205.6 to 229.5)
    * - typical
      - ``vrs_tile_typical.lib``
-     - 242.9
-     - 308.0
-     - 275.5
-     - 268.4
+     - 239.5
+     - 276.3
+     - not measured
+     - not measured
 
 Inside the block, a tile's registers count as its ``clk`` pin's arrival
-plus the midpoint at that corner, and they are balanced against the
-spine's mean (:doc:`plan`, "Clocking, gating and test"). The falling-edge
-paths in the views are longer (354.7 to 479.4 ps at the slow corner), but
-no tile register uses that edge. The block's first tree was balanced
-against the longest of them, and its setup missed by 337 ps before repair
-(run record "Top full pass", "Clock tree").
+plus the mean behind the pin at that corner, and the spine is balanced
+against them (the plan, "Clocking, gating and test"). The falling-edge
+paths in the views are longer (338.9 to 413.7 ps at the slow corner), but
+no tile register uses that edge, so do not balance against them.
 
 Block latency
 ~~~~~~~~~~~~~
 
 The block's latency is the arrival of each clock at the block's registers,
-counted from its port. The block's Liberty views carry it as the shortest
-and the longest clock tree path of ``clk`` and ``pclk``.
+counted from its port. The figures below come from run u2 routed, timed one
+corner a session on the flow's extraction (``make top-corner-timing``). The
+last column spans every ``clk`` register, with each tile's registers
+counted at its pin's arrival plus the view's shortest path.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - mean at the registers (ps)
+     - mean at the spine's registers (ps)
      - shortest to longest (ps)
    * - ``clk``
      - slow
-     - 660.0 (run "top q5", routed and extracted)
-     - not measured
+     - 798.6
+     - 700.7 to 895.0
    * - ``clk``
      - fast
-     - 395.7 (run "top q5", routed and extracted)
-     - not measured
-   * - ``clk``
-     - typical
-     - not measured
-     - not measured
-   * - ``pclk``
-     - slow, fast, typical
-     - not measured
-     - not measured
+     - 508.7
+     - 440.9 to 575.4
 
-These figures are of a block whose timing is not closed (run record "Top
-closure"), and the views that carry the latency have not been written yet.
+The typical corner and ``pclk`` were not measured. The clock ECO will move
+these figures. The block's Liberty views carry the latency as the shortest
+and the longest clock tree path of ``clk`` and ``pclk``, and have not been
+written yet (see Views).
 
 The port budgets count from the block's mean arrival, so clock the
 registers that face the block's ports to reach their edge at the arrival at
@@ -321,8 +338,8 @@ The block is timed with a ``BUFx4_ASAP7_75t_L`` driving every input, 4 fF
 on every output and at most 320 ps of transition on every pin. Drive and
 load the ports within these.
 
-Resets
-------
+Resets and APB
+--------------
 
 Both resets are asynchronous at the pins and enter two-flop synchronizers
 inside the block. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
@@ -342,40 +359,79 @@ and needs no software action. The three readies stay low for at least four
 ``clk`` cycles after ``rst_n`` rises and rise within 24 ``pclk`` cycles of
 the later end of the two resets. ``presetn`` alone returns the APB
 registers to their reset values and loads them into the core while traffic
-continues (:doc:`interface`, "Resets").
+continues (the interface, "Resets").
 
-Clock gating and test
----------------------
+The APB port is APB3 on ``pclk``. Every transfer takes two ``pclk``
+cycles, and the registers and their handshake to ``clk`` are described in
+the interface ("APB registers", "Configuration handshake"). Only bits 2 to
+0 of ``apb_pwdata`` are stored, so bits 31 to 3 are read by nothing and
+carry no buffer.
 
-Each tile stops its clock below its input registers when it is empty, and
-the first transfer on any input wakes it without loss. This is not visible
-at the ports, apart from power. Every tile idles at 5.5% to 5.6% of its
-full-load power (run "tile 6 ECO"), against the specification's 15%.
+Scan chains
+-----------
 
-Every clock gate is the ASAP7 ICG cell with its test enable on ``scan_en``,
-so ``scan_en`` high opens every gate. The gates below each tile's root gate
-also act as the load enables of their registers, and the block does not
-work with ``scan_en`` high. Hold it low in functional mode, as the block's
-functional sign-off does.
+Scan uses ``scan_en`` and 80 chains, and shift runs at 100 MHz on both
+clocks, so the longest chain loads in 10.53 us. Chains ``8i`` to ``8i+7``
+run in tile ``i`` and leave it through its outer edge, so their ports stand
+among the tile's slice pins. The ports of chains 64 to 78 stand in the
+channels and the strip, and those of chain 79 at the west end (see Pins).
+An inverting chain returns the complement of what was shifted in.
 
-Scan uses ``scan_en`` and 80 chains. Chains ``8i`` to ``8i+7`` run in tile
-``i`` and hold 1,052 or 1,053 flops each (run record "Tile full pass").
-Chains 64 to 78 run in the spine on ``clk`` with 687 or 688 flops, and
-chain 79 in the spine on ``pclk`` with 339 (run record "Top full pass",
-"Spine scan"). Shift runs at 100 MHz on both clocks, so the longest chain
-loads in 10.53 us. Synchronizer flops stay off the chains. Resets are
-synchronous inside the block, because ASAP7 has no scan flop with an
-asynchronous reset.
+.. list-table::
+   :header-rows: 1
 
-Supply
-------
+   * - chains
+     - clock
+     - flops
+     - inverting
+     - run
+   * - ``8i`` to ``8i+4`` (tile ``i``)
+     - ``clk``
+     - 1,053
+     - yes
+     - tile r3
+   * - ``8i+5`` to ``8i+7`` (tile ``i``)
+     - ``clk``
+     - 1,052
+     - no
+     - tile r3
+   * - 64 to 73 (spine)
+     - ``clk``
+     - 688
+     - no
+     - u2
+   * - 74 to 78 (spine)
+     - ``clk``
+     - 687
+     - yes
+     - u2
+   * - 79 (spine)
+     - ``pclk``
+     - 339
+     - yes
+     - u2
+
+The counts and the inversion are those of the stitching logs of each run.
+On run u1's final netlists with tile r3's, all 80 chains shift correctly
+(the project's scan-shift check). Synchronizer flops stay off the chains.
+Resets are synchronous inside the block, because ASAP7 has no scan flop
+with an asynchronous reset.
+
+Every clock gate is the ASAP7 ICG cell with its test enable on
+``scan_en``, so ``scan_en`` high opens every gate. The gates below each
+tile's root gate also act as the load enables of their registers, and the
+block does not work with ``scan_en`` high. Hold it low in functional mode,
+as the block's functional sign-off does.
+
+Bumps and grid
+--------------
 
 Supply enters from the package's 50 um bump array over the whole block,
 with VDD and VSS alternating in a checkerboard turned by 45 degrees. The
-bump columns stand 35.36 um apart and each carries one rail. The bumps of a
-column stand 70.72 um apart, which gives each rail one bump per 5,000 um2.
-Every bump lands on the M9 strap of its own rail through a 20 um pad. For
-this die the array holds 45 bumps.
+bump columns stand 35.36 um apart, each carries one rail, and the
+westernmost is VDD. The bumps of a column stand 70.72 um apart, which gives
+each rail one bump per 5,000 um2. Every bump lands on the M9 fingers of its
+own rail through a 20 um pad, and every pad lies inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +450,60 @@ this die the array holds 45 bumps.
      - 49.29, 120.01, 190.73
      - 21
 
-The block's grid has one 20 um M9 strap under each bump column. M8 carries
-2 um straps, each rail repeating every 5.4 um, and M7 carries 0.544 um
-straps, VDD and VSS alternating every 1.296 um, over the tiles and in the
-channels. Over the band and the strip only one pair of M7 straps in four
-stays, and over the port ring only the 16 straps a tile whose via stacks
-cover no tile pin. The tiles' M6
-straps join M7 through vias, and the spine's M1 and M2 rails reach M7
-through via stacks. Route no signal over the block, because its abstract
-obstructs every layer that it uses.
+The flow writes each rail's bump centres from this array (``make
+early-ir``), and sign-off's feed points at the bumps (``make feed-top``), 16
+points on each pad.
+
+Under the virus load the bumps carry the currents below, from sign-off's
+``ir`` on run u2 before its timing ECO, at the virus run's power (TT,
+38.72 mW in the top's cells). Each bump's current is the sum of the
+currents that leave its 16 feed points in sign-off's current report. The
+bumps of each rail carry 55.31 mA in all, the top's power at 0.7 V, and
+those over the band's east end and the strip carry the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - mean per bump (mA)
+     - worst (mA)
+     - worst bump at (um)
+     - least (mA)
+   * - VDD
+     - 24
+     - 2.31
+     - 7.36
+     - (449.824, 84.65)
+     - 0.25
+   * - VSS
+     - 21
+     - 2.63
+     - 8.76
+     - (485.184, 120.01)
+     - 0.26
+
+That run set the eight tiles' power to zero, so their current is in
+neither these figures nor the top's drop below. Each tile draws 5.76 mW on
+the virus run (run tile r3), 46.1 mW for the eight, or about 66 mA per rail
+at 0.7 V, which comes on top of the 55.31 mA.
+
+Under each bump column M9 carries four 2 um fingers of the column's rail,
+6 um apart, which span the pad's 20 um and run the die's full height.
+Connect the supplies at these fingers. M8 carries 2 um straps from the west
+edge to the east edge, VSS and VDD alternating, each rail repeating every
+5.476 um, with a VSS strap centred 1 um inside the south die edge and
+1.048 um inside the north one (38 VSS and 37 VDD straps). M7 carries 0.544 um straps, VDD and VSS
+alternating every 1.296 um, over the tiles and in the channels. Over the
+band and the strip only one pair of M7 straps in four stays. Over each
+port ring only 16 M7 straps a tile go down to the ring's rails, where their
+via stacks cover no tile pin, and along the tile these windows alternate
+between VDD and VSS. A VDD strap whose window falls to VSS still feeds the
+tile, and a VSS segment of its own on M7 ties the ring's VSS rails to the
+VSS strap on M8 over the ring. M6 straps along each ring tie each net's
+stacks together. The tiles' M6 straps join M7 through vias, and the
+spine's M1 and M2 rails reach M7 through via stacks. Route no signal over
+the block, because its abstract obstructs every layer that it uses.
 
 Static drop
 ~~~~~~~~~~~
@@ -430,16 +531,81 @@ power-virus power. Drop scales with current, so at virus power the limit is
      - 0.5%
      - 0.625%
 
-The tile's drop at virus power is 0.120% on VDD and 0.111% on VSS, fed at
-the vias that the block grid places over it (run "tile 6 ECO"). The
-specification has the top level's analysis feed each rail at its bumps, as
-points spread over each bump's 20 um pad (:doc:`plan`, "Power").
+The tile's drop at virus power is 0.101% on VDD and 0.105% on VSS, fed at
+the vias that the block grid places over it (run tile r3). Sign-off's
+``ir`` on run u2 reads the top level's drop at 1.055% on VDD (7.38 mV) and
+1.094% on VSS (7.66 mV), both at clock buffers in the band. The project's
+check at 1.25 times virus power adds the two levels and reads every tile
+instance at 0.13% to 0.17% and the spine at 1.32% on VDD and 1.37% on VSS
+(record "Block, sixth round"). The top's figures leave out the tiles'
+current, so the drop that this current makes in the block's grid is still
+to be added to them.
 
-The block therefore spends the whole 3% between its bump pads and its
-cells. Nothing is left for the package, the bumps or any grid of the chip
-above the block's M9. Budget their drop in the chip's own supply plan, so
-that every bump sees the full supply at the corner (at the typical 0.70 V,
-3% is 21 mV).
+The block spends the whole 3% between its bump pads and its cells. Nothing
+is left for the package, the bumps or any grid of the chip above the
+block's M9. Budget their drop in the chip's own supply plan, so that every
+bump sees the full supply at the corner (at the typical 0.70 V, 3% is
+21 mV).
+
+Tile placement
+--------------
+
+The block is delivered hard, so you place no tile yourself. It places the
+tile eight times, in two rows of four at a pitch of 119.232 um, a multiple
+of 5.184 um, so that the M7 straps meet every tile's M6 straps at the same
+places. You need the tile's place and pins only to read the block's layout,
+or its netlist with the tile's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - x of the origin (um)
+     - y of the origin (um)
+     - orientation
+   * - ``u_tile_0`` to ``u_tile_3``
+     - 0, 119.232, 238.464, 357.696
+     - 1.89
+     - R0
+   * - ``u_tile_4`` to ``u_tile_7``
+     - 0, 119.232, 238.464, 357.696
+     - 127.17
+     - MX
+
+The channels between tiles are 6.048 um wide, the band between the rows
+runs from 77.49 to 127.17 um, and the east strip, 75.168 um wide, starts
+at x = 470.88 um (run u2's layout). The tile is 113.184 x 75.6 um. As drawn in
+R0, its outer edge faces south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - edge
+     - pins
+     - count
+     - layers
+   * - outer (south)
+     - ``exp_``, ``msk_``, ``dpr_``, ``dpw_``, ``scan_en``, ``scan_in``
+       and ``scan_out``
+     - 1,085
+     - M3, M5
+   * - inner (north)
+     - ``rt_``, ``clk``, ``rst_n``, ``cfg_`` and ``sts_``
+     - 183
+     - M3, M5
+   * - supply
+     - ``VDD`` and ``VSS``, 14 horizontal straps each, 0.288 um wide at a
+       5.4 um pitch
+     - 2
+     - M6
+
+The tile's ``clk`` is on M3, and ``rst_n`` and ``rt_ready`` on M5. Run tile
+r3's abstract obstructs M1 to M6 over the whole tile except 0.325 um at its
+west end and 0.691 um at its east end, and leaves M7 and above free. One
+block port (``scan_en``) feeds the ``scan_en`` pins of all eight tiles
+through the ring, so 1,084 of each tile's outer pins have a block port of
+their own.
 
 Views
 -----
@@ -449,8 +615,8 @@ Tile abstract
 
 The block is built and signed off with the tile's abstract, which
 ``make views-tile`` writes into ``build/vrs_tile/views`` from the routed
-tile after its timing ECO (run "tile 6 ECO"). You need it to time the
-block's netlist, in which ``u_tile_0`` to ``u_tile_7`` stay instances of
+tile after its timing ECO (run tile r3). You need it to time the block's
+netlist, in which ``u_tile_0`` to ``u_tile_7`` stay instances of
 ``vrs_tile``.
 
 .. list-table::
@@ -464,8 +630,9 @@ block's netlist, in which ``u_tile_0`` to ``u_tile_7`` stay instances of
    * - ``vrs_tile_slow.lib``, ``vrs_tile_fast.lib``
      - timing models at the slow and fast corners
    * - ``vrs_tile_typical.lib``
-     - timing model at the typical corner, written for sign-off by
-       ``make top-typical-view`` into ``build/vrs_top/tile_views``
+     - timing model at the typical corner, written for sign-off from the
+       same database by ``make top-typical-view`` into
+       ``build/vrs_top/tile_views``
 
 Each Liberty view is written in a session with its corner alone, from the
 routed database and its parasitics, with the tile's constraints read
@@ -478,7 +645,12 @@ Time the block one corner a session. With the slow and fast views loaded
 together, the flow's timer took the tile's internal latency at the fast
 corner from the slow view, and the hold misses of up to 130 ps between the
 tiles and the spine's input buffers did not show (run record "Top full
-pass", "Route").
+pass", "Route"). Read the parasitics before the constraints, because the
+port budgets take the mean register arrival when the constraints are read.
+In shift mode, time the clock gates as cells without their gating
+condition. OpenSTA passes no clock edge through an ICG cell whose test
+enable is held at 1, so with the stock cells every register behind a gate
+goes untimed (record "Block, sixth round").
 
 These views are written with ``scan_en`` free and keep its arcs. The
 tile's Liberty views that ``make views`` writes are of functional mode, with
@@ -489,7 +661,10 @@ Block views
 
 ``make views`` writes the hand-off views of each level into
 ``build/views/vrs_top`` and ``build/views/vrs_tile``, from the databases
-that sign-off reads. For the block:
+that sign-off reads. For the block that is the output of its timing ECO,
+which run u2 has not produced yet. Until the ECO lands, ``make views``
+stops at the block with "no top database" after writing the tile's views,
+and none of the block's files below exists. For the block they will be:
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +690,7 @@ that sign-off reads. For the block:
        their reference pin.
    * - ``vrs_top_slow.lib``, ``vrs_top_fast.lib``
      - timing models of functional mode, each written in a session with its
-       corner alone
+       corner alone and without port drivers
    * - ``reports/timing_MODE_CORNER.rpt``
      - worst slack and total negative slack for setup and hold, the five
        worst paths of each group, clock skew and the slew, capacitance and
@@ -526,15 +701,77 @@ block's Liberty views hold ``scan_en`` low, so to time the block in shift
 mode you use its netlist, SPEF and shift-mode constraints with the tile's
 views.
 
+In run u2's layout the supply pins hold the M9 fingers and also the ends of
+the M1 and M2 rails, of the M8 straps and of some VSS straps on M7 at the
+die edges, and the abstract takes its pins from them. Connect the supplies
+at the M9 fingers under the bumps only.
+
 Open items
 ----------
 
-The block has no final database yet, so ``make views`` stops at the block
-with "no top database" after writing the tile's views, and the block's
-latency above is filled in from that database.
+The block is not signed off. Its last whole sign-off run, on run u1, ended
+without ``SIGNOFF PASS``, and run u2 has had only sign-off's ``power`` and
+``ir``. The items below are open, and each figure names its run.
 
-From run "top q1" on, the block's constraints leave the port drivers out
-when the views are written, the M9 straps are centred on their bump
-columns, and they are the block's supply pins. No abstract of the block has
-been written since, so you should check that the LEF shows the M9 straps
-as pins before you use it.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - figure
+     - run
+   * - clock and timing ECOs
+     - not finished on run u2, so the block has no final database and no
+       views
+     - u2
+   * - setup at SS
+     - -0.2 ps at one spine endpoint, timed one corner a session on the
+       flow's extraction (sign-off's last reading -5.1 ps on run u1)
+     - u2, u1
+   * - hold at FF
+     - -2.1 ps at 10 endpoints launched from the tiles, on the flow's
+       extraction (sign-off's last reading -10.0 ps at 32 ``bank_ready``
+       endpoints on run u1)
+     - u2, u1
+   * - slew
+     - 15 pins over 320 ps at SS and none at FF on the flow's extraction
+       (sign-off's last reading 19 at SS, 10 at TT and 4 at FF on run u1)
+     - u2, u1
+   * - detailed route
+     - 1 router violation, M5 spacing between a VSS stack pad and
+       ``scan_out_68_buffered`` in the channel between ``u_tile_1`` and
+       ``u_tile_2``
+     - u2
+   * - DRC
+     - 231 of 1,155 windows with M6.W.3 (9) on the clock rule's M6 jogs in
+       the strip. Run u2's tree keeps M6 at its own width but has had no
+       DRC run.
+     - u1
+   * - clock skew
+     - flat spread 95.4 ps at SS and 80.8 ps at FF against 100 ps, with the
+       tiles' means 19.4 and 24.9 ps apart (share 10 ps) and spine
+       registers up to +64.8 and +49.4 ps from them (share 20 ps). Not
+       measured on run u2, whose latency spans are in "Block latency".
+     - u1
+   * - flat timing and flat skew checks
+     - both fail on their own parasitics test, because the SPEF names nets
+       with the hierarchy divider, so no flat figure is taken from them
+     - u1
+   * - ring buffers beside their ports
+     - the floorplan check fails on 41 edge ports whose ring buffer lies
+       1.0 to 3.5 um from its port (limit 1 um)
+     - u2 placed
+   * - ``scan_en`` into the tiles
+     - every edge port lies inside the tile's budget, but the routed
+       ``scan_en`` branch reaches the tiles in 105.4 to 197.7 ps at FF,
+       earlier than the 229.5 ps that the tile's shift budget assumes
+     - u2
+   * - drop with the tiles' current
+     - sign-off's ``ir`` counted no tile current, so the top's drop (1.055%
+       VDD, 1.094% VSS) and the bump currents hold the top's 38.72 mW
+       alone
+     - u2
+   * - sign-off levels and record
+     - the top has no whole sign-off run that passes, and so no sign-off
+       record
+     - u1
