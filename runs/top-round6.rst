@@ -363,3 +363,11 @@ against sign-off was not traced (bump points, via resistance and the
 placement's missing tree are candidates), and nothing here is scaled by
 these ratios. The fifth round's estimates (25.6 mV on the ring's VSS) came
 from the same script.
+
+These sign-off figures count the tiles at no power. The run's script lists
+every ``u_tile_N`` at 0.0 mW and its power figures read ``macro_power_mw
+0.0``, because the tile's whole run, from which a top takes each tile's
+power, had been lost with the build cache. The drops, the 1.25x figures
+and the ratios above therefore leave out 8 x 5.76 mW of the block's power,
+which the early estimate counted, and they are not a sign-off of the
+block's drop (record "Block, sixth round: ECO and sign-off").

@@ -143,6 +143,8 @@ def read(mode, corner):
                 continue
             if words[0] == "path":
                 found["path"].append(words[1:])
+            elif words[0] in ("reference", "internal"):
+                found.setdefault(words[0], []).append(words[1:])
             elif words[0] == "slack":
                 found[("slack", words[1])] = [float(value) for value in words[2:5]]
             else:
@@ -180,6 +182,12 @@ for mode in modes.split():
                 for path in paths[:5]:
                     rank, slack, endpoint, startpoint = path[1], float(path[2]), path[3], path[4]
                     print(f"  {check} {mode} {corner} path {rank}: {slack:.1f} ps at {endpoint} from {startpoint}")
+                for item in found.get("internal", []):
+                    if item[0] == check:
+                        print(f"  {check} {mode} {corner} between registers: {float(item[1]):.1f} ps at {item[2]} "
+                              f"from {item[3]}")
+            for item in found.get("reference", []):
+                print(f"  ports of {item[0]} {mode} {corner} referenced to {item[2]} at {float(item[1]):.1f} ps")
         else:
             count, tile_count = (int(value) for value in need(found, "registers", mode, corner))
             early_time, early_name = need(found, "earliest", mode, corner)

@@ -41,18 +41,49 @@ set leaves [llength [get_cells -hierarchical -quiet *]]
 puts "flat: $tiles tiles linked, $leaves instances"
 
 # parasitics, the top's and then each tile's under its instance
-proc read_parasitics {file args} {
-  set divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
+# Sign-off's extraction names the nets with the divider '|', and a flat
+# net such as gen_bank[0].u_arbiter/_000_ keeps its '/' unescaped. The
+# reader would take that '/' for a level of hierarchy and drop the net, so
+# a copy with the divider '/' and every '/' in a name escaped is read.
+proc spef_copy {file name} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  if {$divider eq "/"} { return $file }
+  set copy [file join [pwd] $name.spef]
+  set program {/^\*(SPEF|DESIGN|DATE|VENDOR|PROGRAM|VERSION|DESIGN_FLOW|DIVIDER|DELIMITER|BUS_DELIMITER|[TCRL]_UNIT)( |$)/!s#([^\\])/#\1\\/#g
+s#^\*DIVIDER .*#*DIVIDER /#}
+  exec sed -E -e $program $file > $copy
+  return $copy
 }
+set top_copy [spef_copy $top_spef top_divider]
+set tile_copy [spef_copy $tile_spef tile_divider]
 puts "flat: reading $top_spef"
-read_parasitics $top_spef
+read_spef $top_copy
 foreach instance $instances {
   puts "flat: reading $tile_spef for $instance"
-  read_parasitics $tile_spef -path $instance
+  read_spef -path $instance $tile_copy
 }
+
+# port reference as the block's sign-off takes it
+# The SDC counts port budgets from the mean clock arrival at the registers.
+# The block's sign-off reads the tiles as views, so that mean is over the
+# spine's registers alone, while a flat read would take in every tile
+# register too. The helper's register list is narrowed to the spine's once
+# the SDC has loaded it.
+proc spine_registers_only {command code result operation} {
+  if {[info exists ::narrowed] || [namespace which -command ::clock_arrival::latencies] eq ""} return
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found [::clock_arrival::all_latencies $skip]
+    dict for {clock pins} $found {
+      dict set found $clock [dict filter $pins script {pin corners} {
+        expr {![string match u_tile_* [sta::get_full_name $pin]]}
+      }]
+    }
+    return $found
+  }
+  set ::narrowed 1
+}
+trace add execution source leave spine_registers_only
 
 # constraints
 # The SDC picks its mode from SIGNOFF_MODE and counts port budgets from the
@@ -64,6 +95,7 @@ set here [pwd]
 cd $root
 source $sdc
 cd $here
+if {![info exists ::narrowed]} { error "flat: the SDC's clock arrival helpers were not loaded" }
 foreach clock [all_clocks] { set_propagated_clock $clock }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -127,7 +159,7 @@ foreach {side check} {max setup min hold} {
     -digits 1 > ${mode}_${corner}_$check.rpt
 }
 
-# clock arrival at every register on clk
+# clock arrival of a pin
 # Each register's arrival is taken midway between its early and late
 # arrival, so the 5% derates do not widen the spread.
 proc arrival {pin} {
@@ -136,6 +168,28 @@ proc arrival {pin} {
   if {$early eq "" || $late eq ""} { return "" }
   expr {($early + $late) / 2.0}
 }
+
+# port reference and register-to-register paths
+# The reference and the worst paths between registers alone are reported,
+# so a port miss can be told from an internal one.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin $::clock_arrival::chosen($key)
+  set name [sta::get_full_name $pin]
+  set time [arrival [get_pins $name]]
+  puts $result "reference [lindex [split $key ,] 0] $time $name"
+  puts "flat: ports of [lindex [split $key ,] 0] referenced to $name at [format %.1f $time] ps"
+}
+foreach {side check} {max setup min hold} {
+  set path [lindex [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} { error "flat: no $check path between registers" }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set startpoint [get_full_name [get_property $path startpoint]]
+  puts $result "internal $check [get_property $path slack] $endpoint $startpoint"
+  puts "flat: $check between registers [format %.1f [get_property $path slack]] ps at $endpoint"
+}
+
+# clock arrival at every register on clk
 set count 0
 set tile_count 0
 set earliest ""

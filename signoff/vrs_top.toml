@@ -2,7 +2,7 @@
 
 include = ["signoff/vrs_top.limits.toml", "signoff/vrs_top.sources.toml"]
 design = "designs/vrs_top.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/vrs_top/synth.v"

@@ -7,12 +7,14 @@
 # registers' clock arrives last and the block's skew exceeds 100 ps.
 # Both loads are far beyond any real one, so that the planted fault stays
 # the worst even on a top without its clock tree.
+# dropped_net: the section of one loaded top net whose flat name holds a
+# '/' is taken out, so that the parasitics test must name one driver.
 # The names of the planted endpoints go to NAME.txt beside the output.
 
 import re
 import sys
 
-EXTRA_PF = {"slow_data": 20.0, "late_clock": 20.0}
+EXTRA_PF = {"slow_data": 20.0, "late_clock": 20.0, "dropped_net": 0.0}
 
 
 def fail(text):
@@ -22,7 +24,7 @@ def fail(text):
 
 def main():
     if len(sys.argv) != 4 or sys.argv[1] not in EXTRA_PF:
-        fail("usage: flat_bad_spef.py slow_data|late_clock GOOD.spef BAD.spef")
+        fail("usage: flat_bad_spef.py slow_data|late_clock|dropped_net GOOD.spef BAD.spef")
     fault, good, bad = sys.argv[1:]
     with open(good) as handle:
         lines = handle.read().split("\n")
@@ -63,6 +65,9 @@ def main():
                     and len(loads) == 1 and loads[0][2].startswith("SDFH") and loads[0][0].endswith(":D"):
                 chosen = (start, driver, loads)
                 break
+            if fault == "dropped_net" and loads and "/" in names.get(lines[start].split()[1], ""):
+                chosen = (start, driver, loads)
+                break
             if fault == "late_clock" and driver[2].startswith("BUF") and len(loads) >= 4 \
                     and all(load[0].endswith(":CLK") and load[2].startswith("SDFH") for load in loads):
                 chosen = (start, driver, loads)
@@ -72,8 +77,23 @@ def main():
         fail(f"no net fits {fault}")
     start, driver, loads = chosen
 
-    # add the capacitance at the driver
     header = lines[start].split()
+    net = names.get(header[1], header[1])
+
+    # take the net's section out
+    if fault == "dropped_net":
+        end = start
+        while not lines[end].startswith("*END"):
+            end += 1
+        del lines[start:end + 1]
+        with open(bad, "w") as handle:
+            handle.write("\n".join(lines))
+        with open(bad.rsplit(".", 1)[0] + ".txt", "w") as handle:
+            handle.write(pin_name(driver[0]) + "\n")
+        print(f"flat_bad_spef: {fault}: section of net {net} taken out, driven by {pin_name(driver[0])}")
+        return
+
+    # add the capacitance at the driver
     extra = EXTRA_PF[fault]
     lines[start] = f"{header[0]} {header[1]} {float(header[2]) + extra:g}"
     cursor = start
@@ -91,7 +111,6 @@ def main():
 
     with open(bad, "w") as handle:
         handle.write("\n".join(lines))
-    net = names.get(header[1], header[1])
     with open(bad.rsplit(".", 1)[0] + ".txt", "w") as handle:
         for load in loads:
             handle.write(pin_name(load[0]).rsplit("/", 1)[0] + "\n")

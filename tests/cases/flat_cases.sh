@@ -44,4 +44,20 @@ else
   misses=$((misses + 1))
 fi
 
+# dropped top net: the parasitics test must name its driver alone
+python3 tests/cases/flat_bad_spef.py dropped_net "$FLAT_TOP_SPEF_SS" "$work/flat_dropped_net.spef" || exit 1
+FLAT_TOP_SPEF_SS="$work/flat_dropped_net.spef" FLAT_MODES=func FLAT_CORNERS=SS FLAT_WORK="$work/dropped_net" \
+  scripts/check_flat.sh timing > "$work/dropped_net.out" 2>&1
+status=$?
+cat "$work/dropped_net.out"
+driver=$(head -n 1 "$work/flat_dropped_net.txt")
+reported=$(grep "^FAIL parasitics func SS: 1 loaded drivers without parasitics, such as " "$work/dropped_net.out" \
+  | plain | sed 's/.*, such as //')
+if [ $status -ne 0 ] && [ "$reported" = "$driver" ]; then
+  echo "SEEN  dropped top net: the parasitics test names $driver alone"
+else
+  echo "MISS  dropped top net: the parasitics test did not name $driver alone"
+  misses=$((misses + 1))
+fi
+
 [ $misses -eq 0 ]

@@ -1,0 +1,133 @@
+Block, sixth round: ECO and sign-off
+====================================
+
+This record takes run u2's routed database (record "Block, sixth round")
+through the clock ECO, the timing ECO and sign-off. The tile stays at run
+tile r3.
+
+Clock ECO not taken
+-------------------
+
+``make clock-eco-top`` read run u2's routed block on the flow's extraction,
+one session with both corners, and planned pads and threshold swaps in two
+rounds. It stopped outside its windows, as it must when a window is still
+missed::
+
+   clock_eco: outside the windows after the edits (changed nets estimated):
+     slow tiles 19.3 ps apart, fast spine register 21.0 ps from the tiles' mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - window
+     - routed, SS / FF
+     - after the edit, SS / FF
+   * - tiles' means apart
+     - 10 ps
+     - 15.6 / 14.9 ps
+     - 19.3 / 8.8 ps
+   * - spine registers from the tiles' mean
+     - 20 ps
+     - -17.7 to +54.9 / -25.0 to +42.2 ps
+     - -16.3 to +15.8 / -12.1 to +21.0 ps
+   * - flat spread over every ``clk`` register
+     - 100 ps
+     - 82.6 / 67.2 ps
+     - 51.3 / 36.2 ps
+
+The tiles' window cannot be met with the stage's knobs. Column 0's tiles
+sit 10.0 and 7.7 ps early at SS but on the mean at FF, and column 2's sit
+on the mean at SS but 9.0 and 6.2 ps early at FF. Every knob moves SS
+further than FF: a BUFx12 pad 22.3 / 13.4 ps, a BUFx4 pad 45.4 / 29.7 ps,
+a swap to RVT 5.8 / 1.8 ps (BUFx12) and 10.6 / 4.7 ps (BUFx4). Column 0's
+tap and tile chains hold no pad, so no swap is on offer there at all. An
+enumeration of pads and swaps per column with these median steps, the
+tiles' own buffers swapped as well, came no closer than 10.0 ps at FF with
+the tiles' mean held within 10 ps of its place. Why column 2 is early at FF
+alone was not read.
+
+The edit also costs timing. ``corner_timing.tcl`` on the edited database at
+SS, with the eleven changed nets estimated, read setup -16.2 ps (15 spine
+endpoints, TNS -114.7 ps) and hold -16.4 ps (4 spine endpoints), against
+-0.2 and +12.2 ps on the routed block. The plan moved column 2's spine
+registers 26.6 ps later and the strip 27.1 ps earlier, which the routed
+repair had not been made for. The edit was therefore not taken, and the
+timing ECO runs on the routed block as it stands. The flat spread of 82.6
+and 67.2 ps is inside the specification's 100 ps; the shares stay open in
+``signoff/pending``.
+
+Tile power in the block's IR
+----------------------------
+
+Sign-off's ``ir`` on run u2 (record "Block, sixth round") counted the tiles
+at no power. Its script lists ``"u_tile_0" "0.0"`` for every tile, its power
+figures read ``macro_power_mw 0.0``, and its power check notes::
+
+   the power of vrs_tile is only what Liberty and power.macro_mw state, if
+   anything, so power and IR drop are estimates
+
+A top counts each tile with the tile's own whole run, which sign-off looks
+for under ``build/signoff``. That run had been lost with the build cache,
+and only partial tile runs were made on this machine. The 1.094% (VSS) and
+1.055% (VDD) of that record therefore leave out 8 x 5.76 mW of the block's
+84.8 mW, the 1.25x figures built on them do too, and the early estimate's
+ratios to sign-off (which the estimate made with the tiles drawing power)
+are not ratios of like with like. The tile's whole run was repeated in this
+round, so that the block's whole run counts the tiles.
+
+Flat checks on sign-off's names
+-------------------------------
+
+Sign-off's extraction writes ``*DIVIDER |`` and keeps the ``/`` of flat
+names such as ``gen_bank\[0\]\.u_arbiter/_000_`` unescaped. OpenSTA took
+that ``/`` for a level of hierarchy and dropped the net, which is why the
+flat checks failed their own parasitics test on run u1. The check now reads
+a copy of each SPEF with the divider ``/`` and every ``/`` inside a name
+escaped. On run u2's sign-off outputs before the ECO (its ``power,ir`` run,
+the tile's ``slack`` run) the test passes with every loaded driver
+annotated, where the first read found 91,486 without parasitics. A copy of
+the top's SPEF with one net's section taken out
+(``tests/cases/flat_bad_spef.py dropped_net``) must fail with that net's
+driver alone.
+
+Flat timing of run u2 before the ECO, mode ``func``, with the ports'
+budgets counted as the block's sign-off counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - -0.2 ps, 1 endpoint (bank 0's queue from tile port 4's launch
+       register), as the block's own timing reads
+     - -6.1 ps, 19 endpoints, tile output registers into the spine's input
+       buffers
+   * - FF
+     - +209.3 ps
+     - -14.7 ps, 276 endpoints, block ports into tile registers; -10.9 ps
+       between registers, from tile 4's output register into its input
+       buffer
+
+The SDC counts the ports' budgets from the register nearest the mean clock
+arrival. In a flat read that mean takes in the tiles' 67,368 registers,
+which put the reference at ``u_tile_1/u_coverage.g_slot[5].data[9]`` (499.0
+ps at FF) and hold at FF at -24.0 ps on 1,584 endpoints. The block's
+sign-off reads the tiles as views and takes the mean over the spine's
+registers alone, so the check now narrows the helper's register list to the
+spine's before the SDC sets the budgets. The reference is then a bank
+queue register (508.7 ps at FF, 798.6 ps at SS). The check also prints the
+worst paths between registers alone, so that a port miss can be told from
+an internal one.
+
+The block's timing through the tile's views reads these paths as met. At
+SS the view's arc from ``u_tile_4/clk`` to ``rt_data[63]`` is 449.1 ps
+(derated to 426.8 ps), indexed by output load alone, while the same path
+through the tile's cells on sign-off's extraction reaches the pin 18.5 ps
+earlier, so the view reads hold at +12.2 ps where the flat read gives
+-6.1 ps. The cause of the difference was not found. The view is written
+from the tile's flow extraction with an ideal clock edge at ``clk``,
+whereas the tile's ``clk`` pin sees a 132.9 ps transition from the column's
+BUFx4 in the block.
