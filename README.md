@@ -19,12 +19,13 @@ fourth round"). Run u2 is the block rebuilt with the ring's windows
 alternating between the supplies (the VSS ones tied to a VSS strap on M8
 over each ring), the ring sized one corner a session with 1 ps to spare at
 FF, and the clock rule at M6's own width. It is routed with one router
-violation, reads setup -0.2 ps at SS and hold -2.1 ps at FF one corner a
-session on the flow's extraction, and sign-off's `ir` on it passes the
-top's share on both rails (VSS 1.09%, VDD 1.06%), the ring no longer the
-worst place (record "Block, sixth round"). It has no whole sign-off run
-yet, and neither the clock ECO nor the timing ECO, whose sessions now time
-as sign-off times, has run on it. Every open item stands in `signoff/pending`.
+violation and reads setup -0.2 ps at SS and hold -2.1 ps at FF one corner a
+session on the flow's extraction (record "Block, sixth round"). Sign-off's
+`ir` on it read VSS 1.09% and VDD 1.06%, but with the tiles counted at no
+power, so it is not the block's drop. Its clock ECO was not taken, and its
+first timing ECO round, routed in full, read setup -29.6 ps and was not
+taken either (record "Block, sixth round: ECO and sign-off"). It has no
+whole sign-off run yet. Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -51,8 +52,8 @@ means not measured yet.
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
 | SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u1 netlists, own check |
 | flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u1 netlists, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VSS 1.094% (7.66 mV), VDD 1.055% (7.38 mV), both at clock buffers in the band, routed before the ECO (sign-off's `ir`); run u1 read VSS 14.35% on the port ring | tile r3, top u2 |
-| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.13% to 0.17% (tile and top drops added); spine VDD 1.32%, VSS 1.37% | top u2 before its ECO, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VSS 1.094% (7.66 mV), VDD 1.055% (7.38 mV) routed before the ECO, with the tiles counted at no power, so not the block's drop; run u1 read VSS 14.35% on the port ring | tile r3, top u2 |
+| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.13% to 0.17% (tile and top drops added); spine VDD 1.32%, VSS 1.37%, on the top drop that counted the tiles at no power | top u2 before its ECO, own check |
 | idle power | 15% of full load at most | block 5.6% (5.803 mW idle against 103.100 mW), every tile 5.5%, TT, gate-level activity on the final netlists | top u1, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
