@@ -129,8 +129,9 @@ for name in idle workload; do
 done
 
 # power at the typical corner
-echo "idle_power: power of both windows in sta"
-env IDLE_ROOT="$root" IDLE_LIBS="${libs[*]}" IDLE_TILES=$tiles \
+clock_ports=${IDLE_CLOCK_PORTS:-clk pclk}
+echo "idle_power: power of both windows in sta, clock network traced from ports $clock_ports"
+env IDLE_ROOT="$root" IDLE_LIBS="${libs[*]}" IDLE_TILES=$tiles IDLE_CLOCK_PORTS="$clock_ports" \
   IDLE_TILE_NETLIST="$tile_netlist" IDLE_TILE_SPEF="$tile_spef" IDLE_TILE_SDC=constraints/vrs_tile.sdc \
   IDLE_TOP_NETLIST="$top_netlist" IDLE_TOP_SPEF="$top_spef" IDLE_TOP_SDC=constraints/vrs_top.sdc \
   IDLE_RUNS="idle workload" IDLE_ACTIVITY_IDLE="$work/idle.activity" IDLE_ACTIVITY_WORKLOAD="$work/workload.activity" \
@@ -151,6 +152,8 @@ import sys
 path, limit, tiles, block, idle_window, load_window = sys.argv[1:]
 limit = float(limit)
 power = {}
+network = {}
+ports = None
 failures = 0
 with open(path) as handle:
     for line in handle:
@@ -163,6 +166,13 @@ with open(path) as handle:
             print(f"{verdict} activity {run} {scope}: {count} of {total} cell pins from the simulation ({share:.1f}%, at least 95%)")
         elif words[0] == "power":
             power[(words[1], words[2])] = float(words[3])
+        elif words[0] == "clock":
+            network[(words[1], words[2])] = (float(words[3]), int(words[4]))
+        elif words[0] == "clock_ports":
+            ports = words[1:]
+        elif words[0] != "end":
+            print(f"FAIL idle power: unreadable line in {path}: {line.strip()}")
+            failures += 1
 print(f"idle_power: idle window cycles {idle_window}; full-load window cycles {load_window}")
 names = [f"u_tile_{index}" for index in range(int(tiles))]
 if block:
@@ -187,6 +197,39 @@ if block and ("idle", "spine") in power and power[("workload", "spine")] > 0:
 if not block:
     print("FAIL idle power block: no netlist of the top, so the spine's share is not measured")
     failures += 1
+
+# clock network share per part
+if ports is None:
+    print("FAIL clock network: the power session named no clock ports")
+    failures += 1
+    ports = []
+print(f"idle_power: clock network traced from ports {', '.join(ports) or 'none'}")
+rows = []
+for name in names[:int(tiles)] + (["spine"] if block else []):
+    keys = [(run, name) for run in ("idle", "workload")]
+    if any(key not in network or key not in power for key in keys):
+        print(f"FAIL clock network {name}: no result")
+        failures += 1
+        continue
+    (idle_clock, cells), (load_clock, _) = network[keys[0]], network[keys[1]]
+    if cells == 0:
+        print(f"FAIL clock network {name}: no cells traced from ports {', '.join(ports) or 'none'}")
+        failures += 1
+        continue
+    if idle_clock <= 0 or load_clock <= 0:
+        print(f"FAIL clock network {name}: zero power on {cells} cells ({idle_clock:.3e} W idle, {load_clock:.3e} W full load)")
+        failures += 1
+        continue
+    rows.append((name, cells, power[keys[0]], idle_clock, power[keys[1]], load_clock))
+if block and len(rows) == int(tiles) + 1:
+    rows.append(("block", sum(row[1] for row in rows), power[("idle", "block")], sum(row[3] for row in rows),
+                 power[("workload", "block")], sum(row[5] for row in rows)))
+if rows:
+    print("idle_power: clock network power per part in mW, its share of each run and the idle-to-full ratio")
+    print(f"{'part':<10} {'cells':>6} {'idle':>9} {'clock':>9} {'share':>6} {'full':>9} {'clock':>9} {'share':>6} {'ratio':>6}")
+for name, cells, idle, idle_clock, load, load_clock in rows:
+    print(f"{name:<10} {cells:>6} {idle * 1e3:>9.3f} {idle_clock * 1e3:>9.3f} {100 * idle_clock / idle:>5.1f}% "
+          f"{load * 1e3:>9.3f} {load_clock * 1e3:>9.3f} {100 * load_clock / load:>5.1f}% {100 * idle / load:>5.1f}%")
 sys.exit(1 if failures else 0)
 EOF
 [ $? -eq 0 ] || failures=$((failures + 1))

@@ -72,6 +72,63 @@ foreach instance $leaves {
 }
 puts "idle_power: [llength $pins] cell pins"
 
+# clock network
+# The fanout of the clock ports in the timing graph runs through the spine's
+# tree into each tile's clk pin and ends at the register clock pins. A leaf
+# cell whose output it reaches is a network cell, and its power includes the
+# switching of the net that it drives.
+set clock_ports {}
+foreach name [need IDLE_CLOCK_PORTS] {
+  if {[llength [get_ports -quiet $name]]} {
+    lappend clock_ports $name
+  } else {
+    puts "idle_power: no port $name to trace the clock network from"
+  }
+}
+puts $result "clock_ports $clock_ports"
+set network {}
+if {$clock_ports ne {}} {
+  set sources [get_ports $clock_ports]
+  set reached [dict create]
+  foreach pin [get_fanout -from $sources -flat] { dict set reached [get_full_name $pin] 1 }
+  foreach instance [get_fanout -from $sources -flat -only_cells] {
+    if {[get_property $instance is_hierarchical]} continue
+    foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+      if {[dict exists $reached [get_full_name $pin]]} {
+        lappend network $instance
+        break
+      }
+    }
+  }
+}
+puts "idle_power: [llength $network] clock network cells from ports [join $clock_ports {, }]"
+
+# Split the network by part, tiles by their hierarchy and the rest to the
+# spine. Without the top every tile run takes the whole tile network.
+# Registers are not network cells. Their internal power on the clock pin
+# stays in their own power, inside the part's total but not its network.
+set network_parts [dict create]
+if {$block} {
+  for {set index 0} {$index < $tiles} {incr index} { dict set network_parts u_tile_$index {} }
+  dict set network_parts spine {}
+  foreach instance $network {
+    set part spine
+    regexp {^(u_tile_[0-9]+)/} [get_full_name $instance] -> part
+    if {![dict exists $network_parts $part]} { error "idle_power: clock network cell [get_full_name $instance] in no part" }
+    dict lappend network_parts $part $instance
+  }
+} else {
+  for {set index 0} {$index < $tiles} {incr index} { dict set network_parts u_tile_$index $network }
+}
+
+proc network_power {cells} {
+  set sum 0.0
+  foreach instance $cells {
+    set sum [expr {$sum + [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]}]
+  }
+  return $sum
+}
+
 # One pass for the block, or each tile in turn against the tile netlist.
 proc prefixes {} {
   global block tiles
@@ -116,7 +173,11 @@ foreach run [need IDLE_RUNS] {
     set total [lindex [sta::design_power [sta::cmd_scene]] 3]
     puts $result "power $run $label $total"
     puts "idle_power: $run $label [format %.3f [expr {$total * 1e3}]] mW, $count of [llength $pins] pins annotated"
-    if {!$block} continue
+    if {!$block} {
+      set cells [dict get $network_parts $label]
+      puts $result "clock $run $label [network_power $cells] [llength $cells]"
+      continue
+    }
 
     # Tiles by their hierarchy, and the spine as the sum of its own cells,
     # which must add up to the block.
@@ -132,6 +193,9 @@ foreach run [need IDLE_RUNS] {
       set spine [expr {$spine + [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]}]
     }
     puts $result "power $run spine $spine"
+    dict for {part cells} $network_parts {
+      puts $result "clock $run $part [network_power $cells] [llength $cells]"
+    }
     if {abs($parts + $spine - $total) > 1e-3 * $total} {
       error "idle_power: tiles and spine give [expr {$parts + $spine}] W against the block's $total W"
     }
