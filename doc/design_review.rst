@@ -644,6 +644,39 @@ and in the flow's own bookkeeping.
        with the estimate and decided by sign-off on the routed block.
      - the ratio per rail and region in the round's record; sign-off's
        ``ir`` on the routed block
+   * - C36
+     - The tile's views read the tile-to-spine paths as met where the flat
+       read of both netlists misses them. Run u2: the view's arc from
+       ``clk`` to ``rt_data[63]`` is 449.1 ps at SS for every clock
+       transition, the same path through the tile's cells reaches the pin
+       18.5 ps earlier, and hold into the spine's input buffer reads
+       +12.2 ps through the view against -6.1 ps flat (-10.9 ps at FF).
+     - high
+     - Find where the view and the flat path part (the tile's ``clk`` sees
+       a 132.9 ps transition in the block and an ideal edge when the view
+       is written); until then the block keeps the difference as hold
+       margin on the tiles' outputs and inputs.
+     - the flat checks on the final outputs against sign-off's ``slack``
+   * - C37
+     - Sign-off counts the tiles at no power. The block merges a copy of the
+       tile's GDS with its via cells renamed, so sign-off does not match
+       it to the tile's whole run (run u2: ``macro_power_mw`` 0, drop
+       1.09% without 8 x 5.76 mW).
+     - high
+     - The block's configuration states each tile's power from the tile's
+       whole run; the tile's own flow writes the renamed GDS, so that both
+       levels sign off the same file.
+     - ``macro_power_mw`` in the block's sign-off report; the ``levels``
+       check
+   * - C38
+     - A spine chain port stands beside a supply stack. Run u2: port 68
+       sits on the M5 track beside the VSS stack under the channel's M7
+       strap, and the router leaves an M5 spacing violation there in every
+       route.
+     - medium
+     - The chain ports' places leave out the tracks beside the stacks in
+       the channels and at the strip's ends.
+     - sign-off's ``routing`` on the next routed block
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted
@@ -683,3 +716,14 @@ stays 1.3 ps under it. For C35, sign-off's ``ir`` on run u2 routed passes
 the top's share (VSS 1.09%, VDD 1.06%, the worst at the band's clock
 buffers), and the estimate with the same power reads four to five times
 sign-off in the rings and the strip and 1.6 to 1.8 times in the band.
+
+Where these stand after run u2's ECO tries and whole run: C31's full route
+ran on run u2's repair and read setup -29.6 ps, so the round was not
+taken; routing the changed nets alone left two shorts and its retry stopped
+in the router (DRT-0053). C32 is closed: sign-off's ``slack`` on run u2
+reads -0.17 ps setup and -2.1 ps hold at the same endpoints as the ECO's
+sessions, and the same 15 slew pins. C33's check now reads sign-off's
+names, fails on a planted dropped net, and reads flat hold -6.1 ps at SS
+and -14.7 ps at FF before the ECO (C36). C35's ratios compared an estimate
+with the tiles' power against a sign-off without it (C37), so they stand
+withdrawn.

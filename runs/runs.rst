@@ -494,7 +494,7 @@ produce the figure.
      - block, sixth round
    * - top u2 sign-off IR
      - top
-     - sign-off's power and ir on run u2 routed, before any ECO; VSS 1.094%, VDD 1.055% (share 1.9%)
+     - sign-off's power and ir on run u2 routed, before any ECO; VSS 1.094%, VDD 1.055% (share 1.9%), with the tiles counted at no power
      - -
      - -
      - -
@@ -502,3 +502,33 @@ produce the figure.
      - -
      - 111,754 (die)
      - block, sixth round
+   * - top u2 clock ECO
+     - top
+     - clock ECO's edit on the routed block, changed nets estimated; not taken
+     - -16.2
+     - -114.7
+     - -16.4 (SS)
+     - -
+     - -
+     - 111,754 (die)
+     - block, sixth round: ECO and sign-off
+   * - top u2 ECO 1 full
+     - top
+     - timing ECO round, repaired block routed in full by the route stage's steps; not taken
+     - -29.6
+     - -36.2
+     - +4.1
+     - 0
+     - 1 (router)
+     - 111,754 (die)
+     - block, sixth round: ECO and sign-off
+   * - top u2 ECO 1 incremental
+     - top
+     - the same repair, changed nets routed against held wires; route 0 left 2 shorts, the retry stopped on DRT-0053
+     - -
+     - -
+     - -
+     - -
+     - 2 (router)
+     - 111,754 (die)
+     - block, sixth round: ECO and sign-off

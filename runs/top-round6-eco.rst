@@ -57,6 +57,120 @@ timing ECO runs on the routed block as it stands. The flat spread of 82.6
 and 67.2 ps is inside the specification's 100 ps; the shares stay open in
 ``signoff/pending``.
 
+Timing ECO, first try: full route
+---------------------------------
+
+``make eco-top TOP_ECO_ROUNDS=1`` read run u2's routed block in both
+sign-off modes at SS and FF (sessions with one corner each, the SDC read
+after the extraction, the ICG copies without their ``when``). Round 0 read
+setup -0.2 ps at SS (one spine endpoint), hold +12.2 ps at SS and -2.1 ps at
+FF (10 endpoints launched from the tiles, both modes), and 15 slew pins at
+SS. The repair took setup to +9.1 ps with 5 cells and hold at FF to +5.1 ps
+with 89 buffers. The repaired block was then routed in full by the route
+stage's steps: global route with its gate and repair, detailed route with
+the clock rule at M6's own width, fill and extraction. The gate's repair
+read setup -24.4 ps on the global route, where run u2's own route stage had
+read -7.8 ps, and the routed block read::
+
+   eco round 1 before: func slow setup worst -29.6 ps, spine 2 failing (worst -29.6, total -36.2)
+   eco round 1 before: func fast hold worst 4.1 ps
+   eco_compare: func slow worst setup -0.2 -> -29.6 ps, worse
+   eco_compare: func fast slew pins 0 -> 2, worse
+   eco-top: round 1 reads worse than its input, not taken
+
+Hold and the SS slew pins (15 to 3) improved, but a full route moves every
+wire, and two spine endpoints lost 29 ps, as run u1's full route had lost
+115 ps. The router again left the one violation of run u2: M5 spacing
+between ``scan_out_68_buffered`` and the VSS stack at x 237.5 um, where the
+spine's chain port 68 stands on the track beside the channel's M7 strap
+and its stack into the edge rail. Routing cannot clear it while the port
+stays there. The port placement, which takes the free place nearest the
+chain's end, does not keep chain ports off the stacks in the channels.
+
+Timing ECO, second try: the changed nets alone
+----------------------------------------------
+
+The same repair was then routed with ``TOP_ECO_ROUTE_MODE=incremental``:
+the 188 changed nets (147 of them freed within reach of the 94 new or
+changed cells) were routed against the held wires of the other 67,702 nets.
+The first route ended with two shorts, both in the strip::
+
+   eco_route: route 0 leaves 2 router violations
+   Short net11086 / net16461 on M4 at (529.15, 110.50)
+   Short VDD / launch_data[588] on M6 at (529.08, 106.94)
+
+The retry freed the one held net that the violations named and stopped in
+the router::
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+   Error: eco_route.tcl, 357 eco_route: detailed route stopped on DRT-0053
+
+The stage then fell back to the full route, which would have repeated the
+first try on the same repaired block, so it was stopped. The retry runs in
+the session of the first route, with the freed net turned from special to
+ordinary in place. Running it in a fresh session from the first route's
+DEF is the next step. No ECO round was taken on run u2, so its routed final
+database is the block's final database for sign-off, copied to the ECO's
+output paths that ``signoff/vrs_top.toml`` names (the same SHA-1,
+3ded19698cf1).
+
+Whole sign-off run on run u2
+----------------------------
+
+``signoff run signoff/vrs_top.toml`` (``-j 8``, patience 8) ran on run u2's
+routed database, the tile's whole run of this round beside it under
+``build/signoff``. Each group and its time from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+     - time (s)
+   * - lock, size, placement, structure, design, crossings, grid, equiv,
+       coverage, bench, rtl, macros, parasitics, corners
+     - pass
+     - 0 to 327
+   * - electrical
+     - 15 slew pins at SS in both modes, worst 339.8 ps at
+       ``gen_bank[7].u_crossbar/_1445_/B1`` (limit 320 ps)
+     - 326
+   * - slack
+     - setup -0.17 ps at SS (func, 1 endpoint), hold -2.1 ps at FF (func
+       and shift, 10 endpoints from ``u_tile_4/rt_data[63]`` and its
+       neighbours)
+     - 327
+   * - gatesim, lvs, power
+     - pass
+     - 562, 598, 736
+   * - ir
+     - VDD 1.05%, VSS 1.09%, inside the 1.9% share, but the tiles counted
+       at no power; fails on the pending row, which no longer matches
+     - 1032
+   * - routing
+     - 1 M5 spacing, ``scan_out_68_buffered`` against the VSS stack at
+       (237.62, 0.27)
+     - 1215
+   * - mutants
+     - pass
+     - 1752
+   * - drc
+     - 16 M6.AUX.3 ("M6 may not bend") in 231 of 1,155 windows, all at the
+       ends of the north ring's M6 straps at x 0.35, 539.53 and 540.83 um;
+       M6.W.3 of run u1 is gone
+     - 2387
+
+The ECO's check sessions read the same figures at the same endpoints:
+setup -0.2 ps at ``gen_bank[0].u_bank_queue/gen_entry[0].data[90]``, hold
+-2.1 ps at ``gen_tile_port[4].u_input_buffer/skid_data[63]`` over 10
+endpoints, and 15 slew pins at SS. The ECO now times the block as sign-off
+does, which closes R33.
+
+The M6.AUX.3 markers lie where the ring's M6 straps along the rails end
+over a stack's M6 pad, so that the pad stands out past the strap's end.
+The sampled windows hold the north ring's two ends. The south ring's ends
+were not in them and are likely the same.
+
 Tile power in the block's IR
 ----------------------------
 
