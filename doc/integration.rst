@@ -455,11 +455,11 @@ early-ir``), and sign-off's feed points at the bumps (``make feed-top``), 16
 points on each pad.
 
 Under the virus load the bumps carry the currents below, from sign-off's
-``ir`` on run u2 before its timing ECO, at the virus run's power (TT,
-38.72 mW in the top's cells). Each bump's current is the sum of the
-currents that leave its 16 feed points in sign-off's current report. The
-bumps of each rail carry 55.31 mA in all, the top's power at 0.7 V, and
-those over the band's east end and the strip carry the most.
+``ir`` on run u2's routed database at the virus run's power (TT, 84.8 mW:
+38.72 mW in the top's cells and 5.7621 mW in each tile, from the tile's
+whole run). Each bump's current is the sum of the currents that leave its
+16 feed points in sign-off's current report. The bumps of each rail carry
+121.16 mA in all, the block's power at 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -472,21 +472,16 @@ those over the band's east end and the strip carry the most.
      - least (mA)
    * - VDD
      - 24
-     - 2.31
-     - 7.36
+     - 5.05
+     - 8.99
      - (449.824, 84.65)
-     - 0.25
+     - 1.51
    * - VSS
      - 21
-     - 2.63
-     - 8.76
-     - (485.184, 120.01)
-     - 0.26
-
-That run set the eight tiles' power to zero, so their current is in
-neither these figures nor the top's drop below. Each tile draws 5.76 mW on
-the virus run (run tile r3), 46.1 mW for the eight, or about 66 mA per rail
-at 0.7 V, which comes on top of the 55.31 mA.
+     - 5.77
+     - 10.61
+     - (414.464, 49.29)
+     - 1.92
 
 Under each bump column M9 carries four 2 um fingers of the column's rail,
 6 um apart, which span the pad's 20 um and run the die's full height.
@@ -531,15 +526,15 @@ power-virus power. Drop scales with current, so at virus power the limit is
      - 0.5%
      - 0.625%
 
-The tile's drop at virus power is 0.101% on VDD and 0.105% on VSS, fed at
-the vias that the block grid places over it (run tile r3). Sign-off's
-``ir`` on run u2 reads the top level's drop at 1.055% on VDD (7.38 mV) and
-1.094% on VSS (7.66 mV), both at clock buffers in the band. The project's
-check at 1.25 times virus power adds the two levels and reads every tile
-instance at 0.13% to 0.17% and the spine at 1.32% on VDD and 1.37% on VSS
-(record "Block, sixth round"). The top's figures leave out the tiles'
-current, so the drop that this current makes in the block's grid is still
-to be added to them.
+The table below is written by ``make top-ir-report`` from sign-off's
+``ir`` on run u2's routed database, each tile counted at its whole run's
+5.7621 mW (84.8 mW in all), and from the tile's own ``ir`` (run tile r3).
+The top level's worst drop is 1.07% on VDD (7.49 mV) and 1.11% on VSS
+(7.80 mV), both at clock buffers of column 2's tap in the band. The timing
+of run u2 was not closed after its last grid or clock change: sign-off
+reads setup -0.17 ps and hold -2.1 ps on it.
+
+.. include:: ir_table.rst
 
 The block spends the whole 3% between its bump pads and its cells. Nothing
 is left for the package, the bumps or any grid of the chip above the
@@ -765,11 +760,6 @@ without ``SIGNOFF PASS``, and run u2 has had only sign-off's ``power`` and
      - every edge port lies inside the tile's budget, but the routed
        ``scan_en`` branch reaches the tiles in 105.4 to 197.7 ps at FF,
        earlier than the 229.5 ps that the tile's shift budget assumes
-     - u2
-   * - drop with the tiles' current
-     - sign-off's ``ir`` counted no tile current, so the top's drop (1.055%
-       VDD, 1.094% VSS) and the bump currents hold the top's 38.72 mW
-       alone
      - u2
    * - sign-off levels and record
      - the top has no whole sign-off run that passes, and so no sign-off

@@ -41,8 +41,8 @@ means not measured yet.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
-| core clock at SS, top | slack 0 or more at 943 ps | -0.2 ps routed, one spine endpoint, one corner a session on the flow's extraction (not yet sign-off's); sign-off's last: -5.1 ps | top u2, top u1 |
-| hold at FF, top | 0 or more | -2.1 ps routed, 10 endpoints launched from the tiles, one corner a session on the flow's extraction (not yet sign-off's); sign-off's last: -10.0 ps (32 `bank_ready` endpoints) | top u2, top u1 |
+| core clock at SS, top | slack 0 or more at 943 ps | -0.17 ps, one spine endpoint (sign-off's `slack`, whole run) | top u2 |
+| hold at FF, top | 0 or more | -2.1 ps, 10 endpoints from `u_tile_4`'s `rt_data` into its input buffer, func and shift (sign-off's `slack`) | top u2 |
 | clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 95.4 ps at SS and 80.8 ps at FF (`make clock-check-top` on the extraction); its shares miss: the tiles' means 19.4 and 24.9 ps apart (10 ps), spine registers up to +64.8 and +49.4 ps from the tiles' mean (20 ps); the tile alone 32.1 and 23.9 ps | top u1, tile r3 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
@@ -50,15 +50,15 @@ means not measured yet.
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
 | die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top u1 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
-| SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u1 netlists, own check |
-| flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u1 netlists, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VSS 1.094% (7.66 mV), VDD 1.055% (7.38 mV) routed before the ECO, with the tiles counted at no power, so not the block's drop; run u1 read VSS 14.35% on the port ring | tile r3, top u2 |
-| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.13% to 0.17% (tile and top drops added); spine VDD 1.32%, VSS 1.37%, on the top drop that counted the tiles at no power | top u2 before its ECO, own check |
+| SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u2 netlists, own check |
+| flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u2 netlists, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VDD 1.07% (7.49 mV), VSS 1.11% (7.80 mV), each tile counted at 5.7621 mW, both worst at clock buffers in the band (sign-off's `ir`, table in the integration notes) | tile r3, top u2 |
+| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.32% to 0.55% (tile and top drops added); spine VDD 1.34%, VSS 1.39% | top u2, own check |
 | idle power | 15% of full load at most | block 5.6% (5.803 mW idle against 103.100 mW), every tile 5.5%, TT, gate-level activity on the final netlists | top u1, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
-| detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire in the south ring, x 237.6 um) | top u2 |
+| detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire, x 237.6 um); DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top u2 |
 | cells placed, block | about 232,000 | 338,134 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,606, port buffers and tree included) | top u1 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
