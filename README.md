@@ -10,32 +10,30 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 **The block is not signed off.** The tile's whole sign-off run gives
 `SIGNOFF PASS` (run "tile r3", rebuilt from its sources to the same
-database). The top's last whole sign-off run is run u1's: it passes the
-netlist checks, equivalence, the RTL match, crossings, LVS, gate-level
-simulation and power, and fails on the VSS drop along the port ring's rails
-(14.35% against the top's 1.9% share), on setup -5.1 ps at SS and hold
--10.0 ps at FF, on 19 slew pins, and in DRC and routing (record "Block,
-fourth round"). Run u2 is the block rebuilt with the ring's windows
-alternating between the supplies (the VSS ones tied to a VSS strap on M8
-over each ring), the ring sized one corner a session with 1 ps to spare at
-FF, and the clock rule at M6's own width. It is routed with one router
-violation and reads setup -0.2 ps at SS and hold -2.1 ps at FF one corner a
-session on the flow's extraction (record "Block, sixth round"). Sign-off's
-`ir` on it read VSS 1.09% and VDD 1.06%, but with the tiles counted at no
-power, so it is not the block's drop. Its clock ECO was not taken, and its
-first timing ECO round, routed in full, read setup -29.6 ps and was not
-taken either (record "Block, sixth round: ECO and sign-off"). It has no
-whole sign-off run yet. Every open item stands in `signoff/pending`.
+database and run whole again in this round). The block's last whole run is
+on run u2, routed with the ring's windows alternating between the supplies,
+the ring sized one corner a session with 1 ps to spare at FF and the clock
+rule at M6's own width. Its netlist checks, equivalence, crossings, grid,
+LVS, gate-level simulation, mutants, power and IR pass: each rail drops
+1.07% (VDD) and 1.11% (VSS) with every tile counted at its own virus power,
+inside the top's 1.9% share. It misses on setup -0.17 ps at SS (one
+endpoint) and hold -2.1 ps at FF (10 endpoints), 15 slew pins, one router
+violation where a spine chain port stands beside a supply stack, and 16
+M6.AUX.3 markers at the ring's M6 strap ends (record "Block, sixth round:
+ECO and sign-off"). Its clock ECO and its timing ECO rounds were run and
+not taken, because each read worse than the routed block. The flat checks
+now read sign-off's parasitics and show hold misses between the tiles and
+the spine that the tile's views do not. Every open item stands in
+`signoff/pending`.
 
 ## Targets
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
 r3"), at SS and FF with extracted parasitics and propagated clocks.
-Top figures name their run: run u1's whole sign-off run, or run u2's
-routed database before any ECO, where sign-off's `power` and `ir` ran and
-timing was read one corner a session on the flow's extraction. A dash
-means not measured yet.
+Top figures name their run: run u2's whole sign-off run on its routed
+database (no ECO round was taken), or an older run where u2 has no figure.
+A dash means not measured yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
