@@ -171,6 +171,49 @@ over a stack's M6 pad, so that the pad stands out past the strap's end.
 The sampled windows hold the north ring's two ends. The south ring's ends
 were not in them and are likely the same.
 
+Own checks on the whole run's outputs
+-------------------------------------
+
+The project's checks read the whole runs' netlists and parasitics (run u2
+and tile r3). They ran while sign-off's last two timing audits, one thread
+each, were still going.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func and shift at SS and FF
+     - setup -0.2 ps at SS (func, 1 endpoint), +209.3 ps at FF; hold
+       -6.1 ps at SS (19 endpoints) and -14.7 ps at FF (276 endpoints,
+       -10.9 ps between registers), the same in shift
+   * - flat skew over 77,687 ``clk`` registers
+     - 83.8 ps at SS, 67.2 ps at FF (limit 100 ps)
+   * - static IR at 1.25 times virus power
+     - every tile instance 0.32% to 0.55%, spine 1.34% (VDD) and 1.39%
+       (VSS), limit 3%
+   * - idle against full load, TT
+     - block 5.6% (5.818 mW against 103.318 mW), every tile 5.5%; the
+       clock network is 78.6% of the block's idle power (81.5% in each
+       tile, 75.0% in the spine)
+   * - SLVT share
+     - tile 3.01%, top 0.00%, block 2.48%
+   * - flops behind clock gates
+     - tile 99.73%, top 95.70%, block 99.18%
+   * - scan shift through all 80 chains
+     - pass
+   * - utilization per region
+     - placed: spine fences 48.5% to 54.4%; the final database holds no
+       regions, so the check stops there (43 failures: the missing
+       regions and 41 ring buffers over 1 um from their ports, as on the
+       placed block)
+
+Static IR per tile instance and region, at virus power and 1.25 times, is
+written by ``make top-ir-report`` into the integration notes. Sign-off's
+``power,ir`` ran again with each tile at 5.7621 mW: 84.8 mW in all, VDD
+1.07% (7.49 mV) and VSS 1.11% (7.80 mV), both at column 2's tap buffers in
+the band.
+
 Tile power in the block's IR
 ----------------------------
 
