@@ -532,3 +532,13 @@ produce the figure.
      - 2 (router)
      - 111,754 (die)
      - block, sixth round: ECO and sign-off
+   * - top u2 whole sign-off
+     - top
+     - whole sign-off run on run u2's routed database (no ECO round taken); SIGNOFF FAIL after 9,895 s
+     - -0.17
+     - -0.17
+     - -2.1
+     - 0
+     - 1 (router), 16 (DRC)
+     - 9,669 (cells)
+     - block, sixth round: ECO and sign-off

@@ -160,6 +160,20 @@ routed database, the tile's whole run of this round beside it under
        M6.W.3 of run u1 is gone
      - 2387
 
+The timing audits ran last: ``exceptions``, ``constrained`` and ``sdc``
+pass, and ``clocks`` passes every item (skew 72.6 ps over the spine's
+registers, port-register skew 37.3 ps, latency 798.6 ps at SS) and fails
+only on its pending row, which is removed. The audits ended after 9,878 s,
+one thread each. ``levels`` stays open, because the block merges a copy of
+the tile's GDS with its via cells renamed, and no run of the tile's own has
+judged that copy (review row C37). ``record`` stays open until a whole run
+passes. The run ended after 9,895 s::
+
+   SIGNOFF FAIL vrs_top (not signed off): 22 passed; failed: ir, clocks;
+   open: routing, drc, slack, electrical, levels, record
+
+The ``ir`` and ``clocks`` failures are the stale pending rows alone.
+
 The ECO's check sessions read the same figures at the same endpoints:
 setup -0.2 ps at ``gen_bank[0].u_bank_queue/gen_entry[0].data[90]``, hold
 -2.1 ps at ``gen_tile_port[4].u_input_buffer/skid_data[63]`` over 10
@@ -288,3 +302,28 @@ earlier, so the view reads hold at +12.2 ps where the flat read gives
 from the tile's flow extraction with an ideal clock edge at ``clk``,
 whereas the tile's ``clk`` pin sees a 132.9 ps transition from the column's
 BUFx4 in the block.
+
+Open after this round
+---------------------
+
+Four causes keep run u2 from signing off, and each needs a new placed or
+routed block rather than another ECO round on this one:
+
+- The spine's chain port 68 stands on the track beside a channel stack
+  (one router violation in every route). The chain ports' places are to
+  leave out those tracks.
+- The ring's M6 straps end over a stack's M6 pad (16 M6.AUX.3 in the
+  sampled windows). The straps are to cover their end pads.
+- The ECO cannot route its repair: a full route moves every wire (setup
+  -29.6 ps), and the changed-net route's retry stops in the router. The
+  retry is to run in a fresh session from the first route's DEF.
+- The tile's views and the flat read disagree by 9 to 19 ps on the tile's
+  outputs and inputs (C36), and the block merges a GDS that no tile run
+  has judged (C37).
+
+The 10 ps window between the tiles' means, and the 20 ps window of the
+spine's registers, are missed on run u2; the flat spread is inside 100 ps.
+The M9 straps hold four fingers under each bump column where
+``geometry.tcl`` asks for seven; the cause was not read, and sign-off's
+drop uses the four that are drawn. ``make views``, ``make signoff`` from an
+empty build folder and the release were not run in this round.

@@ -20,8 +20,8 @@ inside the top's 1.9% share. It misses on setup -0.17 ps at SS (one
 endpoint) and hold -2.1 ps at FF (10 endpoints), 15 slew pins, one router
 violation where a spine chain port stands beside a supply stack, and 16
 M6.AUX.3 markers at the ring's M6 strap ends (record "Block, sixth round:
-ECO and sign-off"). Its clock ECO and its timing ECO rounds were run and
-not taken, because each read worse than the routed block. The flat checks
+ECO and sign-off"), and the run's verdict is `SIGNOFF FAIL` after 2 h 45 min.
+Its clock ECO and its timing ECO rounds were run and not taken, because each read worse than the routed block. The flat checks
 now read sign-off's parasitics and show hold misses between the tiles and
 the spine that the tile's views do not. Every open item stands in
 `signoff/pending`.
@@ -41,7 +41,7 @@ A dash means not measured yet.
 | hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
 | core clock at SS, top | slack 0 or more at 943 ps | -0.17 ps, one spine endpoint (sign-off's `slack`, whole run) | top u2 |
 | hold at FF, top | 0 or more | -2.1 ps, 10 endpoints from `u_tile_4`'s `rt_data` into its input buffer, func and shift (sign-off's `slack`) | top u2 |
-| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 95.4 ps at SS and 80.8 ps at FF (`make clock-check-top` on the extraction); its shares miss: the tiles' means 19.4 and 24.9 ps apart (10 ps), spine registers up to +64.8 and +49.4 ps from the tiles' mean (20 ps); the tile alone 32.1 and 23.9 ps | top u1, tile r3 |
+| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 83.8 ps at SS and 67.2 ps at FF (own check on the whole run's outputs); sign-off's skew over the spine's registers 72.6 ps, port-register skew 37.3 ps; the shares miss: the tiles' means 15.6 and 14.9 ps apart (10 ps), spine registers up to +54.9 and +42.2 ps from the tiles' mean (20 ps) | top u2 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
 | spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
