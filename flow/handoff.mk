@@ -59,7 +59,7 @@ views-top-handoff: $(HANDOFF_TOP_VARS)
 .PHONY: signoff tile-signoff-inputs top-signoff-inputs
 tile-signoff-inputs:
 	$(MAKE) --no-print-directory final-tile
-	$(MAKE) --no-print-directory eco-tile report-tile views-tile image-tile
+	$(MAKE) --no-print-directory eco-tile report-tile views-tile gds-tile image-tile
 
 top-signoff-inputs:
 	$(MAKE) --no-print-directory final-top top-typical-view

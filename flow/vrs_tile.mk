@@ -216,6 +216,21 @@ run-views-tile:
 	    echo "$$view $$(sha256sum < $(TILE_VIEWS)/$$view | cut -d' ' -f1)"; \
 	  done; } > $(TILE_VIEWS)/vrs_tile.source
 
+# hand-off GDS, merged by the block and signed off at both levels
+# pdngen names its vias by cut array alone, so the tile and the block hold
+# equal names for different vias, and the block's merge would join them.
+# The copy gives each of the tile's via cells the tile's prefix.
+TILE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: gds-tile
+gds-tile: eco-tile
+	@mkdir -p $(TILE_VIEWS)
+	@$(TILE_STAGE) gds-tile $(TILE_STAMPS)/gds \
+	  -s "$(TILE_ECO_SETTINGS)" \
+	  -i $(TILE_ECO_RESULTS)/6_final.gds flow/vrs_tile/tile_gds.py \
+	  -o $(TILE_VIEWS)/vrs_tile.gds \
+	  -- $(TILE_PYTHON) flow/vrs_tile/tile_gds.py $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/vrs_tile.gds vrs_tile_
+
 # layout picture of the routed tile
 .PHONY: image-tile
 image-tile: final-tile
@@ -258,11 +273,11 @@ pins-record-tile:
 
 # sign-off of the whole tile
 .PHONY: signoff-tile
-signoff-tile: report-tile views-tile
+signoff-tile: report-tile views-tile gds-tile
 	signoff run signoff/vrs_tile.toml --out build/signoff/tile_full -j $(TILE_ECO_CORES)
 
 .PHONY: full-tile
-full-tile: report-tile views-tile image-tile
+full-tile: report-tile views-tile gds-tile image-tile
 
 # flow settings for the checks
 # ORFS appends to vars.tcl, and each added copy would rerun the stages that

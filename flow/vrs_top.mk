@@ -13,10 +13,9 @@ TOP_VIEWS := $(TOP_ROOT)/build/vrs_tile/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/vrs_tile.lef $(TOP_VIEWS)/vrs_tile_slow.lib $(TOP_VIEWS)/vrs_tile_fast.lib
 TOP_TILE_ODB ?= $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.odb
 TOP_TILE_SDC := $(TOP_ROOT)/constraints/vrs_tile.sdc
-# The tile is closed by an ECO in its own flow variant. The block merges a
-# copy whose via cells carry the tile's prefix (top-tile-gds).
-TOP_TILE_SIGNED_GDS := $(TOP_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
-TOP_TILE_GDS := $(TOP_WORK)/tile_gds/vrs_tile.gds
+# The block merges the tile's hand-off GDS, whose via cells carry the
+# tile's prefix (gds-tile), and the tile signs off that same file.
+TOP_TILE_GDS := $(TOP_VIEWS)/vrs_tile.gds
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS, so it is
 # extended on the command line.
@@ -300,19 +299,8 @@ run-route-top:
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-grt-gate
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# tile GDS for the merge, with its via cells renamed apart from the block's
-TOP_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-.PHONY: top-tile-gds
-top-tile-gds:
-	@mkdir -p $(dir $(TOP_TILE_GDS))
-	@$(TOP_STAGE) top-tile-gds $(TOP_STAMPS)/tile_gds \
-	  -s "$(TOP_SETTINGS)" \
-	  -i $(TOP_TILE_SIGNED_GDS) $(TOP_ROOT)/flow/vrs_top/tile_gds.py \
-	  -o $(TOP_TILE_GDS) \
-	  -- $(TOP_PYTHON) $(TOP_ROOT)/flow/vrs_top/tile_gds.py $(TOP_TILE_SIGNED_GDS) $(TOP_TILE_GDS) vrs_tile_
-
 # final database, netlist, parasitics and GDS with the tile's merged
-final-top: route-top top-tile-gds
+final-top: route-top gds-tile
 	@$(TOP_STAGE) final-top $(TOP_STAMPS)/final \
 	  -s "$(TOP_SETTINGS)" \
 	  -i $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_INPUTS) $(TOP_TILE_GDS) \

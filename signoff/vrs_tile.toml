@@ -6,7 +6,7 @@ design = "designs/vrs_tile.json"
 [files]
 synth = "build/vrs_tile/results/asap7/vrs_tile/base/1_2_yosys.v"
 odb = "build/vrs_tile/results/asap7/vrs_tile/eco/6_final.odb"
-gds = "build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds"
+gds = "build/vrs_tile/views/vrs_tile.gds"
 
 [[mode]]
 name = "func"

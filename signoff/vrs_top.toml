@@ -20,7 +20,7 @@ sdc = ["constraints/vrs_top.sdc"]
 [[macro]]
 name = "vrs_tile"
 lef = "build/vrs_tile/views/vrs_tile.lef"
-gds = "build/vrs_top/tile_gds/vrs_tile.gds"
+gds = "build/vrs_tile/views/vrs_tile.gds"
 lib = { slow = "build/vrs_tile/views/vrs_tile_slow.lib", fast = "build/vrs_tile/views/vrs_tile_fast.lib", typical = "build/vrs_top/tile_views/vrs_tile_typical.lib" }
 
 # Each tile counts with the virus power of the tile's whole run (run tile

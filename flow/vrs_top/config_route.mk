@@ -37,7 +37,7 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1 -droute_end_iter
 
 # routing and final database
 # M8 and M9 carry the supplies alone (MAX_ROUTING_LAYER in config.mk). The
-# tile's routed GDS is merged into the block's.
-export TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/vrs_tile/results/asap7/vrs_tile/eco/6_final.gds
+# tile's hand-off GDS (gds-tile) is merged into the block's.
+export TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/vrs_tile/views/vrs_tile.gds
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
