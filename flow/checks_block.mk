@@ -64,6 +64,19 @@ top-ir-report:
 
 check-block: check-flat-timing check-flat-skew check-idle-power check-ir-1p25
 
+# utilization per region on the block that sign-off reads, with the band's
+# fences from the placed block
+BLOCK_USE_ODB ?= build/vrs_top/results/asap7/vrs_top/eco/6_final.odb
+BLOCK_USE_FENCE_ODB ?= build/vrs_top/results/asap7/vrs_top/base/3_place.odb
+
+.PHONY: top-region-use
+top-region-use:
+	@mkdir -p $(BLOCK_CHECKS)
+	env USE_ODB=$(BLOCK_USE_ODB) USE_FENCE_ODB=$(BLOCK_USE_FENCE_ODB) \
+	  openroad -no_init -exit -threads 1 scripts/report_region_use.tcl > $(BLOCK_CHECKS)/region_use.log 2>&1 \
+	  || { tail -5 $(BLOCK_CHECKS)/region_use.log; exit 1; }
+	@grep "^region_use:" $(BLOCK_CHECKS)/region_use.log
+
 # IR drop maps of the block per rail from its sign-off run, drawn to the
 # top's share (1.9% at full red)
 .PHONY: top-ir-maps

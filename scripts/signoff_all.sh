@@ -52,7 +52,7 @@ step top_signoff signoff_level vrs_top
 
 # the project's own checks
 for check in four-state check-tile check-top-floorplan check-scan-top check-scan-shift check-slvt \
-  check-gated check-flat-timing check-flat-skew check-idle-power check-ir-1p25; do
+  check-gated check-flat-timing check-flat-skew check-idle-power check-ir-1p25 top-region-use; do
   step "$check" make --no-print-directory "$check"
 done
 

@@ -108,6 +108,7 @@ reason from a report, a review or a failing test.
 | `make synth-tile`, `make place-tile` | tile synthesis, floorplan and placement |
 | `make final-tile` | tile scan chains, clock tree, routing and GDS |
 | `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner, with a record of the database they were written from |
+| `make gds-tile` | the tile's hand-off GDS, its via cells prefixed with the tile's name, which the block merges and both levels sign off |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
 | `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top's clock tree, global route with repair, detailed route (only once `top-grt-gate` passes), and final database with the tile's GDS merged |
 | `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow, on setup worse than -47 ps (5% of the period) at SS or on hold worse than -10 ps at FF, and counts slew and capacitance pins for the ECO |
@@ -119,7 +120,6 @@ reason from a report, a review or a failing test.
 | `make eco-top-compare-cases` | the ECO's round comparison on planted readings |
 | `make check-ring-band`, `check-ring-band-bad` | no net but the `scan_en` split joins a port ring to the band, and the check on a planted crossing net |
 | `make check-supply-top`, `check-supply-top-bad` | every supply pin connected, and the check on a planted open pin |
-| `make top-tile-gds` | the tile's GDS with its via cells renamed for the merge into the block |
 | `make early-ir` | early IR estimate of the placed top |
 | `make feed-top` | the top's sign-off supply sources at the bump pads, into `signoff/vrs_top.sources.toml` |
 | `make top-corner-timing` | the top's timing one corner a session, with the tiles' own views |
@@ -131,7 +131,8 @@ reason from a report, a review or a failing test.
 | `make check-flat-timing`, `check-flat-skew`, `check-idle-power`, `check-ir-1p25` | own checks of the block: flat timing and skew in OpenSTA, idle against full-load power, IR at 1.25 times virus power |
 | `make top-ir-maps` | IR drop maps of the block per rail from its sign-off run, drawn by `scripts/ir_map.py` into `doc/images` |
 | `make check-scan-cases`, `check-block-cases`, `check-virus-cases` | the own checks on their bad inputs, each of which must fail; the virus run's window counts on four injected faults |
-| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and timing reports |
+| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner, SDC per mode and timing reports, listed with their SHA-256 in `build/views/views.sha256` |
+| `make top-region-use` | utilization per region of the routed block: the band's fences (from the placed block), each port ring, the band and the strip |
 | `make signoff` | every level from its sources to GDS, the `signoff` command on each, the own checks and the views, with each step's run time in `build/signoff/times.txt` |
 | `make ci` | the continuous-integration checks |
 
