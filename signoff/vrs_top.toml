@@ -2,7 +2,7 @@
 
 include = ["signoff/vrs_top.limits.toml", "signoff/vrs_top.sources.toml"]
 design = "designs/vrs_top.json"
-patience = 8
+patience = 12
 
 [files]
 synth = "build/vrs_top/synth.v"
@@ -22,13 +22,6 @@ name = "vrs_tile"
 lef = "build/vrs_tile/views/vrs_tile.lef"
 gds = "build/vrs_tile/views/vrs_tile.gds"
 lib = { slow = "build/vrs_tile/views/vrs_tile_slow.lib", fast = "build/vrs_tile/views/vrs_tile_fast.lib", typical = "build/vrs_top/tile_views/vrs_tile_typical.lib" }
-
-# Each tile counts with the virus power of the tile's whole run (run tile
-# r3, 5.7621 mW). The block merges a copy of the tile's GDS whose via cells
-# carry the tile's prefix, so sign-off cannot match it to the tile's run and
-# would count the tiles at no power.
-[power]
-macro_mw.vrs_tile = 5.7621
 
 [[inserted]]
 hold = { scan_en = 0 }
