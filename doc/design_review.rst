@@ -727,3 +727,24 @@ names, fails on a planted dropped net, and reads flat hold -6.1 ps at SS
 and -14.7 ps at FF before the ECO (C36). C35's ratios compared an estimate
 with the tiles' power against a sign-off without it (C37), so they stand
 withdrawn.
+
+Where these stand at release 1.0: C37 is closed. The tile's own flow
+writes its hand-off GDS with the via cells prefixed (``make gds-tile``),
+the tile's whole run passes on that file, and the block merges it, so
+sign-off's ``levels`` passes and each ``vrs_tile`` counts with its own
+run's 5.762 mW (84.813 mW for the block). For C36 two parts of the
+difference were measured on tile r3, and the rest is not explained. The
+views have no index for the transition at ``clk``, and the block drives
+the tiles' clock pins with 133 ps at SS and 104 ps at FF, against the
+ideal edge that the views were written with. Written with those
+transitions, the arc from ``clk`` to ``rt_data[63]`` grows from 449.1 to
+467.9 ps at SS and from 260.7 to 270.0 ps at FF, so the tile's own clock
+arrives 18.8 and 9.3 ps later inside the block than its views state. The
+block's timing also derates the views' delay arcs by 5% (247.9 ps for
+the 260.7 ps arc at FF), but a constraint arc at a tile input is a check,
+and the flat path derates the tile's own clock insertion (218 ps at FF)
+on the capture side. Together these are about 20 ps of the 28 ps between
+sign-off's hold into the tiles' inputs at FF (+13.6 ps at ``exp_valid``)
+and the flat check's -14.7 ps. A view written with the block's clock
+transition, and a hold margin at the tile's inputs of 5% of its own
+insertion, would close most of it. Neither is in tile r3.

@@ -656,10 +656,9 @@ Block views
 
 ``make views`` writes the hand-off views of each level into
 ``build/views/vrs_top`` and ``build/views/vrs_tile``, from the databases
-that sign-off reads. For the block that is the output of its timing ECO,
-which run u2 has not produced yet. Until the ECO lands, ``make views``
-stops at the block with "no top database" after writing the tile's views,
-and none of the block's files below exists. For the block they will be:
+that sign-off reads (run u2's final database for the block, run tile r3's
+ECO database for the tile), and lists every file with its SHA-256 in
+``build/views/views.sha256``. The block's files are:
 
 .. list-table::
    :header-rows: 1
@@ -675,10 +674,9 @@ and none of the block's files below exists. For the block they will be:
    * - ``vrs_top.v``
      - final netlist, without the cells that have no signal pin (fill and
        tap cells)
-   * - ``vrs_top.spef``
-     - parasitics of the final database from the flow's extraction. ASAP7
-       has one set of extraction rules, so this one file serves every
-       corner.
+   * - ``vrs_top_slow.spef``, ``vrs_top_fast.spef``
+     - parasitics from the level's whole sign-off run. ASAP7 has one set of
+       extraction rules, so the two files are equal.
    * - ``vrs_top_func.sdc``, ``vrs_top_shift.sdc``
      - the constraints of each mode as read on the final database. The
        port budgets name the register nearest the mean clock arrival as
@@ -691,7 +689,11 @@ and none of the block's files below exists. For the block they will be:
        worst paths of each group, clock skew and the slew, capacitance and
        fanout violators, for both modes at both corners
 
-The tile's folder holds the same files under the tile's name. The
+The tile's folder holds the same files under the tile's name. Its
+``vrs_tile.gds`` is the tile's hand-off GDS, whose via cells carry the
+prefix ``vrs_tile_`` (``make gds-tile``), because pdngen names its vias by
+cut array alone and a merge by cell name would join the tile's vias with
+the block's. That file is the one that both levels sign off. The
 block's Liberty views hold ``scan_en`` low, so to time the block in shift
 mode you use its netlist, SPEF and shift-mode constraints with the tile's
 views.
@@ -704,9 +706,12 @@ at the M9 fingers under the bumps only.
 Open items
 ----------
 
-The block is not signed off. Its last whole sign-off run, on run u1, ended
-without ``SIGNOFF PASS``, and run u2 has had only sign-off's ``power`` and
-``ir``. The items below are open, and each figure names its run.
+The block is not signed off. Its whole sign-off run on run u2's final
+database ended with ``SIGNOFF FAIL`` (record "Block, sixth round: ECO and
+sign-off"). Netlist checks, equivalence, crossings, the grid, LVS,
+gate-level simulation, mutants, power, IR, clocks and ``levels`` pass.
+The items below are open, and each figure is from that run unless the
+last column names another.
 
 .. list-table::
    :header-rows: 1
@@ -715,43 +720,42 @@ without ``SIGNOFF PASS``, and run u2 has had only sign-off's ``power`` and
    * - item
      - figure
      - run
-   * - clock and timing ECOs
-     - not finished on run u2, so the block has no final database and no
-       views
-     - u2
    * - setup at SS
-     - -0.2 ps at one spine endpoint, timed one corner a session on the
-       flow's extraction (sign-off's last reading -5.1 ps on run u1)
-     - u2, u1
+     - -0.17 ps at one endpoint, tile port 4's launch word into bank 0's
+       queue
+     - u2
    * - hold at FF
-     - -2.1 ps at 10 endpoints launched from the tiles, on the flow's
-       extraction (sign-off's last reading -10.0 ps at 32 ``bank_ready``
-       endpoints on run u1)
-     - u2, u1
+     - -2.1 ps at 10 endpoints from ``u_tile_4``'s ``rt_data`` into its
+       input buffer, in both modes
+     - u2
    * - slew
-     - 15 pins over 320 ps at SS and none at FF on the flow's extraction
-       (sign-off's last reading 19 at SS, 10 at TT and 4 at FF on run u1)
-     - u2, u1
+     - 15 pins over 320 ps at SS, worst 339.8 ps at a crossbar select in
+       bank 7
+     - u2
    * - detailed route
      - 1 router violation, M5 spacing between a VSS stack pad and
        ``scan_out_68_buffered`` in the channel between ``u_tile_1`` and
        ``u_tile_2``
      - u2
    * - DRC
-     - 231 of 1,155 windows with M6.W.3 (9) on the clock rule's M6 jogs in
-       the strip. Run u2's tree keeps M6 at its own width but has had no
-       DRC run.
-     - u1
-   * - clock skew
-     - flat spread 95.4 ps at SS and 80.8 ps at FF against 100 ps, with the
-       tiles' means 19.4 and 24.9 ps apart (share 10 ps) and spine
-       registers up to +64.8 and +49.4 ps from them (share 20 ps). Not
-       measured on run u2, whose latency spans are in "Block latency".
-     - u1
-   * - flat timing and flat skew checks
-     - both fail on their own parasitics test, because the SPEF names nets
-       with the hierarchy divider, so no flat figure is taken from them
-     - u1
+     - 16 M6.AUX.3 in 231 of 1,155 windows, where the north ring's M6
+       straps end over a stack's M6 pad at both die edges
+     - u2
+   * - clock shares
+     - the tiles' means 15.6 ps (SS) and 14.9 ps (FF) apart against 10 ps,
+       spine registers up to +54.9 and +42.2 ps from the tiles' mean
+       against 20 ps. The flat spread passes at 83.8 and 67.2 ps.
+     - u2
+   * - flat timing
+     - hold -6.1 ps at SS (tile outputs into the input buffers) and
+       -14.7 ps at FF (ports into tile registers), where sign-off reads the
+       same paths through the tile's views as met. The views have no
+       index for the clock transition at the tile's ``clk``, and a check
+       at a tile input does not take the derate of the tile's own clock
+       insertion. The block's own views take these paths from the tile's
+       views, so until this is closed an edge input into a tile needs
+       15 ps more hold at FF than its budget states.
+     - u2
    * - ring buffers beside their ports
      - the floorplan check fails on 41 edge ports whose ring buffer lies
        1.0 to 3.5 um from its port (limit 1 um)
@@ -761,7 +765,7 @@ without ``SIGNOFF PASS``, and run u2 has had only sign-off's ``power`` and
        ``scan_en`` branch reaches the tiles in 105.4 to 197.7 ps at FF,
        earlier than the 229.5 ps that the tile's shift budget assumes
      - u2
-   * - sign-off levels and record
-     - the top has no whole sign-off run that passes, and so no sign-off
+   * - sign-off record
+     - the block has no whole sign-off run that passes, and so no sign-off
        record
-     - u1
+     - u2

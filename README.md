@@ -44,28 +44,27 @@ A dash means not measured yet.
 | clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 83.8 ps at SS and 67.2 ps at FF (own check on the whole run's outputs); sign-off's skew over the spine's registers 72.6 ps, port-register skew 37.3 ps; the shares miss: the tiles' means 15.6 and 14.9 ps apart (10 ps), spine registers up to +54.9 and +42.2 ps from the tiles' mean (20 ps) | top u2 |
 | port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
-| spine logic utilization | 52% | fences at synthesis: west 49.6%, tile ports 48.4%, arbiters 50.4%; bank quarters 30.4% and crossbar columns 18.7% (sized by routing) | top q5 |
+| spine logic utilization | 52% | routed: fences west 54.1%, tile ports 51.3 to 52.6%, arbiters 56.8%; port rings 58.5 and 58.7%; band 20.7% and strip 29.2% (sized by routing) | top u2, `make top-region-use` |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top u1 |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top u2 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
 | SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u2 netlists, own check |
 | flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u2 netlists, own check |
 | static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VDD 1.07% (7.49 mV), VSS 1.11% (7.80 mV), each tile counted at 5.7621 mW, both worst at clock buffers in the band (sign-off's `ir`, table in the integration notes) | tile r3, top u2 |
 | static IR at 1.25 times virus power | 3% per rail | every tile instance 0.32% to 0.55% (tile and top drops added); spine VDD 1.34%, VSS 1.39% | top u2, own check |
-| idle power | 15% of full load at most | block 5.6% (5.803 mW idle against 103.100 mW), every tile 5.5%, TT, gate-level activity on the final netlists | top u1, own check |
+| idle power | 15% of full load at most | block 5.6% (5.818 mW idle against 103.318 mW), every tile 5.5%; the clock network is 78.6% of idle power; TT, gate-level activity on the final netlists | top u2, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
 | detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire, x 237.6 um); DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top u2 |
-| cells placed, block | about 232,000 | 338,134 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,606, port buffers and tree included) | top u1 |
+| cells placed, block | about 232,000 | 338,168 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,640, port buffers and tree included) | top u2 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
 
 The spine is larger than first estimated because each stage of a word's
-path holds all 168 bits (see the plan, "Spine size"). The top's figures
-come from run u1's routed database before its timing ECO, with the tile's
-r3 views; its IR figures use the virus run's activity, with the supplies
-fed at points over each bump's pad.
+path holds all 168 bits (see the plan, "Spine size"). The top's IR figures
+use the virus run's activity, with the supplies fed at points over each
+bump's pad.
 
 ## Repository
 
