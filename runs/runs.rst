@@ -542,3 +542,13 @@ produce the figure.
      - 1 (router), 16 (DRC)
      - 9,669 (cells)
      - block, sixth round: ECO and sign-off
+   * - tile r3 hand-off GDS
+     - tile
+     - whole sign-off run and ``--release`` run on the tile's hand-off GDS (via cells prefixed); SIGNOFF PASS in both, 1,314 s for ``--release``
+     - +15.0
+     - 0
+     - +5.9
+     - -
+     - 0
+     - 5,451
+     - release 1.0
