@@ -732,7 +732,10 @@ Where these stand at release 1.0: C37 is closed. The tile's own flow
 writes its hand-off GDS with the via cells prefixed (``make gds-tile``),
 the tile's whole run passes on that file, and the block merges it, so
 sign-off's ``levels`` passes and each ``vrs_tile`` counts with its own
-run's 5.762 mW (84.813 mW for the block). For C36 two parts of the
+run's 5.762 mW (84.813 mW for the block). C35's ratios, taken again
+with the tiles counted in sign-off as in the estimate, read 0.9 and 1.0
+over the tiles, 1.5 and 1.8 in the band and 3.4 to 4.6 in the rings and
+the strip. For C36 two parts of the
 difference were measured on tile r3, and the rest is not explained. The
 views have no index for the transition at ``clk``, and the block drives
 the tiles' clock pins with 133 ps at SS and 104 ps at FF, against the

@@ -218,9 +218,12 @@ each, were still going.
      - pass
    * - utilization per region
      - placed: spine fences 48.5% to 54.4%; the final database holds no
-       regions, so the check stops there (43 failures: the missing
-       regions and 41 ring buffers over 1 um from their ports, as on the
-       placed block)
+       regions, so the floorplan check stops there (43 failures: the
+       missing regions and 41 ring buffers over 1 um from their ports, as
+       on the placed block). ``make top-region-use`` on the final database
+       with the fences of the placed one: west 54.1%, tile ports 51.3% to
+       52.6%, arbiters 56.8%, south and north rings 58.5% and 58.7%, band
+       20.7%, strip 29.2%, fill left out
 
 Static IR per tile instance and region, at virus power and 1.25 times, is
 written by ``make top-ir-report`` into the integration notes. Sign-off's
@@ -246,6 +249,51 @@ and only partial tile runs were made on this machine. The 1.094% (VSS) and
 ratios to sign-off (which the estimate made with the tiles drawing power)
 are not ratios of like with like. The tile's whole run was repeated in this
 round, so that the block's whole run counts the tiles.
+
+With the tiles at 5.7621 mW in sign-off too, the estimate's figures of
+record "Block, sixth round" (tiles at 5.76 mW) compare like with like.
+Worst drop per region, the estimate against sign-off's ``ir`` with the
+tiles counted (the IR table in the integration notes; over the tiles,
+the top's drop at the tiles' feed points alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VSS estimate / sign-off
+     - ratio
+     - VDD estimate / sign-off
+     - ratio
+   * - south ring
+     - 14.78 / 4.40 mV
+     - 3.4
+     - 15.55 / 3.52 mV
+     - 4.4
+   * - north ring
+     - 12.96 / 3.17 mV
+     - 4.1
+     - 16.24 / 4.14 mV
+     - 3.9
+   * - band
+     - 12.04 / 7.80 mV
+     - 1.5
+     - 13.18 / 7.49 mV
+     - 1.8
+   * - strip
+     - 21.62 / 5.10 mV
+     - 4.2
+     - 19.77 / 4.30 mV
+     - 4.6
+   * - over the tiles
+     - 2.08 / 2.37 mV
+     - 0.9
+     - 2.31 / 2.37 mV
+     - 1.0
+
+Over the tiles, where the estimate and sign-off now carry the same tile
+current, they agree within 12%. In the rings and the strip the estimate
+still reads 3.4 to 4.6 times sign-off, where the cells are the spine's;
+that part of the difference was not traced.
 
 Flat checks on sign-off's names
 -------------------------------
