@@ -48,6 +48,25 @@ Sign-off verdicts
      - SIGNOFF FAIL, 22 passed, 9,895 s (run u2, before the hand-off GDS)
      - see below
 
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff`` runs on this release in a second checkout with its own,
+empty build folder, beside the runs above. Its steps so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - result
+   * - ``tile_build``: the tile from synthesis to its hand-off GDS
+     - 5,311
+     - the same database as run tile r3 (SHA-256 28154e88...), and the same
+       LEF and Liberty views; the hand-off GDS has the same geometry
+       (klayout's layout comparison) and another hash, because the GDS
+       writer stamps each cell with the time of writing
+
 Hand-off views
 --------------
 
