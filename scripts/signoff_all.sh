@@ -29,11 +29,12 @@ step() {
   printf "%-22s %6d s\n" "$name" "$seconds" >> "$times"
 }
 
-# sign-off run of one level, passing only on SIGNOFF PASS
+# sign-off run of one level with the release bars (the whole run, and
+# nothing may be open), passing only on SIGNOFF PASS
 signoff_level() {
   local name=$1
   local verdict=$out/${name#vrs_}_verdict.txt
-  signoff run "signoff/$name.toml" --out "$out/${name#vrs_}_full" -j 8 | tee "$verdict"
+  signoff run "signoff/$name.toml" --release --out "$out/${name#vrs_}_full" -j 8 | tee "$verdict"
   grep -q "^SIGNOFF PASS" "$verdict"
 }
 
