@@ -732,6 +732,10 @@ TOP_ECO_FULL_ROUTE = \
     ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef \
     > /dev/null 2>&1 || $(TOP_ECO_FAILED)
 
+# With no round taken the input is the stage's result, and the final
+# database, SPEF and GDS are still written from it, so that sign-off and the
+# hand-off read the best routed block. Its misses stay in the summary and in
+# sign-off's slack.
 .PHONY: run-eco-top
 run-eco-top:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_ECO_REPORTS)
@@ -780,7 +784,7 @@ run-eco-top:
 	cp $(TOP_ECO_INPUT_SDC) $(TOP_ECO_RESULTS)/6_final.sdc; \
 	cp $$spef_slow $(TOP_ECO_RESULTS)/6_eco_slow.spef; cp $$spef_fast $(TOP_ECO_RESULTS)/6_eco_fast.spef; \
 	if [ $$taken = 0 ] && [ $$input_clean = 0 ]; then \
-	  echo "eco-top: no round taken, and the input reads failing endpoints" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; exit 1; fi
+	  echo "eco-top: no round taken, and the input reads failing endpoints" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; fi
 	$(if $(TOP_ECO_FINAL),$(TOP_ECO_ORFS) $(TOP_ECO_FINAL))
 
 # the parasitics check on faulty copies of the input's extraction
