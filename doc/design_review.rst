@@ -751,3 +751,11 @@ sign-off's hold into the tiles' inputs at FF (+13.6 ps at ``exp_valid``)
 and the flat check's -14.7 ps. A view written with the block's clock
 transition, and a hold margin at the tile's inputs of 5% of its own
 insertion, would close most of it. Neither is in tile r3.
+
+C29's ``make signoff`` ran from an empty build folder on the release. The
+tile came out as run tile r3's database and the block's routed database as
+run u2's (the same SHA-1), but the block's ECO stage stopped without
+writing its outputs, because it failed when no round was taken. Run u2's
+final database had been copied to those outputs by hand. The stage now
+writes them from its input in that case, and the rebuild resumed from its
+stamps.

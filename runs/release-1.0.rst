@@ -51,21 +51,65 @@ Sign-off verdicts
 Rebuild from an empty build folder
 ----------------------------------
 
-``make signoff`` runs on this release in a second checkout with its own,
-empty build folder, beside the runs above. Its steps so far:
+``make signoff`` ran on this release in a second checkout with its own,
+empty build folder. A first attempt on an earlier machine rebuilt the tile
+in 5,311 s, to the same database as run tile r3, and was stopped in the
+block's build when that machine was replaced. The second attempt started
+from an empty folder again, with the CI run beside it for its first 17
+minutes. Each stage's wall time, from its stamp:
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - time (s)
+   * - stage
+     - time
      - result
-   * - ``tile_build``: the tile from synthesis to its hand-off GDS
-     - 5,311
-     - the same database as run tile r3 (SHA-256 28154e88...), and the same
-       LEF and Liberty views; the hand-off GDS has the same geometry
-       (klayout's layout comparison) and another hash, because the GDS
-       writer stamps each cell with the time of writing
+   * - tile synthesis, placement, tree
+     - 1, 9.4, 9.9 min
+     -
+   * - tile route, final, ECO
+     - 84.6, 2.1, 3.3 min
+     - the same database as run tile r3 (SHA-256 28154e88...)
+   * - tile report, views, hand-off GDS, picture
+     - 3.2 min
+     - the same LEF as run tile r3 (9974ab0f...); the GDS has the same
+       geometry as tile r3's (klayout's layout comparison, first attempt)
+       and another hash, because the writer stamps each cell with the time
+   * - ``tile_build`` in all
+     - 6,768 s
+     -
+   * - block synthesis, placement with ring sizing, tile means
+     - 1.4, 25.1, 1.2 min
+     -
+   * - block tree
+     - 36.3 min
+     - after its repair setup +0.1 ps at SS and hold +5.3 ps at FF, as run
+       u2
+   * - block global route
+     - 25.7 min
+     - ``top-grt-gate``: overflow 0, setup -7.8 ps at SS, hold +1.7 ps at
+       FF, 20 slew pins, as run u2
+   * - block detailed route, final
+     - 27.6, 4.7 min
+     - the same final database as run u2 (SHA-1 3ded19698cf1)
+   * - block ECO
+     - 57 min
+     - one round, setup -29.6 ps at SS, not taken, as in run u2; then the
+       stage stopped (below)
+
+The block's ECO stage stopped without writing its outputs, because it
+failed when no round was taken and its input read failing endpoints::
+
+   eco-top: round 1 reads worse than its input, not taken
+   eco-top: 0 rounds taken, the stage's result is 6_final.odb
+   eco-top: no round taken, and the input reads failing endpoints
+   make[3]: *** [flow/vrs_top.mk:739: run-eco-top] Error 1
+
+Run u2's final database had been copied to the ECO's output paths by hand,
+so a rebuild could not reach the block's sign-off. This is review row
+C29's case. The stage now writes the final database, SPEF and GDS from its
+input when no round is taken and reports the misses in its summary, and
+the second attempt resumed from its stamps.
 
 Hand-off views
 --------------

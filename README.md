@@ -8,23 +8,33 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ![Routed block, run u2: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
-**The block is not signed off.** The tile's whole sign-off run gives
-`SIGNOFF PASS` (run "tile r3", rebuilt from its sources to the same
-database and run whole again in this round). The block's last whole run is
-on run u2, routed with the ring's windows alternating between the supplies,
-the ring sized one corner a session with 1 ps to spare at FF and the clock
-rule at M6's own width. Its netlist checks, equivalence, crossings, grid,
-LVS, gate-level simulation, mutants, power and IR pass: each rail drops
-1.07% (VDD) and 1.11% (VSS) with every tile counted at its own virus power,
-inside the top's 1.9% share. It misses on setup -0.17 ps at SS (one
-endpoint) and hold -2.1 ps at FF (10 endpoints), 15 slew pins, one router
-violation where a spine chain port stands beside a supply stack, and 16
-M6.AUX.3 markers at the ring's M6 strap ends (record "Block, sixth round:
-ECO and sign-off"), and the run's verdict is `SIGNOFF FAIL` after 2 h 45 min.
-Its clock ECO and its timing ECO rounds were run and not taken, because each read worse than the routed block. The flat checks
-now read sign-off's parasitics and show hold misses between the tiles and
-the spine that the tile's views do not. Every open item stands in
-`signoff/pending`.
+## Release 1.0
+
+**Release 1.0 is not signed off.** It hands over the tile of run "tile r3"
+and the block of run u2, whose final database is its routed one, because
+no ECO round read better than it. The figures below come from run u2,
+routed by the flow at commit 0366136, from tile r3, and from sign-off runs
+of both on the tile's hand-off GDS. A rebuild from an empty build folder at
+commit 314d01e gave the same tile database and the same routed block
+database (record "Release 1.0").
+
+The tile gives `SIGNOFF PASS` in its whole run and with `--release`. The
+block's whole run on run u2 passes its netlist checks, equivalence,
+crossings, grid, LVS, gate-level simulation and mutants, and its power, IR
+and levels pass in a later run linked to the tile's run. Each rail drops 1.07% (VDD) and 1.11% (VSS) with every tile counted at its
+own virus power, inside the top's 1.9% share. The run's verdict is
+`SIGNOFF FAIL`, on setup -0.17 ps at SS (one endpoint), hold -2.1 ps at FF
+(10 endpoints), 15 slew pins, one router violation where a spine chain port
+stands beside a supply stack, and 16 M6.AUX.3 markers at the ring's M6
+strap ends. The clock ECO and the timing ECO ran on run u2 and were not
+taken, because each read worse than the routed block. The flat checks show
+hold misses between the tiles and the spine that the tile's views do not.
+Every open item stands in `signoff/pending`, with its figure and the fix
+it needs, and in the integration notes' "Open items".
+
+To rebuild the release from committed files, run `make signoff` in a clean
+checkout (see Use). It runs each level from synthesis to GDS, the ECOs,
+`signoff run --release` on each level, the own checks and the views.
 
 ## Targets
 
@@ -60,6 +70,16 @@ A dash means not measured yet.
 | cells placed, block | about 232,000 | 338,168 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,640, port buffers and tree included) | top u2 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
 | cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
+
+Static IR drop of the block under the virus load, VDD then VSS, from
+sign-off's `ir` on run u2 with each tile counted at its own run's power
+(`make top-ir-maps`). The maps show the top's own nodes, so the tiles are
+black. The scale runs from dark blue at no drop through green and yellow
+to red at the top's 1.9% share:
+
+![VDD drop, run u2](doc/images/vrs_top_ir_VDD.png)
+
+![VSS drop, run u2](doc/images/vrs_top_ir_VSS.png)
 
 The spine is larger than first estimated because each stage of a word's
 path holds all 168 bits (see the plan, "Spine size"). The top's IR figures
