@@ -109,7 +109,26 @@ Run u2's final database had been copied to the ECO's output paths by hand,
 so a rebuild could not reach the block's sign-off. This is review row
 C29's case. The stage now writes the final database, SPEF and GDS from its
 input when no round is taken and reports the misses in its summary, and
-the second attempt resumed from its stamps.
+the second attempt resumed from its stamps. Before the stop, the tile's
+``--release`` run had passed again on the rebuilt tile::
+
+   SIGNOFF PASS vrs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+in 455 s, and the block's run had failed at once on the missing ECO
+outputs. The four own checks that read only the netlists passed (scan
+chains, scan shift through all 80 chains, SLVT share, gated flops), the
+block's floorplan check failed on its pending row, and the checks that
+read the block's sign-off run could not run.
+
+On resuming, the ECO's repair, global route and its repair logged the same
+lines as in the first attempt, but its detailed route did not repeat. The
+first attempt's route ended after 26.7 minutes with one violation; the
+second was still in its stubborn-tile passes with 8 violations after 51
+minutes, on the same twelve threads. The round is not the release's
+database either way unless it reads better than run u2, and the cause of
+the difference was not traced. The resumed build, the block's sign-off
+with ``--release``, the own checks that read it and the views had not
+finished when this record was written.
 
 Hand-off views
 --------------

@@ -552,3 +552,13 @@ produce the figure.
      - 0
      - 5,451
      - release 1.0
+   * - release rebuild
+     - both
+     - ``make signoff`` from an empty build folder: tile to its ``--release`` run (SIGNOFF PASS, 28 passed, 455 s), block to its ECO; the same tile database as tile r3 and the same routed block database as run u2
+     - -7.8 (global route gate)
+     - -
+     - +1.7 (global route gate)
+     - 0
+     - 1 (router)
+     - -
+     - release 1.0
