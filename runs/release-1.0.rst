@@ -115,8 +115,9 @@ the second attempt resumed from its stamps. Before the stop, the tile's
    SIGNOFF PASS vrs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 in 455 s, and the block's run had failed at once on the missing ECO
-outputs. The four own checks that read only the netlists passed (scan
-chains, scan shift through all 80 chains, SLVT share, gated flops), the
+outputs. The own checks that read only the netlists passed (the
+four-state check, the tile's checks, the block's scan chains, scan shift
+through all 80 chains, SLVT share and gated flops), the
 block's floorplan check failed on its pending row, and the checks that
 read the block's sign-off run could not run.
 
