@@ -122,12 +122,13 @@ block's floorplan check failed on its pending row, and the checks that
 read the block's sign-off run could not run.
 
 On resuming, the ECO's repair, global route and its repair logged the same
-lines as in the first attempt, but its detailed route did not repeat. The
-first attempt's route ended after 26.7 minutes with one violation; the
-second was still in its stubborn-tile passes with 8 violations after 51
-minutes, on the same twelve threads. The round is not the release's
-database either way unless it reads better than run u2, and the cause of
-the difference was not traced. The resumed build, the block's sign-off
+lines as in the first attempt, but its detailed route did not repeat its
+path. The first attempt's route ended after 26.7 minutes with one
+violation; the second spent 56.5 minutes, 8 violations long in its
+stubborn-tile passes, on the same twelve threads, and also ended with one.
+The round's checks then read as in the first attempt (setup -29.6 ps at
+SS), so it was not taken again. The cause of the difference in the route
+was not traced. The resumed build, the block's sign-off
 with ``--release``, the own checks that read it and the views had not
 finished when this record was written.
 
