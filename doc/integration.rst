@@ -711,7 +711,9 @@ database ended with ``SIGNOFF FAIL`` (record "Block, sixth round: ECO and
 sign-off"). Netlist checks, equivalence, crossings, the grid, LVS,
 gate-level simulation, mutants, power, IR, clocks and ``levels`` pass.
 The items below are open, and each figure is from that run unless the
-last column names another.
+last column names another. The block's ``signoff run --release`` on the
+database that ``make signoff`` rebuilt from an empty build folder failed
+on the same items with the same figures (record "Release 1.0").
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,25 @@ Sign-off verdicts
      - SIGNOFF PASS, 28 passed, 1,314 s
    * - block
      - SIGNOFF FAIL, 22 passed, 9,895 s (run u2, before the hand-off GDS)
-     - see below
+     - SIGNOFF FAIL, 25 passed, 10,715 s (release rebuild, run u2's
+       database rebuilt); failed: routing, drc, slack, electrical, record
+
+The tile's ``--release`` run gave SIGNOFF PASS again in the rebuild
+(575 s). The block's ``--release`` verdict reads::
+
+   SIGNOFF FAIL vrs_top (not signed off): 25 passed; failed: routing, drc, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Each failing group fails on its row in ``signoff/pending`` with the same
+figure as run u2's whole run: setup -0.17 ps at SS in ``func`` (one
+endpoint), hold -2.1 ps at FF in ``func`` and ``shift`` (10 endpoints
+from ``u_tile_4``'s ``rt_data``), 15 slew pins at SS (worst 339.8 ps at
+``gen_bank[7].u_crossbar/_1445_/B1``, limit 320 ps), one M5 spacing
+violation between ``scan_out_68_buffered`` and a VSS stack at (237.621,
+0.270) um, and 16 M6.AUX.3 markers at the north ring's M6 strap ends in
+231 of 1,155 windows. ``record`` stops because ``runs/signoff.csv`` has
+no row for the block, which it gets only from a passing run. ``power``,
+``ir`` and ``levels`` pass in this run with the tile's run linked (84.813
+mW), which run u2's whole run left to a later, linked run.
 
 Rebuild from an empty build folder
 ----------------------------------
@@ -128,9 +146,89 @@ violation; the second spent 56.5 minutes, 8 violations long in its
 stubborn-tile passes, on the same twelve threads, and also ended with one.
 The round's checks then read as in the first attempt (setup -29.6 ps at
 SS), so it was not taken again. The cause of the difference in the route
-was not traced. The resumed build, the block's sign-off
-with ``--release``, the own checks that read it and the views had not
-finished when this record was written.
+was not traced. The stage then wrote its outputs from its input, as the
+fix intends. That sitting ended while the block's sign-off ran.
+
+The third sitting resumed from the content stamps, on this record's
+commit, whose changes to the second attempt's are in the records and the
+README only. No build stage ran again (``tile_build`` 4 s and
+``top_build`` 7 s, stamps only). Each step's time in that sitting, from
+``build/signoff/times.txt``, with its result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - tile ``--release``
+     - 575 s
+     - SIGNOFF PASS, 28 passed
+   * - block ``--release``
+     - 10,715 s, of which the two timing audits at SS about 10,000 s, on
+       one thread each
+     - SIGNOFF FAIL, 25 passed (above)
+   * - four-state check, tile checks, block scan chains
+     - 1, 24, 105 s
+     - pass
+   * - block floorplan check
+     - 10 s
+     - fail, on 41 ring buffers 1.0 to 3.5 um from their ports (pending
+       row ``top_floorplan``), as run u2
+   * - scan shift through all 80 chains, SLVT share, gated flops
+     - 358, 13, 18 s
+     - pass: SLVT tile 3.01%, top 0.00%, block 2.48%; gated tile 99.73%,
+       top 95.70%, block 99.18%
+   * - flat timing, both modes at SS and FF
+     - 788 s
+     - fail, as in ``signoff/pending``: setup -0.2 ps at SS (1 endpoint),
+       hold -6.1 ps at SS (19 endpoints) and -14.7 ps at FF (276
+       endpoints), the same in ``shift``
+   * - flat skew
+     - 1 s (the flat sessions of the step before)
+     - pass: 83.8 ps at SS, 67.2 ps at FF
+   * - idle-to-full power
+     - 1,299 s
+     - pass: block 5.6% (5.818 mW idle, 103.318 mW full load), every tile
+       5.5%, the clock network 78.6% of idle power
+   * - IR at 1.25 times virus power
+     - 3 s
+     - pass: tile instances 0.32% to 0.55%, spine VDD 1.34%, VSS 1.39%
+   * - utilization per region
+     - 13 s
+     - pass: fences 51.3% to 56.8%, rings 58.5% and 58.7%, band 20.7%,
+       strip 29.2%
+   * - views
+     - 1,344 s
+     - pass (below)
+
+``make signoff`` ended with ``signoff_all: 16 passed, 3 failed`` (block
+sign-off, floorplan check, flat timing) and exit status 1, as it must
+while the block is not signed off.
+
+Summed over the three sittings, the steps took 39,234 s (10.9 h) of
+wall time: ``tile_build`` 6,768 s, ``top_build`` 10,752 s in the first
+attempt (to the stop) and 6,447 s resumed (the ECO stage again, with its
+slow route), the tile's ``--release`` 575 s, the block's 10,715 s, the own
+checks 2,633 s and the views 1,344 s (the source checks and the stamp
+reads take seconds). The first attempt's 212 s of block
+sign-off that failed on the missing ECO outputs, its own checks and its
+views of 193 s are left out of the sum. Without the ECO stop and its
+second route, a run from an empty folder comes to about 32,800 s
+(9.1 h), more than one eight-hour session, so it resumes from its stamps
+in a second one.
+
+Every figure of the README that this rebuild makes again came out the
+same: setup, hold, slew and the router and DRC counts above; IR on both
+rails and the 1.25-times check; the flat checks; SLVT, gated-flop,
+utilization and idle-power figures. ``make top-ir-report`` on the
+rebuild's sign-off output wrote a table whose 24 figures equal the
+committed one's to the last digit shown; only the run names in its title
+differ. ``make top-ir-maps`` drew maps of the same size in which 1 pixel
+(VDD) and 5 pixels (VSS) of 251,433 differ by one colour level, so the
+solver's last digits differ between the two sign-off runs; the committed
+maps of run u2 stand. The routed picture written by the rebuild has the
+same pixels as the committed one; the PNG differs only in its time stamps.
 
 Hand-off views
 --------------
@@ -175,3 +273,82 @@ that ``make views-tile`` recorded). The SHA-256 of each file, from
    d5cdbc9ad995d4c0d2976b5d3924174082281264ea5f11b5c780d098e9018750  vrs_top/vrs_top_shift.sdc
    dde0af0a78f3bbf6368c94df98ecc0adfdae55e46c33d58abc44399cc5fe4437  vrs_top/vrs_top_slow.lib
    dce27abd3d09111cfae3aa7248c60cbcd6e21c3c913e29a23368f0ec4550732d  vrs_top/vrs_top_slow.spef
+
+The rebuild's ``make views`` (1,344 s) wrote 20 of these 26 files with the
+same hashes, the tile's Liberty views, LEF, netlist, SDCs and reports among
+them, so the tile's views carry tile r3's hashes again. The other six
+differ only where the writers stamp the time:
+
+.. code-block:: text
+
+   3fc66ff131a323dfeea9b2dae9c8fed41eeaf76ba9e0ac936e1cb93ef177423c  vrs_tile/vrs_tile.gds
+   4c791b8520ed216ff64211761baae330797bc0af4b36302cd47e22fbc0b607f0  vrs_tile/vrs_tile_fast.spef
+   4c791b8520ed216ff64211761baae330797bc0af4b36302cd47e22fbc0b607f0  vrs_tile/vrs_tile_slow.spef
+   c87f6509e6b4651ca766f5e9318387d79fc045e883ac111302363205bf8b8f74  vrs_top/vrs_top.gds
+   63ed1e3b554df4b4a5096c10511c85451c654f2aee70849778eeaf6c4379389a  vrs_top/vrs_top_fast.spef
+   63ed1e3b554df4b4a5096c10511c85451c654f2aee70849778eeaf6c4379389a  vrs_top/vrs_top_slow.spef
+
+Each SPEF carries the extraction's ``*DATE`` line, and each GDS the
+writer's time in every cell. The timing reports read from those SPEF files
+are byte for byte the same as before. The rebuild's GDS files were not
+compared with the earlier ones by geometry, because the earlier files are
+not kept; the tile's GDS of the first attempt was, and matched tile r3's.
+A hash that leaves the time stamps out would let a rebuild be checked
+against this list; the views do not write one yet.
+
+Open items
+----------
+
+What stays open in release 1.0, each with its row in ``signoff/pending``
+and the figure that the block's ``--release`` run or the own checks read
+on the rebuild:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - fix it needs
+   * - block setup at SS
+     - -0.17 ps, one endpoint in ``func``
+     - an ECO round that reads no worse than its input
+   * - block hold at FF
+     - -2.1 ps, 10 endpoints from ``u_tile_4``'s ``rt_data``, ``func``
+       and ``shift``
+     - as above
+   * - slew at SS
+     - 15 pins, worst 339.8 ps against 320 ps
+     - as above; the ECO's repair clears them
+   * - routing
+     - 1 M5 spacing at ``scan_out[68]``'s wire beside a channel's VSS
+       stack
+     - chain ports off the tracks beside the channels' stacks
+   * - DRC
+     - 16 M6.AUX.3 in 231 of 1,155 windows, at the north ring's M6 strap
+       ends
+     - strap ends that cover their end pads
+   * - sign-off record
+     - no row for the block in ``runs/signoff.csv``
+     - a passing whole run
+   * - flat timing (own check)
+     - hold -6.1 ps at SS and -14.7 ps at FF between tiles and spine
+     - tile views with the block's clock transition and a hold margin at
+       the tile's inputs
+   * - clock shares (own check)
+     - the tiles' means 15.6 and 14.9 ps apart (10 ps); spine registers
+       up to +54.9 ps from the tiles' mean (20 ps)
+     - a clock ECO that reads no worse than its input
+   * - ring budget (own check)
+     - 0.9 ps at FF at worst, against 1 ps of margin
+     - ring sizing at the next block run
+   * - block floorplan (own check)
+     - 41 ring buffers 1.0 to 3.5 um from their ports (1 um)
+     - room in the crowded stretches of the ring
+   * - block shift-mode views
+     - the block's ``shift`` reports read hold +3.0 ps at FF where
+       sign-off reads -2.1 ps
+     - not traced
+   * - ECO route repeat
+     - the ECO's detailed route on the same input took 26.7 and 56.5
+       minutes, with 1 violation each
+     - not traced

@@ -554,11 +554,11 @@ produce the figure.
      - release 1.0
    * - release rebuild
      - both
-     - ``make signoff`` from an empty build folder: tile to its ``--release`` run (SIGNOFF PASS, 28 passed, 455 s), block to its ECO; the same tile database as tile r3 and the same routed block database as run u2
-     - -7.8 (global route gate)
-     - -
-     - +1.7 (global route gate)
+     - ``make signoff`` from an empty build folder, in three sittings (39,234 s of steps): the same tile database as tile r3 and the same routed block database as run u2; tile ``--release`` SIGNOFF PASS (28 passed, 455 and 575 s), block ``--release`` SIGNOFF FAIL (25 passed, 10,715 s) on its pending rows; own checks and views as before
+     - -0.17
+     - -0.17
+     - -2.1
      - 0
-     - 1 (router)
-     - -
+     - 1 (router), 16 (DRC)
+     - 9,669 (cells)
      - release 1.0

@@ -10,31 +10,45 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** It hands over the tile of run "tile r3"
-and the block of run u2, whose final database is its routed one, because
-no ECO round read better than it. The figures below come from run u2,
-routed by the flow at commit 0366136, from tile r3, and from sign-off runs
-of both on the tile's hand-off GDS. A rebuild from an empty build folder at
-commit 314d01e gave the same tile database and the same routed block
-database (record "Release 1.0").
+**Release 1.0 is not signed off.** It is the commit tagged `release-1.0`.
+It hands over the tile of run "tile r3" and the block of run u2, whose
+final database is its routed one, because no ECO round read better than
+it. The figures below come from run u2, routed by the flow at commit
+0366136, from tile r3, and from sign-off runs of both on the tile's
+hand-off GDS. `make signoff` from an empty build folder, resumed from its
+stamps at commit 36f708b (whose flow equals the release's), rebuilt the
+same tile database, the same routed block database and the same figures
+(record "Release 1.0").
 
-The tile gives `SIGNOFF PASS` in its whole run and with `--release`. The
-block's whole run on run u2 passes its netlist checks, equivalence,
-crossings, grid, LVS, gate-level simulation and mutants, and its power, IR
-and levels pass in a later run linked to the tile's run. Each rail drops 1.07% (VDD) and 1.11% (VSS) with every tile counted at its
-own virus power, inside the top's 1.9% share. The run's verdict is
-`SIGNOFF FAIL`, on setup -0.17 ps at SS (one endpoint), hold -2.1 ps at FF
-(10 endpoints), 15 slew pins, one router violation where a spine chain port
-stands beside a supply stack, and 16 M6.AUX.3 markers at the ring's M6
-strap ends. The clock ECO and the timing ECO ran on run u2 and were not
-taken, because each read worse than the routed block. The flat checks show
-hold misses between the tiles and the spine that the tile's views do not.
-Every open item stands in `signoff/pending`, with its figure and the fix
-it needs, and in the integration notes' "Open items".
+| level | whole run | `signoff run --release` |
+|---|---|---|
+| tile | `SIGNOFF PASS`, 28 passed (tile r3 on its hand-off GDS) | `SIGNOFF PASS`, 28 passed (575 s in the rebuild) |
+| block | `SIGNOFF FAIL`, 22 passed (run u2) | `SIGNOFF FAIL`, 25 passed; failed: routing, drc, slack, electrical, record (10,715 s in the rebuild) |
+
+Closed: the tile in full; at the block, its netlist checks, equivalence,
+the RTL match, crossings, grid, LVS, gate-level simulation, mutants,
+clocks, constraints, power, IR and levels. Each rail drops 1.07% (VDD)
+and 1.11% (VSS) with every tile counted at its own virus power, inside
+the top's 1.9% share, and 0.32% to 0.55% in every tile instance at 1.25
+times virus power. Open at the block: setup -0.17 ps at SS (one
+endpoint), hold -2.1 ps at FF (10 endpoints), 15 slew pins, one router
+violation where a spine chain port stands beside a supply stack, 16
+M6.AUX.3 markers at the ring's M6 strap ends and, for want of a passing
+run, sign-off's record. The clock ECO and the timing ECO ran on run u2 and
+were not taken, because each read worse than the routed block. The own
+checks show hold misses between the tiles and the spine that the tile's
+views do not (flat timing), the clock shares, 0.9 ps of ring margin at FF
+against 1 ps, and 41 ring buffers off their ports. Every open item stands
+in `signoff/pending`, with its figure and the fix it needs, and in the
+integration notes' "Open items".
 
 To rebuild the release from committed files, run `make signoff` in a clean
 checkout (see Use). It runs each level from synthesis to GDS, the ECOs,
-`signoff run --release` on each level, the own checks and the views.
+`signoff run --release` on each level, the own checks and the views, and
+ends with status 1 while the block is not signed off. Its steps took
+39,234 s over three sittings, about 32,800 s (9.1 h) without the stop
+that the record describes, so it resumes from its content stamps in a
+second session.
 
 ## Targets
 
