@@ -18,7 +18,8 @@ $(HANDOFF_TOP_VARS): flow/vrs_top/config.mk flow/vrs_top.mk
 
 # The parasitics are sign-off's, from the level's whole run. ASAP7's
 # extraction rules have one corner, so the SS and FF files are equal, and
-# each is handed over under its corner's name.
+# each is handed over under its corner's name. The SPEF's date line and the
+# GDS dates are cleared, so that the same database gives the same hashes.
 HANDOFF_TILE_SIGNOFF ?= build/signoff/tile_full
 HANDOFF_TOP_SIGNOFF ?= build/signoff/top_full
 
@@ -33,6 +34,7 @@ define handoff_level
 	done
 	cp $(5)/parasitics/SS.spef $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
 	cp $(5)/parasitics/FF.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
+	python3 scripts/view_stamps.py $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
 	HANDOFF_LEVEL=$(1) HANDOFF_KIND=physical HANDOFF_ODB=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) $(HANDOFF_RUN)
 	for mode in func shift; do \
 	  HANDOFF_LEVEL=$(1) HANDOFF_KIND=sdc HANDOFF_MODE=$$mode HANDOFF_VARS=$(4) HANDOFF_ODB=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
@@ -58,12 +60,14 @@ views-tile-handoff: $(HANDOFF_TILE_VARS)
 	@test -f $(HANDOFF_TILE_ODB) || { echo "views: no tile database $(HANDOFF_TILE_ODB)" >&2; exit 1; }
 	$(call handoff_level,vrs_tile,$(HANDOFF_TILE_ODB),constraints/vrs_tile.sdc,$(HANDOFF_TILE_VARS),$(HANDOFF_TILE_SIGNOFF))
 	cp $(HANDOFF_TILE_GDS) $(HANDOFF_DIR)/vrs_tile/vrs_tile.gds
+	python3 scripts/view_stamps.py $(HANDOFF_DIR)/vrs_tile/vrs_tile.gds
 	@ls -l $(HANDOFF_DIR)/vrs_tile
 
 views-top-handoff: $(HANDOFF_TOP_VARS)
 	@test -f $(HANDOFF_TOP_ODB) || { echo "views: no top database $(HANDOFF_TOP_ODB)" >&2; exit 1; }
 	$(call handoff_level,vrs_top,$(HANDOFF_TOP_ODB),constraints/vrs_top.sdc,$(HANDOFF_TOP_VARS),$(HANDOFF_TOP_SIGNOFF))
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/vrs_top/vrs_top.gds
+	python3 scripts/view_stamps.py $(HANDOFF_DIR)/vrs_top/vrs_top.gds
 	@ls -l $(HANDOFF_DIR)/vrs_top
 
 

@@ -276,8 +276,8 @@ that ``make views-tile`` recorded). The SHA-256 of each file, from
 
 The rebuild's ``make views`` (1,344 s) wrote 20 of these 26 files with the
 same hashes, the tile's Liberty views, LEF, netlist, SDCs and reports among
-them, so the tile's views carry tile r3's hashes again. The other six
-differ only where the writers stamp the time:
+them. The tile's GDS and SPEF did not carry the hashes listed above, and
+neither did the block's, because the writers stamp the time:
 
 .. code-block:: text
 
@@ -293,8 +293,9 @@ writer's time in every cell. The timing reports read from those SPEF files
 are byte for byte the same as before. The rebuild's GDS files were not
 compared with the earlier ones by geometry, because the earlier files are
 not kept; the tile's GDS of the first attempt was, and matched tile r3's.
-A hash that leaves the time stamps out would let a rebuild be checked
-against this list; the views do not write one yet.
+From the commit after this record, ``make views`` clears the SPEF's date
+line and the GDS dates in its copies (section "Views without time stamps"
+below).
 
 Open items
 ----------

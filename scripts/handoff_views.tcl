@@ -21,7 +21,41 @@ if {$kind ne "physical"} {
     set corner $::env(HANDOFF_CORNER)
   }
   source $::env(HANDOFF_VARS)
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+
+  # The timing reports read the clock gates without their 'when' condition,
+  # as sign-off times them. OpenSTA passes no edge through a gate whose SE
+  # is held at 1, so in mode shift every register behind a gate would go
+  # untimed and the port budgets would count from another mean arrival.
+  if {$kind eq "timing"} {
+    set gate_condition {when : "(ENA) + (!ENA * SE)";}
+    set copies [file join [file dirname $out] liberty_$corner]
+    file mkdir $copies
+    set corrected {}
+    foreach library $libraries {
+      if {[string match *_SEQ_* [file tail $library]]} {
+        set input [open $library]
+        set lines [split [read $input] \n]
+        close $input
+        set kept {}
+        foreach line $lines {
+          if {[string trim $line] ne $gate_condition} {
+            lappend kept $line
+          }
+        }
+        if {[llength $kept] == [llength $lines]} {
+          error "handoff: no clock gate condition to take out of [file tail $library]"
+        }
+        set library [file join $copies [file tail $library]]
+        set output [open $library w]
+        puts $output [join $kept \n]
+        close $output
+      }
+      lappend corrected $library
+    }
+    set libraries $corrected
+  }
+  foreach library $libraries {
     read_liberty $library
   }
 }
@@ -59,7 +93,6 @@ if {$kind eq "liberty"} {
 } else {
   set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 }
-set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 
 # constraints as read, one file per mode
@@ -77,6 +110,14 @@ if {$kind eq "liberty"} {
 }
 
 # timing report of the mode and corner
+# The extraction is read again after the constraints, as sign-off reads it,
+# because the timer keeps each net's reduced model from before a load that
+# the SDC sets.
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_spef $::env(HANDOFF_SPEF)
 set mode $::env(HANDOFF_MODE)
 set report $out/reports/timing_${mode}_$corner.rpt
 set stream [open $report w]
