@@ -93,6 +93,7 @@ if {$kind eq "liberty"} {
 } else {
   set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 }
+set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 
 # constraints as read, one file per mode
