@@ -689,6 +689,18 @@ ECO database for the tile), and lists every file with its SHA-256 in
        worst paths of each group, clock skew and the slew, capacitance and
        fanout violators, for both modes at both corners
 
+The timing reports are timed as sign-off times the level, one corner and
+one mode a session, with the clock gates read without their gating
+condition and the parasitics read again after the constraints. On tile
+r3 they read sign-off's figures in both modes: setup +15.0 ps at SS and
+hold +5.9 ps at FF in ``func``, 5,403.2 ps and +5.9 ps in ``shift``.
+
+Each SPEF's date line reads ``Thu Jan 01 00:00:00 1970``, and the dates of
+the GDS library and of each of its cells are zero, as KLayout writes them
+without time stamps. Apart from those fields, each file is the one that
+sign-off reads, so views written from one database have the same hashes in
+every rebuild.
+
 The tile's folder holds the same files under the tile's name. Its
 ``vrs_tile.gds`` is the tile's hand-off GDS, whose via cells carry the
 prefix ``vrs_tile_`` (``make gds-tile``), because pdngen names its vias by

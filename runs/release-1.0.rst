@@ -239,10 +239,10 @@ run, and the block's timing reports read as sign-off does: setup -0.2 ps at
 SS and hold -2.1 ps at FF in mode ``func``, and the tile +15.0 ps and
 +5.9 ps. In mode ``shift`` the block's reports read hold +3.0 ps at FF
 where sign-off's shift timing reads -2.1 ps at the same tile-to-spine
-endpoints as in ``func``. The reports read the mode's SDC with
-``scan_en`` held high, and sign-off's shift mode differs there. That
-difference was not traced further. The tile's LEF is run tile r3's own (its hash equals the one
-that ``make views-tile`` recorded). The SHA-256 of each file, from
+endpoints as in ``func``. The cause was traced later to the stock
+clock-gate cells (section "Views without time stamps"). The tile's LEF is
+run tile r3's own (its hash equals the one that ``make views-tile``
+recorded). The SHA-256 of each file, from
 ``build/views/views.sha256``:
 
 .. code-block:: text
@@ -297,6 +297,80 @@ From the commit after this record, ``make views`` clears the SPEF's date
 line and the GDS dates in its copies (section "Views without time stamps"
 below).
 
+Views without time stamps
+-------------------------
+
+The release rebuild's views left two questions. The tile's GDS and SPEF,
+and the block's, did not carry the hashes of the earlier views, and the
+block's shift-mode report read hold +3.0 ps at FF where sign-off reads
+-2.1 ps. Both causes lie in ``make views``, not in the databases.
+
+The GDS writer puts its time into the library record and into every
+cell's record, and sign-off's extraction writes a ``*DATE`` line. The
+views now clear those fields in their copies (``scripts/view_stamps.py``):
+the GDS dates are set to zero, as KLayout writes them without time
+stamps, and the date line to ``Thu Jan 01 00:00:00 1970``. Every other
+byte is the file that sign-off read. The script stops on a GDS record
+that it cannot read or a SPEF header without exactly one date line.
+
+The timing reports had read the stock clock-gate cells ahead of the
+parasitics. OpenSTA passes no clock edge through a gate whose test enable
+is held at 1, so in mode ``shift`` the registers behind the gates went
+untimed, which is the cause that the ECO's sessions had found on tile r3
+(record "Block, sixth round"). The report sessions now read the gates
+without their ``when`` condition, as the ECO's sessions do, and read the
+parasitics again after the constraints. The first version of this change
+also dropped the ``clock_tree_built`` setting ahead of the constraints, so
+the port budgets counted from the ideal clock. Its tile reports read::
+
+   vrs_tile, mode func, slow corner, parasitics vrs_tile_slow.spef
+   worst slack max -374.1
+   worst slack min -288.3
+
+and its Liberty views had other hashes. The setting was put back in the
+next commit, and the figures below come from that one.
+
+The tile was rebuilt twice from empty build folders on this machine, in
+two checkouts side by side (``make tile-signoff-inputs`` in one and the
+first step of ``make signoff`` in the other, 5,987 s), each followed by
+the tile's ``signoff run --release`` (SIGNOFF PASS, 28 passed, in both)
+and ``make views-tile-handoff`` on that run's parasitics. Both rebuilds
+gave tile r3's database (SHA-256 28154e88...) and the same 13 files, with
+these hashes:
+
+.. code-block:: text
+
+   d848510b2229f8eda0abafc8831e930f0c6f085ae05adbd94a0e4320e42e54c0  vrs_tile/reports/timing_func_fast.rpt
+   f324642e57c46879a7cf2afdf94101fb960af38ea8a2be40f71e5458b6aa6e20  vrs_tile/reports/timing_func_slow.rpt
+   13c778caf94b49a637166d728594ae378f99de05ac41caa635afa0d03bf6290d  vrs_tile/reports/timing_shift_fast.rpt
+   0e9e6a638748e780f9405096cc3f9b2f58d29ff9e7aff2fa9b0a2b2e030a8898  vrs_tile/reports/timing_shift_slow.rpt
+   dde95dbb4f2b61ace5786b19d592fce7a24ed7c5806f36418d58ab06b928075e  vrs_tile/vrs_tile.gds
+   9974ab0fe9ed70ec636617b6b1eb22c31dbc6d353dfbf0651739904c97e709bd  vrs_tile/vrs_tile.lef
+   93952aa669cd47e8c576a64c9bb404fc91df9bb5e05e82063419ee1dc08fff31  vrs_tile/vrs_tile.v
+   51426fe8047b601c57224ee64e349f54f3d10798b60de397612272e7729302db  vrs_tile/vrs_tile_fast.lib
+   137fe42351998bee478644843d8b932395850365a205f63196a9dcb7400154e5  vrs_tile/vrs_tile_fast.spef
+   9c71a5b08a346fedd5ab8ca1ed8dc80fcde005db7ee3982e8eb978206bc27964  vrs_tile/vrs_tile_func.sdc
+   ae693e5c9f7f3feb29e476950a7bd12f9ec2088e7c21482a6780df791c0380b7  vrs_tile/vrs_tile_shift.sdc
+   2d760ea08046e28edc113f20a65372ccc52924e73fd6b3d28e9a6d724a1feb3e  vrs_tile/vrs_tile_slow.lib
+   137fe42351998bee478644843d8b932395850365a205f63196a9dcb7400154e5  vrs_tile/vrs_tile_slow.spef
+
+Nine of them are the hashes of the release list above: the LEF, the
+netlist, both Liberty views, both SDC files and the functional reports.
+The GDS and the two SPEF files have new hashes, which each rebuild now
+repeats. The shift reports changed with the gate cells and read as
+sign-off does::
+
+   vrs_tile, mode shift, fast corner, parasitics vrs_tile_fast.spef
+   worst slack max 5609.7
+   worst slack min 5.9
+
+   vrs_tile, mode shift, slow corner, parasitics vrs_tile_slow.spef
+   worst slack max 5403.2
+   worst slack min 27.9
+
+against sign-off's 5,403 ps setup in ``shift`` at SS and +5.9 ps hold at
+FF on tile r3 (record "Tile clock tree, round 3").
+
 Open items
 ----------
 
@@ -348,7 +422,9 @@ on the rebuild:
    * - block shift-mode views
      - the block's ``shift`` reports read hold +3.0 ps at FF where
        sign-off reads -2.1 ps
-     - not traced
+     - traced to the stock gate cells and fixed in the views (section
+       "Views without time stamps"); the block's reports are written
+       again by the next ``make views``
    * - ECO route repeat
      - the ECO's detailed route on the same input took 26.7 and 56.5
        minutes, with 1 violation each
