@@ -18,7 +18,11 @@ it. The figures below come from run u2, routed by the flow at commit
 hand-off GDS. `make signoff` from an empty build folder, resumed from its
 stamps at commit 36f708b (whose flow equals the release's), rebuilt the
 same tile database, the same routed block database and the same figures
-(record "Release 1.0").
+(record "Release 1.0"). The hand-off views carry no time stamps, so views
+written from one database have the same hashes in every rebuild: two tile
+rebuilds from empty build folders gave the same 13 files, nine of them
+with the hashes of the first views (record "Release 1.0", "Views without
+time stamps").
 
 | level | whole run | `signoff run --release` |
 |---|---|---|
