@@ -371,6 +371,27 @@ sign-off does::
 against sign-off's 5,403 ps setup in ``shift`` at SS and +5.9 ps hold at
 FF on tile r3 (record "Tile clock tree, round 3").
 
+The block was rebuilt in the second checkout on this machine as the next
+step of its ``make signoff``, and its routed final database came out as
+run u2's again (SHA-1 3ded19698cf1). The view script's report sessions on
+that database at FF, with the flow's extraction of the same database in
+place of sign-off's, read::
+
+   vrs_top, mode shift, fast corner, parasitics 6_final.spef
+   worst slack max 5441.1
+   worst slack min -2.1
+   tns min -8.5
+
+   vrs_top, mode func, fast corner, parasitics 6_final.spef
+   worst slack max 212.8
+   worst slack min -2.1
+   tns min -8.5
+
+which are sign-off's figures at FF in both modes, with the worst hold path
+from ``u_tile_4`` into ``gen_tile_port[4].u_input_buffer``, as sign-off
+reads it. The block's hand-off views with sign-off's parasitics come from
+that ``make signoff`` once its block sign-off run has ended.
+
 Open items
 ----------
 

@@ -562,3 +562,13 @@ produce the figure.
      - 1 (router), 16 (DRC)
      - 9,669 (cells)
      - release 1.0
+   * - views rebuild
+     - both
+     - the tile rebuilt twice from empty build folders (5,987 s in one), ``--release`` SIGNOFF PASS in both (28 passed), the same 13 hand-off view files with the GDS and SPEF time stamps cleared; the block rebuilt to run u2's routed database again, its shift report at FF as sign-off's
+     - +15.0
+     - 0
+     - +5.9
+     - 0
+     - 0 (tile)
+     - 5,451
+     - release 1.0

@@ -87,7 +87,7 @@ A dash means not measured yet.
 | detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire, x 237.6 um); DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top u2 |
 | cells placed, block | about 232,000 | 338,168 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,640, port buffers and tree included) | top u2 |
 | cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
-| cells in the spine | about 16,000 | 39,983 synthesized, 48,931 after the tree (121 hold buffers) | top r3 |
+| cells in the spine | about 16,000 | 39,983 synthesized; 58,640 in run u2's final netlist with the port rings' buffers and the tree, 113 of them hold buffers | top u2 |
 
 Static IR drop of the block under the virus load, VDD then VSS, from
 sign-off's `ir` on run u2 with each tile counted at its own run's power
