@@ -7,6 +7,10 @@ block from run u2's final database. No ECO round was taken on run u2
 its routed one. The block is not signed off, and what stays open is listed
 at the end and in ``signoff/pending``.
 
+The tag ``release-1.0`` first stood on commit 893ff2b. It was moved to a
+later commit with the same flow and figures, whose views carry no time
+stamps (section "Views without time stamps").
+
 Hand-off GDS of the tile
 ------------------------
 
