@@ -376,8 +376,11 @@ against sign-off's 5,403 ps setup in ``shift`` at SS and +5.9 ps hold at
 FF on tile r3 (record "Tile clock tree, round 3").
 
 The block was rebuilt in the second checkout on this machine as the next
-step of its ``make signoff``, and its routed final database came out as
-run u2's again (SHA-1 3ded19698cf1). The view script's report sessions on
+step of its ``make signoff`` (``top_build`` 12,396 s, with the tile's
+sign-off and CI beside it for part of the time), and its final database
+came out as run u2's again (SHA-1 3ded19698cf1). The ECO's detailed route
+took 29.1 minutes this time and again left one violation, and its round
+read setup -29.6 ps at SS and was not taken. The view script's report sessions on
 that database at FF, with the flow's extraction of the same database in
 place of sign-off's, read::
 
@@ -393,8 +396,37 @@ place of sign-off's, read::
 
 which are sign-off's figures at FF in both modes, with the worst hold path
 from ``u_tile_4`` into ``gen_tile_port[4].u_input_buffer``, as sign-off
-reads it. The block's hand-off views with sign-off's parasitics come from
-that ``make signoff`` once its block sign-off run has ended.
+reads it.
+
+The block's views were then written in that checkout with ``make
+views-top-handoff`` on the parasitics of sign-off's ``parasitics`` group
+alone (``signoff run signoff/vrs_top.toml --only parasitics``, 286 s). On
+the tile, that group's SPEF has the same hash as the whole run's once its
+date line is cleared. The 13 files:
+
+.. code-block:: text
+
+   82606c602fb9b9f5cd03ac9059b3647833162587e078a40a99e1eca042f577a6  vrs_top/reports/timing_func_fast.rpt
+   ac04a67463d59ed42264480d22ec66593271323771e17d5cc307c982c587b12e  vrs_top/reports/timing_func_slow.rpt
+   ec5ad81b32314e57b9a8b4cc3a1073636756e5374b5cd7d591fcb91bc2db9205  vrs_top/reports/timing_shift_fast.rpt
+   6113fdc5fde10ceae74acc79054acc2cbb45a8230253de534e444cf8412d7ce4  vrs_top/reports/timing_shift_slow.rpt
+   a16c5f1ef76c36b7f6460ebaafa623348dcc02017f115ddc48376b40ed7a7015  vrs_top/vrs_top.gds
+   1c9608cc95044d8566cc03bac94f8637bf5acaac2b7f722f887bf499f0bf0c78  vrs_top/vrs_top.lef
+   20a9f2040e7cafb9073efe23ebe7fc7fec1aafd6f31f754e7f9c21a068f5dfbd  vrs_top/vrs_top.v
+   3bdceaf972a15722786fe45239bba7f71c34a2ca7720b03db132b8df78008875  vrs_top/vrs_top_fast.lib
+   a375f759b1258dbe7598d9a05affbd748d433321297b996c774515a764458720  vrs_top/vrs_top_fast.spef
+   3e1c92f97c2a15868806f1c6b3a416767e06d763216401efcbff1238ed9a44b0  vrs_top/vrs_top_func.sdc
+   d5cdbc9ad995d4c0d2976b5d3924174082281264ea5f11b5c780d098e9018750  vrs_top/vrs_top_shift.sdc
+   dde0af0a78f3bbf6368c94df98ecc0adfdae55e46c33d58abc44399cc5fe4437  vrs_top/vrs_top_slow.lib
+   a375f759b1258dbe7598d9a05affbd748d433321297b996c774515a764458720  vrs_top/vrs_top_slow.spef
+
+Nine are the hashes of the release list above. The GDS and SPEF have new
+hashes, without time stamps, and the shift reports read sign-off's shift
+figures, setup +5114.7 ps and hold +12.2 ps at SS, +5441.1 ps and -2.1 ps
+at FF. The block's GDS and SPEF have been written once in this form, so no
+second rebuild has yet repeated their hashes. The ``make signoff`` of that
+checkout goes on to both levels' sign-off runs and its own views step,
+which will write them again.
 
 Open items
 ----------
@@ -447,10 +479,10 @@ on the rebuild:
    * - block shift-mode views
      - the block's ``shift`` reports read hold +3.0 ps at FF where
        sign-off reads -2.1 ps
-     - traced to the stock gate cells and fixed in the views (section
-       "Views without time stamps"); the block's reports are written
-       again by the next ``make views``
+     - traced to the stock gate cells and fixed in the views; the
+       block's shift reports now read -2.1 ps (section "Views without
+       time stamps")
    * - ECO route repeat
-     - the ECO's detailed route on the same input took 26.7 and 56.5
-       minutes, with 1 violation each
+     - the ECO's detailed route on the same input took 26.7, 56.5 and
+       29.1 minutes, with 1 violation each
      - not traced
