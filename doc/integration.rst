@@ -693,7 +693,9 @@ The timing reports are timed as sign-off times the level, one corner and
 one mode a session, with the clock gates read without their gating
 condition and the parasitics read again after the constraints. On tile
 r3 they read sign-off's figures in both modes: setup +15.0 ps at SS and
-hold +5.9 ps at FF in ``func``, 5,403.2 ps and +5.9 ps in ``shift``.
+hold +5.9 ps at FF in ``func``, 5,403.2 ps and +5.9 ps in ``shift``. On
+run u2 they read -0.2 ps and -2.1 ps in ``func``, 5,114.7 ps and -2.1 ps
+in ``shift``.
 
 Each SPEF's date line reads ``Thu Jan 01 00:00:00 1970``, and the dates of
 the GDS library and of each of its cells are zero, as KLayout writes them
