@@ -69,8 +69,18 @@ module vrs_tile
   logic [EXP_W-1:0] exp_head;
   logic return_head_valid;
   logic [RETURN_W-1:0] return_head;
+  logic [1:0] export_fill_next;
+  logic [1:0] return_fill_next;
+  logic return_owed;
 
   assign exp_push = exp_valid & exp_ready;
+
+  // take returns owed to accepted exports
+  // Both skids pop together at the join, so the export skid holds more
+  // entries than the return skid exactly when the tile has accepted more
+  // exports than returns. Those returns are taken with enable clear too,
+  // so that every accepted export drains.
+  assign return_owed = export_fill_next > return_fill_next;
 
   vrs_tile_skid #(
     .WIDTH(EXP_W)
@@ -79,12 +89,14 @@ module vrs_tile
     .reset      (reset),
     .test_enable(scan_en),
     .enable     (cfg_enable),
+    .owed       (1'b0),
     .in_valid   (exp_valid),
     .in_ready   (exp_ready),
     .in_data    (exp_data),
     .pop        (joining),
     .head_valid (exp_head_valid),
-    .head_data  (exp_head)
+    .head_data  (exp_head),
+    .fill_next  (export_fill_next)
   );
 
   vrs_tile_skid #(
@@ -94,12 +106,14 @@ module vrs_tile
     .reset      (reset),
     .test_enable(scan_en),
     .enable     (cfg_enable),
+    .owed       (return_owed),
     .in_valid   (dpr_valid),
     .in_ready   (dpr_ready),
     .in_data    ({dpr_tag, dpr_depth}),
     .pop        (joining),
     .head_valid (return_head_valid),
-    .head_data  (return_head)
+    .head_data  (return_head),
+    .fill_next  (return_fill_next)
   );
 
   // hold coverage

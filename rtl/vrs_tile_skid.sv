@@ -7,12 +7,14 @@ module vrs_tile_skid #(
   input  logic reset,
   input  logic test_enable,
   input  logic enable,
+  input  logic owed,
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [1:0] fill_next
 );
 
   logic push;
@@ -25,6 +27,7 @@ module vrs_tile_skid #(
   assign push = in_valid & in_ready;
   assign head_valid = count != 2'd0;
   assign head_data = entry[read_index];
+  assign fill_next = count_next;
 
   // count entries
   always_comb begin
@@ -52,7 +55,7 @@ module vrs_tile_skid #(
         read_index <= !read_index;
       end
       count <= count_next;
-      in_ready <= enable & (count_next != 2'd2);
+      in_ready <= (enable | owed) & (count_next != 2'd2);
     end
   end
 
