@@ -73,7 +73,10 @@
       "+test=latency",
       "+test=workload",
       "+test=virus",
-      "+test=idle"
+      "+test=idle",
+      "+test=enable_drain",
+      "+test=fold_order",
+      "+test=fold_reset"
     ]
   },
   "spec": "doc/interface.rst",

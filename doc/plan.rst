@@ -601,6 +601,23 @@ order of every fine-quad address against export order.
        moment the root gate closes; then single words from each tile into an
        idle spine, alone, all eight in one cycle, and close behind one
        another, each at its bank exactly 8 cycles after its export
+   * - ``+test=enable_drain``
+     - ``enable`` cleared while an accepted export waits for its depth
+       return. The return must still be taken and the quad drained. With
+       nothing owed, an offered depth return, export and mask write must all
+       wait
+   * - ``+test=fold_order``
+     - ``HASH_SELECT`` changed from 0 to 3 while a word waits at a held bank,
+       then a second word for the same fine quad, which must not reach its
+       new bank before the first leaves the held one
+   * - ``+test=fold_reset``
+     - the same order with ``presetn`` alone returning the fold from 3 to 0
+
+The last three runs fail on the RTL in ``rtl/`` as it stands, and they are
+kept in the list as misses. The tile's return skid holds ``dpr_ready`` low
+while ``enable`` is clear, so an export accepted before the change never
+drains. The spine sends a word under a new fold before the earlier words of
+the same tile have left their banks.
 
 RTL freeze
 ~~~~~~~~~~

@@ -19,6 +19,9 @@ runs=(
   "+test=workload"
   "+test=virus"
   "+test=idle"
+  "+test=enable_drain"
+  "+test=fold_order"
+  "+test=fold_reset"
 )
 period_ns=0.9434
 

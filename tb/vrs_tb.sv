@@ -1437,6 +1437,252 @@ module vrs_tb;
     run_spine_wake();
   endtask
 
+  // A depth return planned with this cycle is held back until the test lowers it.
+  localparam int RETURN_HELD_BACK = 32'h7FFF_FFFF;
+  localparam int OWED_RETURN_CYCLES = 100;
+  localparam int DISABLED_OFFER_CYCLES = 40;
+
+  // readies of new transfers while enable is clear
+  bit disabled_watch;
+
+  task automatic watch_disabled_readies();
+    disabled_watch = 1'b1;
+    fork
+      while (disabled_watch) begin
+        @(negedge clk);
+        if (disabled_watch && (exp_ready !== 8'h00 || msk_ready !== 8'h00 || dpr_ready[7:1] !== 7'h00))
+          board.fail($sformatf("exp_ready %h msk_ready %h dpr_ready %h with enable clear, expected exp_ready and msk_ready 00 and dpr_ready low on tiles 1 to 7, which owe no return",
+                               exp_ready, msk_ready, dpr_ready));
+      end
+    join_none
+  endtask
+
+  // enable_drain: an export accepted before enable is cleared still drains
+  task automatic run_enable_drain();
+    int index;
+    int start;
+    int depth_writes_before;
+    int words_before;
+    int exports_before;
+    int masks_before;
+    int returns_before;
+    board.store_policy = STORE_PASSING;
+    board.set_traffic(0, 100);
+    board.plan_mask(0, 6'd5, 16'hFFFF, board.cycle + 2);
+    wait_drained(200, "mask setup");
+
+    // accept an export without its return
+    board.progress("tile 0 accepts an export, its depth return held back");
+    index = board.plan[0].size();
+    board.plan_export(0, board.test_beat(2'd3, 6'd5, board.tile_address(0, 40, 10), 0, 0), board.cycle + 2, RETURN_EARLY,
+                      RETURN_HELD_BACK);
+    start = board.cycle;
+    while (board.export_accepted[0] <= index) begin
+      @(negedge clk);
+      if (board.cycle - start > 50) begin
+        board.fail("tile 0 did not accept an export within 50 cycles with enable set");
+        return;
+      end
+    end
+    board.progress($sformatf("export accepted in cycle %0d", board.plan[0][index].accept_cycle));
+
+    // clear enable
+    board.mask_ready_required = 1'b0;
+    apb_write(ADDRESS_CTRL, 32'h2);
+    settle_config();
+    watch_disabled_readies();
+    board.progress("enable cleared, the depth return now offered");
+
+    // offer the owed return
+    depth_writes_before = board.depth_writes_total;
+    words_before = board.words_total;
+    board.plan[0][index].return_not_before = board.cycle + 2;
+    start = board.cycle;
+    while (board.returns_accepted[0] <= index) begin
+      @(negedge clk);
+      if (board.cycle - start > OWED_RETURN_CYCLES) begin
+        board.fail($sformatf("tile 0: depth return owed to an accepted export not taken within %0d cycles with enable clear (dpr_valid %b dpr_ready %b), expected it taken",
+                             OWED_RETURN_CYCLES, dpr_valid[0], dpr_ready[0]));
+        return;
+      end
+    end
+    board.progress($sformatf("depth return taken in cycle %0d", board.cycle));
+    wait_drained(200, "drain with enable clear");
+    if (board.depth_writes_total - depth_writes_before != 1 || board.words_total - words_before != 4)
+      board.fail($sformatf("tile 0: %0d depth writes and %0d words left with enable clear, expected 1 and 4",
+                           board.depth_writes_total - depth_writes_before, board.words_total - words_before));
+    check_snapshot(8'h00);
+
+    // offer a return, an export and a mask write with nothing owed
+    board.progress($sformatf("nothing owed, a depth return, an export and a mask write offered for %0d cycles", DISABLED_OFFER_CYCLES));
+    exports_before = board.exports_total;
+    masks_before = board.mask_writes_total;
+    returns_before = board.returns_accepted[0];
+    board.plan_mask(0, 6'd6, 16'hFFFF, board.cycle + 2);
+    board.plan_export(0, board.test_beat(2'd3, 6'd6, board.tile_address(0, 44, 10), 0, 0), board.cycle + 2, RETURN_EARLY,
+                      board.cycle + 2);
+    wait_cycles(2);
+    for (int cycle = 0; cycle < DISABLED_OFFER_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (dpr_ready[0] !== 1'b0)
+        board.fail("tile 0: dpr_ready high with enable clear and every accepted export already joined, expected low");
+      if (board.exports_total != exports_before || board.mask_writes_total != masks_before ||
+          board.returns_accepted[0] != returns_before)
+        board.fail($sformatf("tile 0: %0d exports, %0d mask writes and %0d depth returns taken with enable clear and nothing owed, expected none",
+                             board.exports_total - exports_before, board.mask_writes_total - masks_before,
+                             board.returns_accepted[0] - returns_before));
+      if (dpr_valid[0] !== 1'b1 || exp_valid[0] !== 1'b1 || msk_valid[0] !== 1'b1)
+        board.fail($sformatf("bench: tile 0 offer not held (dpr_valid %b exp_valid %b msk_valid %b)", dpr_valid[0], exp_valid[0],
+                             msk_valid[0]));
+    end
+
+    // set enable again
+    disabled_watch = 1'b0;
+    apb_write(ADDRESS_CTRL, 32'h3);
+    settle_config();
+    wait_drained(500, "enable set again");
+    board.mask_ready_required = 1'b1;
+  endtask
+
+  // The held bank stays low this long after the second export, so that a word sent out of order has time to show.
+  localparam int HELD_BANK_CYCLES = 100;
+
+  // send one word and wait until it sits at its held bank port
+  task automatic send_held_word(int tile, beat_t beat, int bank);
+    int start;
+    int writes_before;
+    board.watch_addr = beat_addr(beat);
+    board.watch_on = 1'b1;
+    board.watched_words.delete();
+    board.watched_banks.delete();
+    board.watched_cycles.delete();
+    writes_before = board.depth_writes_total;
+    board.plan_export(tile, beat, board.cycle + 2, RETURN_WITH_EXPORT);
+    start = board.cycle;
+    while (board.depth_writes_total == writes_before || bank_valid[bank] !== 1'b1 ||
+           bank_data[WORD_W*bank +: 128] !== beat[127:0]) begin
+      @(negedge clk);
+      if (board.cycle - start > 100) begin
+        board.fail($sformatf("tile %0d: first word for fine quad %h not at bank %0d within 100 cycles", tile, beat_addr(beat), bank));
+        return;
+      end
+    end
+    board.progress($sformatf("first word of fine quad %h waits at bank %0d from cycle %0d", beat_addr(beat), bank, board.cycle));
+  endtask
+
+  // send a second word for the fine quad under another fold, then release the held bank
+  task automatic check_held_order(int tile, beat_t first, beat_t second, int held_bank, int second_bank);
+    int index;
+    int start;
+    logic [25:0] addr;
+    addr = beat_addr(first);
+    index = board.plan[tile].size();
+    board.plan_export(tile, second, board.cycle + 2, RETURN_WITH_EXPORT);
+    start = board.cycle;
+    while (board.export_accepted[tile] <= index) begin
+      @(negedge clk);
+      if (board.cycle - start > 50) begin
+        board.fail($sformatf("tile %0d did not accept the second export within 50 cycles", tile));
+        return;
+      end
+    end
+    board.progress($sformatf("second export accepted in cycle %0d, bank %0d held for %0d more cycles", board.cycle, held_bank,
+                             HELD_BANK_CYCLES));
+
+    // hold the first word
+    for (int cycle = 0; cycle < HELD_BANK_CYCLES; cycle++) begin
+      @(negedge clk);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (bank_valid[bank] === 1'b1 && bank_data[WORD_W*bank + WORD_ADDR_LSB +: 26] === addr &&
+            bank_data[WORD_W*bank +: 128] === second[127:0])
+          board.fail($sformatf("tile %0d: second word for fine quad %h (color %h) at bank %0d while the first (color %h) waits at bank %0d, expected the first taken before it",
+                               tile, addr, second[127:0], bank, first[127:0], held_bank));
+      if (board.watched_words.size() != 0)
+        board.fail($sformatf("tile %0d: a word for fine quad %h taken at bank %0d while bank %0d was held", tile, addr,
+                             board.watched_banks[0], held_bank));
+    end
+
+    // release the held bank
+    board.bank_ready_percent[held_bank] = 100;
+    wait_drained(200, "held bank released");
+    board.watch_on = 1'b0;
+    if (board.watched_words.size() != 2) begin
+      board.fail($sformatf("tile %0d: %0d words for fine quad %h, expected 2", tile, board.watched_words.size(), addr));
+      return;
+    end
+    if (board.watched_words[0][127:0] !== first[127:0] || board.watched_banks[0] != held_bank ||
+        board.watched_words[1][127:0] !== second[127:0] || board.watched_banks[1] != second_bank)
+      board.fail($sformatf("tile %0d fine quad %h: colors %h at bank %0d then %h at bank %0d, expected %h at bank %0d then %h at bank %0d",
+                           tile, addr, board.watched_words[0][127:0], board.watched_banks[0], board.watched_words[1][127:0],
+                           board.watched_banks[1], first[127:0], held_bank, second[127:0], second_bank));
+    board.progress($sformatf("fine quad %h taken at bank %0d in cycle %0d, then at bank %0d in cycle %0d", addr,
+                             board.watched_banks[0], board.watched_cycles[0], board.watched_banks[1], board.watched_cycles[1]));
+  endtask
+
+  // fold_order: HASH_SELECT changed while a word of the fine quad waits at its bank
+  task automatic run_fold_order();
+    logic [25:0] addr;
+    beat_t first;
+    beat_t second;
+    addr = 26'h0C44248;
+    board.store_policy = STORE_PASSING;
+    board.set_traffic(0, 100);
+    apb_write(ADDRESS_DEPTH_FUNC, 32'h7);
+    settle_config();
+    board.plan_mask(0, 6'd7, 16'hFFFF, board.cycle + 2);
+    wait_drained(200, "mask setup");
+
+    // first word held at its bank under fold 0
+    board.progress($sformatf("tile 0 sends fine quad %h under fold 0, bank %0d held", addr, bank_of(addr, 2'd0)));
+    board.bank_ready_percent[bank_of(addr, 2'd0)] = 0;
+    first = board.test_beat(RATE_1X1_CODE, 6'd7, addr, 0, 0);
+    send_held_word(0, first, bank_of(addr, 2'd0));
+    check_snapshot(8'h00);
+
+    // second word under fold 3
+    board.progress($sformatf("fold 3, tile 0 sends fine quad %h again, now for bank %0d", addr, bank_of(addr, 2'd3)));
+    apb_write(ADDRESS_HASH_SELECT, 32'h3);
+    settle_config();
+    second = board.test_beat(RATE_1X1_CODE, 6'd7, addr, 0, 0);
+    check_held_order(0, first, second, bank_of(addr, 2'd0), bank_of(addr, 2'd3));
+  endtask
+
+  // fold_reset: presetn alone returns the fold to 0 while a word of the fine quad waits at its bank
+  task automatic run_fold_reset();
+    logic [25:0] addr;
+    beat_t first;
+    beat_t second;
+    addr = 26'h18BCA18;
+    board.store_policy = STORE_PASSING;
+    board.set_traffic(0, 100);
+    apb_write(ADDRESS_DEPTH_FUNC, 32'h7);
+    apb_write(ADDRESS_HASH_SELECT, 32'h3);
+    settle_config();
+    board.plan_mask(2, 6'd9, 16'hFFFF, board.cycle + 2);
+    wait_drained(200, "mask setup");
+
+    // first word held at its bank under fold 3
+    board.progress($sformatf("tile 2 sends fine quad %h under fold 3, bank %0d held", addr, bank_of(addr, 2'd3)));
+    board.bank_ready_percent[bank_of(addr, 2'd3)] = 0;
+    first = board.test_beat(RATE_1X1_CODE, 6'd9, addr, 0, 0);
+    send_held_word(2, first, bank_of(addr, 2'd3));
+
+    // APB reset alone
+    board.progress("presetn low for 4 pclk cycles");
+    apb_reset(4);
+    apb_read_check(ADDRESS_CTRL, 32'h3, 1'b1);
+    settle_config();
+    apb_read_check(ADDRESS_DEPTH_FUNC, 32'h1);
+    apb_read_check(ADDRESS_HASH_SELECT, 32'h0);
+
+    // Every lane of the second quad passes under less, because its depth is 0x10 against a stored 0xFFFFFF.
+    board.progress($sformatf("fold 0, tile 2 sends fine quad %h again, now for bank %0d", addr, bank_of(addr, 2'd0)));
+    second = make_beat({board.random_word(), board.random_word(), board.random_word(), board.random_word()}, 24'h000010, 24'd0,
+                       24'd0, RATE_1X1_CODE, 4'h0, 4'h0, 6'd9, addr);
+    board.preset_store(second, 24'hFFFFFF);
+    check_held_order(2, first, second, bank_of(addr, 2'd3), bank_of(addr, 2'd0));
+  endtask
+
   initial begin
     initialize();
     power_on_reset();
@@ -1459,6 +1705,9 @@ module vrs_tb;
       "workload": run_workload();
       "virus": run_virus();
       "idle": run_idle();
+      "enable_drain": run_enable_drain();
+      "fold_order": run_fold_order();
+      "fold_reset": run_fold_reset();
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     finish_run();

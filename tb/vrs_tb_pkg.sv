@@ -213,6 +213,13 @@ package vrs_tb_pkg;
     int arrival_cycle [logic [25:0]];
     word_t delivered_word [logic [25:0]];
 
+    // every word taken for one fine quad, while watch_on is set
+    bit watch_on;
+    logic [25:0] watch_addr;
+    word_t watched_words [$];
+    int watched_banks [$];
+    int watched_cycles [$];
+
     // window counts of the full-load runs
     int window_exports [TILES];
     int window_exports_2x2 [TILES];
@@ -587,6 +594,11 @@ package vrs_tb_pkg;
         end
         if (log_arrivals) arrival_source[bank].push_back(source);
         if (keep_arrivals) arrival_cycle[addr] = cycle;
+        if (watch_on && addr === watch_addr) begin
+          watched_words.push_back(word);
+          watched_banks.push_back(bank);
+          watched_cycles.push_back(cycle);
+        end
         while (expected_words[source][bank].size() == 0 && release_index[source] < quads[source].size()) begin
           if (!release_next(source)) begin
             fail($sformatf("bank %0d word from tile %0d arrived before its quad's configuration was settled", bank, source));
@@ -919,6 +931,11 @@ package vrs_tb_pkg;
       keep_arrivals = 1'b0;
       arrival_cycle.delete();
       delivered_word.delete();
+      watch_on = 1'b0;
+      watch_addr = '0;
+      watched_words.delete();
+      watched_banks.delete();
+      watched_cycles.delete();
       word_latency.delete();
       depth_write_latency.delete();
       depth_store.delete();
