@@ -371,13 +371,17 @@ are served round-robin and in no other guaranteed order.
 
 Every coarse quad whose footprint covers a given fine quad must be exported
 to the same tile. Color and depth of one fine quad then reach memory in the
-order of the depth tests, because one tile and one bank carry them in order.
+order of the depth tests, because one tile carries them and the spine keeps
+its order (below).
 If two tiles carried the same fine quad, the lock above would order only
 the depth, and the colors could arrive in the opposite order.
 
-Changing ``HASH_SELECT`` moves an address to another bank, so words for one
-address that were joined under different folds can reach memory out of
-order. Change it only while every tile is idle (``STATUS`` busy bits clear).
+A change of fold can move a fine quad to another bank. A word whose fold
+differs from that of its tile's previous word therefore waits in its input
+buffer until every earlier word of that tile has been taken at its bank
+port. Words of one tile then reach their banks in the tile's order across
+every change of ``HASH_SELECT``, which can be written at any time. The wait
+costs throughput only at a change.
 
 Throughput and latency
 ----------------------
@@ -418,7 +422,8 @@ read-only register. Unused bits read zero.
      - rw
      - 0x3
      - bit 0 ``enable``: the tiles accept exports, mask writes and depth
-       returns; bit 1 ``depth_write``: depth writes carry the final mask
+       returns; while it is clear, a tile takes only the depth returns owed
+       to exports that it has accepted; bit 1 ``depth_write``: depth writes carry the final mask
    * - 0x004
      - ``DEPTH_FUNC``
      - rw
@@ -472,7 +477,9 @@ To read fresh status, write ``SNAPSHOT`` and poll ``STATUS`` until
 
 Each quad keeps the depth function, depth write enable and bank fold that it
 sampled at its join, whatever changes afterwards. Clearing ``enable`` lowers
-the readies for new transfers. Quads already accepted drain as usual.
+``exp_ready`` and ``msk_ready``. A tile still takes a depth return while it
+has accepted more exports than depth returns, so quads already accepted
+drain as usual.
 
 Resets
 ------

@@ -72,8 +72,10 @@ slice of the block (:doc:`interface`), and these:
    * - ``cfg_enable``
      - in
      - 1
-     - the tile may accept transfers; low during and after a core reset
-       until the configuration has been loaded
+     - the tile may accept exports, mask writes and depth returns; low during
+       and after a core reset until the configuration has been loaded. While
+       it is low, the tile takes only the depth returns owed to exports that
+       it has accepted
    * - ``cfg_depth_func``
      - in
      - 3
@@ -207,7 +209,9 @@ Spine
      - beside the arbiters
      - repeats each input buffer's head and skid occupancy as one-hot bank
        requests, updated by the same push and dequeue, so the arbitration
-       loop stays in the middle and only the grant crosses the band
+       loop stays in the middle and only the grant crosses the band. It holds
+       the request of a head whose fold differs from the tile's previous
+       word until every earlier word of the tile has left its bank port
    * - launch register (x8)
      - beside each input buffer
      - takes the granted word and drives it east for one cycle, with the
@@ -217,7 +221,8 @@ Spine
      - 8:1 select by the registered grant, then four entries per bank.
        ``bank_ready`` pops the head in its own cycle. The pop is registered
        and returns a credit to the arbiter in the next cycle, so the credit
-       loop is four cycles.
+       loop is four cycles. The registered pop and the popped word's tile
+       also take the word off its tile's count in the request shadow.
    * - bank counters
      - east end
      - one 32-bit count a bank of words accepted at the bank port
@@ -612,12 +617,6 @@ order of every fine-quad address against export order.
        new bank before the first leaves the held one
    * - ``+test=fold_reset``
      - the same order with ``presetn`` alone returning the fold from 3 to 0
-
-The last three runs fail on the RTL in ``rtl/`` as it stands, and they are
-kept in the list as misses. The tile's return skid holds ``dpr_ready`` low
-while ``enable`` is clear, so an export accepted before the change never
-drains. The spine sends a word under a new fold before the earlier words of
-the same tile have left their banks.
 
 RTL freeze
 ~~~~~~~~~~

@@ -11,7 +11,8 @@ module vrs_spine_bank_queue
   output logic                                   bank_valid,
   input  logic                                   bank_ready,
   output logic [WORD_W-1:0]                      bank_data,
-  output logic                                   pop_q
+  output logic                                   pop_q,
+  output logic [2:0]                             pop_source_q
 );
 
   localparam int DEPTH = 4;
@@ -57,6 +58,12 @@ module vrs_spine_bank_queue
       bank_valid <= count_next != 3'd0;
       pop_q <= pop;
     end
+  end
+
+  // register the popped word's tile
+  // Read only with pop_q, so it needs no reset.
+  always_ff @(posedge clk) begin
+    pop_source_q <= bank_data[WORD_SOURCE_LSB +: 3];
   end
 
   // queue entries

@@ -7,12 +7,23 @@ module vrs_spine_request_shadow
   input  logic             reset,
   input  logic             push,
   input  logic [2:0]       push_bank,
+  input  logic [1:0]       push_fold,
   input  logic             dequeue,
+  input  logic [BANKS-1:0] retire,
   output logic [BANKS-1:0] request
 );
 
   logic [BANKS-1:0] push_request;
+  logic [BANKS-1:0] head_request;
   logic [BANKS-1:0] skid_request;
+  logic [1:0] head_fold;
+  logic [1:0] skid_fold;
+  logic [1:0] last_fold;
+  logic [1:0] head_fold_next;
+  logic [1:0] last_fold_next;
+  logic [5:0] in_flight;
+  logic [3:0] retired;
+  logic fold_hold;
   logic skid_valid;
   logic head_free;
   logic skid_load;
@@ -25,16 +36,16 @@ module vrs_spine_request_shadow
   // are placed beside the arbiters. Request, grant and this dequeue then stay
   // local, and only the grant crosses the band to the input buffer.
   assign skid_valid = |skid_request;
-  assign head_free = ~(|request) | dequeue;
+  assign head_free = ~(|head_request) | dequeue;
   assign skid_load = push & (skid_valid | ~head_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request <= '0;
+      head_request <= '0;
       skid_request <= '0;
     end else begin
       if (head_free) begin
-        request <= skid_valid ? skid_request : push_request;
+        head_request <= skid_valid ? skid_request : push_request;
       end
       if (skid_load) begin
         skid_request <= push_request;
@@ -43,5 +54,56 @@ module vrs_spine_request_shadow
       end
     end
   end
+
+  // follow each entry's fold
+  assign head_fold_next = head_free ? (skid_valid ? skid_fold : push_fold) : head_fold;
+  assign last_fold_next = dequeue ? head_fold : last_fold;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_fold <= 2'd0;
+      skid_fold <= 2'd0;
+      last_fold <= 2'd0;
+    end else begin
+      head_fold <= head_fold_next;
+      if (skid_load) begin
+        skid_fold <= push_fold;
+      end
+      last_fold <= last_fold_next;
+    end
+  end
+
+  // count words between grant and bank port
+  // A word leaves the count one cycle after its bank port takes it, because
+  // retire comes from the bank queues' registered pops. The count is never
+  // low, so the hold below never ends early.
+  always_comb begin
+    retired = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      retired = retired + 4'(retire[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 6'(dequeue) - 6'(retired);
+    end
+  end
+
+  // hold a head of another fold until the tile's earlier words have left
+  // A new fold can send a fine quad to another bank, where it could overtake
+  // the tile's older word for the same fine quad. The hold is registered to
+  // keep it off the request-to-grant path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fold_hold <= 1'b0;
+    end else begin
+      fold_hold <= (head_fold_next != last_fold_next) & (dequeue | (in_flight != 6'(retired)));
+    end
+  end
+
+  assign request = fold_hold ? '0 : head_request;
 
 endmodule

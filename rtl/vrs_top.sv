@@ -70,6 +70,8 @@ module vrs_top
   logic [TILES-1:0][WORD_SOURCE_LSB-1:0] head_data;
   logic [TILES-1:0][WORD_SOURCE_LSB-1:0] launch_data;
   logic [BANKS-1:0] pop_q;
+  logic [BANKS-1:0][2:0] pop_source_q;
+  logic [TILES-1:0][BANKS-1:0] retire;
   logic [BANKS-1:0][31:0] bank_count;
 
   logic ctrl_enable;
@@ -395,7 +397,9 @@ module vrs_top
       .reset(spine_reset),
       .push(push[tile]),
       .push_bank(push_bank[tile]),
+      .push_fold(rt_data[tile][WORD_SOURCE_LSB +: 2]),
       .dequeue(dequeue[tile]),
+      .retire(retire[tile]),
       .request(request[tile])
     );
 
@@ -408,10 +412,11 @@ module vrs_top
     );
   end
 
-  // requests by bank and dequeue by tile
+  // requests by bank, retired words and dequeue by tile
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_request
     for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
       assign bank_request[bank][tile] = request[tile][bank];
+      assign retire[tile][bank] = pop_q[bank] & (pop_source_q[bank] == 3'(tile));
     end
   end
 
@@ -450,7 +455,8 @@ module vrs_top
       .bank_valid(bank_valid[bank]),
       .bank_ready(bank_ready[bank]),
       .bank_data(bank_data[WORD_W*bank +: WORD_W]),
-      .pop_q(pop_q[bank])
+      .pop_q(pop_q[bank]),
+      .pop_source_q(pop_source_q[bank])
     );
 
     // Count on the registered pop, which keeps bank_ready off the adder. The
