@@ -27,9 +27,10 @@ Every coarse quad whose footprint covers a given fine quad must be sent to
 the same tile. The block keeps the order of color writes to one fine quad
 only under that rule (see the interface, "Ordering").
 
-The depth cache must lock a quad's depth from its return until the tile's
-depth write for that quad arrives. Every export produces exactly one depth
-write, also when nothing passes.
+The depth cache must lock the depth of every fine quad in an export's
+footprint from its return until the tile's depth write for that export
+arrives, so that a second export whose footprint shares a fine quad waits.
+Every export produces exactly one depth write, also when nothing passes.
 
 Pins
 ----

@@ -336,8 +336,8 @@ Coverage table
 
 Each tile keeps 48 coverage masks of 16 bits, written through its ``msk_``
 port. A core reset clears every slot to zero. The mask port never holds off a
-write except during reset and until the configuration has been loaded
-(below), so ``msk_ready`` is otherwise high.
+write except during reset, until the configuration has been loaded (below)
+and while ``enable`` is clear, so ``msk_ready`` is otherwise high.
 
 An export reads slot ``tag``. It sees every mask write accepted at its tile's
 mask port in an earlier cycle or in the same cycle as the export, and no
@@ -355,11 +355,12 @@ for the quad's output and depth write. If ``dpr_tag`` differs from the
 export's tag, error bit 0 is set and the quad is processed with the returned
 depth all the same.
 
-The depth cache locks a quad's depth when it returns it and releases the
-lock when the tile's depth write for that quad arrives. A second export to
-the same quad therefore gets its depth return only after the first export's
-write, and never tests against stale depth. The testbench's depth-cache
-model obeys this rule.
+The depth cache locks the depth of every fine quad in the export's footprint
+when it returns it, and releases the lock when the tile's depth write for
+that export arrives. A second export whose footprint shares a fine quad
+therefore gets its depth return only after the first export's write, and
+never tests against stale depth. The testbench's depth-cache model obeys this
+rule.
 
 Ordering
 --------
@@ -390,12 +391,14 @@ A tile accepts one coarse quad a cycle. A fully covered 2x2 quad drains in
 four cycles, so a tile then takes one coarse quad every four cycles, and the
 block peaks at eight words a cycle. That peak holds only while the eight
 tiles' head words target eight different banks in every cycle. With
-uniformly random addresses a blocked head word holds up its tile, and the
-block delivers about 0.6 of a word per tile a cycle, near 4.9 words a cycle.
+uniformly random addresses a blocked head word holds up its tile. With a 1x1
+quad offered on every tile each cycle and every bank ready, the block then
+delivers at least 4.8 words a cycle (4.83 in ``+test=contention``).
 
 With empty queues, ``rt`` and bank ports ready, and the depth return accepted
-no later than its export, an export accepted in cycle 0 gives its first word
-inside the tile in cycle 5 and at its bank port in cycle 8. The tile's part
+no later than its export, an export accepted in cycle 0 (cycle 0 ends with
+the edge that takes the export) gives its first word inside the tile in
+cycle 5 and at its bank port in cycle 8. The tile's part
 is 5 cycles, and the spine's part (tile output to bank port) is 3 cycles,
 within the limit of 4. The depth write of such an export is valid at
 ``dpw_valid`` in cycle 4.
@@ -404,7 +407,10 @@ APB registers
 -------------
 
 The registers are 32 bits wide at word addresses. ``apb_pready`` is high in
-the first access cycle, so every transfer takes two ``pclk`` cycles.
+the first access cycle, so every transfer takes two ``pclk`` cycles. A
+transfer that starts less than two ``pclk`` cycles after ``presetn`` rises
+waits, with ``apb_pready`` low, until the APB reset has passed its
+synchronizer.
 ``apb_pslverr`` is set for an address not listed and for a write to a
 read-only register. Unused bits read zero.
 
@@ -468,9 +474,10 @@ of them, or to ``SNAPSHOT``, sets ``pending``. A request/acknowledge
 handshake then carries the three registers to ``clk``, where they take effect
 for every quad joined afterwards, and in the same step samples every tile's
 busy and error bits and the eight bank counters for ``STATUS``, ``ERROR`` and
-``BANK_COUNT``. ``pending`` clears when the handshake has ended. A write made
-while a handshake runs starts another one after it. A handshake takes about
-ten ``pclk`` cycles.
+``BANK_COUNT``, at one ``clk`` edge after the write that starts the handshake
+and before ``pending`` clears. ``pending`` clears when the handshake has
+ended. A write made while a handshake runs starts another one after it. A
+handshake takes about ten ``pclk`` cycles.
 
 To read fresh status, write ``SNAPSHOT`` and poll ``STATUS`` until
 ``pending`` is clear.

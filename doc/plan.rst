@@ -59,7 +59,8 @@ slice of the block (:doc:`interface`), and these:
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, already synchronized to ``clk``
+     - core reset, active low, already synchronized to ``clk``. Every
+       flop takes it at the next edge
    * - ``rt_valid``, ``rt_ready``
      - out, in
      - 1, 1
@@ -91,12 +92,14 @@ slice of the block (:doc:`interface`), and these:
    * - ``sts_busy``
      - out
      - 1
-     - anything held in the tile
+     - anything held in the tile, high from the cycle after an input transfer
+       until the last output transfer
    * - ``sts_error``
      - out
      - 3
      - sticky errors: tag mismatch, export tag out of range, mask slot out of
-       range
+       range. A tag error shows in the cycle after the join, and a slot error
+       two cycles after the mask write
    * - ``scan_en``
      - in
      - 1
