@@ -1610,11 +1610,15 @@ module vrs_tb;
       board.fail($sformatf("tile %0d: %0d words for fine quad %h, expected 2", tile, board.watched_words.size(), addr));
       return;
     end
+
+    // Two words taken in one cycle are recorded in bank order, so the cycles are compared as well.
     if (board.watched_words[0][127:0] !== first[127:0] || board.watched_banks[0] != held_bank ||
-        board.watched_words[1][127:0] !== second[127:0] || board.watched_banks[1] != second_bank)
-      board.fail($sformatf("tile %0d fine quad %h: colors %h at bank %0d then %h at bank %0d, expected %h at bank %0d then %h at bank %0d",
-                           tile, addr, board.watched_words[0][127:0], board.watched_banks[0], board.watched_words[1][127:0],
-                           board.watched_banks[1], first[127:0], held_bank, second[127:0], second_bank));
+        board.watched_words[1][127:0] !== second[127:0] || board.watched_banks[1] != second_bank ||
+        board.watched_cycles[1] <= board.watched_cycles[0])
+      board.fail($sformatf("tile %0d fine quad %h: colors %h at bank %0d in cycle %0d then %h at bank %0d in cycle %0d, expected %h at bank %0d and then %h at bank %0d in a later cycle",
+                           tile, addr, board.watched_words[0][127:0], board.watched_banks[0], board.watched_cycles[0],
+                           board.watched_words[1][127:0], board.watched_banks[1], board.watched_cycles[1], first[127:0], held_bank,
+                           second[127:0], second_bank));
     board.progress($sformatf("fine quad %h taken at bank %0d in cycle %0d, then at bank %0d in cycle %0d", addr,
                              board.watched_banks[0], board.watched_cycles[0], board.watched_banks[1], board.watched_cycles[1]));
   endtask
