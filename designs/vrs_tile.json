@@ -62,7 +62,8 @@
       "+test=latency",
       "+test=workload",
       "+test=virus",
-      "+test=idle"
+      "+test=idle",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

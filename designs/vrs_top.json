@@ -74,9 +74,7 @@
       "+test=workload",
       "+test=virus",
       "+test=idle",
-      "+test=enable_drain",
-      "+test=fold_order",
-      "+test=fold_reset"
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

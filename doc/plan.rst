@@ -609,17 +609,14 @@ order of every fine-quad address against export order.
        moment the root gate closes; then single words from each tile into an
        idle spine, alone, all eight in one cycle, and close behind one
        another, each at its bank exactly 8 cycles after its export
-   * - ``+test=enable_drain``
-     - ``enable`` cleared while an accepted export waits for its depth
-       return. The return must still be taken and the quad drained. With
-       nothing owed, an offered depth return, export and mask write must all
-       wait
-   * - ``+test=fold_order``
-     - ``HASH_SELECT`` changed from 0 to 3 while a word waits at a held bank,
-       then a second word for the same fine quad, which must not reach its
-       new bank before the first leaves the held one
-   * - ``+test=fold_reset``
-     - the same order with ``presetn`` alone returning the fold from 3 to 0
+   * - ``+test=order``
+     - three directed cases in one simulation, with no reset between them:
+       ``enable_drain`` (an export accepted before ``enable`` is cleared
+       still drains, and nothing new is taken), ``fold_order`` (a word never
+       overtakes the older word for its fine quad held at a bank across a
+       ``HASH_SELECT`` change, on every tile and for each fold bit) and
+       ``fold_reset`` (the same across ``presetn`` alone). Each case also
+       runs alone under its own name, for example ``+test=fold_order``
 
 RTL freeze
 ~~~~~~~~~~

@@ -19,19 +19,21 @@ runs=(
   "+test=workload"
   "+test=virus"
   "+test=idle"
-  "+test=enable_drain"
-  "+test=fold_order"
-  "+test=fold_reset"
+  "+test=order"
 )
 period_ns=0.9434
 
 # select runs by name
+# A name that is not in the list runs as a test of its own, such as one case of +test=order. An unknown
+# name then fails in the testbench instead of selecting nothing.
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
+    found=0
     for run in "${runs[@]}"; do
-      case "$run" in "+test=$name"|"+test=$name "*) selected+=("$run") ;; esac
+      case "$run" in "+test=$name"|"+test=$name "*) selected+=("$run"); found=1 ;; esac
     done
+    [ $found -eq 1 ] || selected+=("+test=$name")
   done
   runs=("${selected[@]}")
 fi

@@ -405,14 +405,19 @@ module vrs_tb;
     board.progress("reset done");
   endtask
 
-  // end of every run
-  task automatic finish_run();
-    wait_drained(4000, "final drain");
+  // drained block with every word delivered and a clean snapshot
+  task automatic check_drained(string what);
+    wait_drained(4000, what);
     for (int tile = 0; tile < TILES; tile++)
       for (int bank = 0; bank < BANKS; bank++)
         if (board.expected_words[tile][bank].size() != 0)
           board.fail($sformatf("tile %0d: %0d words for bank %0d never arrived", tile, board.expected_words[tile][bank].size(), bank));
     check_snapshot(8'h00);
+  endtask
+
+  // end of every run
+  task automatic finish_run();
+    check_drained("final drain");
     board.progress($sformatf("%0d exports, %0d depth writes, %0d words, %0d mask writes checked", board.exports_total,
                        board.depth_writes_total, board.words_total, board.mask_writes_total));
     if (board.exports_total - board.exports_dropped != board.depth_writes_total)
@@ -1457,6 +1462,31 @@ module vrs_tb;
     join_none
   endtask
 
+  // set up one directed case
+  // The directed cases also run one after another in +test=order, so each sets enable, its configuration,
+  // the traffic knobs and the watches itself instead of relying on the reset values.
+  task automatic start_case(logic [2:0] depth_func, logic [1:0] hash_select);
+    disabled_watch = 1'b0;
+    board.watch_on = 1'b0;
+    board.watched_words.delete();
+    board.watched_banks.delete();
+    board.watched_cycles.delete();
+    board.store_policy = STORE_PASSING;
+    board.set_traffic(0, 100);
+    board.mask_ready_required = 1'b0;
+    apb_write(ADDRESS_CTRL, 32'h3);
+    apb_write(ADDRESS_DEPTH_FUNC, 32'(depth_func));
+    apb_write(ADDRESS_HASH_SELECT, 32'(hash_select));
+    settle_config();
+
+    // check the readies with enable set
+    wait_cycles(4);
+    if (exp_ready !== 8'hFF || msk_ready !== 8'hFF || dpr_ready !== 8'hFF)
+      board.fail($sformatf("exp_ready %h msk_ready %h dpr_ready %h at the start of the case, expected all high with enable set",
+                           exp_ready, msk_ready, dpr_ready));
+    board.mask_ready_required = 1'b1;
+  endtask
+
   // enable_drain: an export accepted before enable is cleared still drains
   task automatic run_enable_drain();
     int index;
@@ -1466,8 +1496,7 @@ module vrs_tb;
     int exports_before;
     int masks_before;
     int returns_before;
-    board.store_policy = STORE_PASSING;
-    board.set_traffic(0, 100);
+    start_case(3'd1, 2'd0);
     board.plan_mask(0, 6'd5, 16'hFFFF, board.cycle + 2);
     wait_drained(200, "mask setup");
 
@@ -1623,32 +1652,67 @@ module vrs_tb;
                              board.watched_banks[0], board.watched_cycles[0], board.watched_banks[1], board.watched_cycles[1]));
   endtask
 
-  // fold_order: HASH_SELECT changed while a word of the fine quad waits at its bank
-  task automatic run_fold_order();
-    logic [25:0] addr;
+  // HASH_SELECT changed while a word of the fine quad waits at its bank
+  task automatic check_fold_change(int tile, logic [25:0] addr, logic [5:0] slot, logic [1:0] old_fold, logic [1:0] new_fold,
+                                   bit snapshot);
     beat_t first;
     beat_t second;
-    addr = 26'h0C44248;
-    board.store_policy = STORE_PASSING;
-    board.set_traffic(0, 100);
-    apb_write(ADDRESS_DEPTH_FUNC, 32'h7);
+    int held_bank;
+    int new_bank;
+    held_bank = bank_of(addr, old_fold);
+    new_bank = bank_of(addr, new_fold);
+
+    // first word held at its bank under the old fold
+    board.progress($sformatf("tile %0d sends fine quad %h under fold %0d, bank %0d held", tile, addr, old_fold, held_bank));
+    board.bank_ready_percent[held_bank] = 0;
+    first = board.test_beat(RATE_1X1_CODE, slot, addr, 0, 0);
+    send_held_word(tile, first, held_bank);
+    if (snapshot) check_snapshot(8'h00);
+
+    // second word under the new fold
+    board.progress($sformatf("fold %0d, tile %0d sends fine quad %h again, now for bank %0d", new_fold, tile, addr, new_bank));
+    apb_write(ADDRESS_HASH_SELECT, 32'(new_fold));
     settle_config();
+    second = board.test_beat(RATE_1X1_CODE, slot, addr, 0, 0);
+    check_held_order(tile, first, second, held_bank, new_bank);
+  endtask
+
+  // fine quad of one tile that the two folds send to different banks
+  localparam int FOLD_SWEEP_ROW = 500;
+
+  function automatic logic [25:0] fold_address(int tile, int index, logic [1:0] old_fold, logic [1:0] new_fold);
+    logic [25:0] addr;
+    for (int offset = 0; offset < 64; offset++) begin
+      addr = board.tile_address(tile, 64 * index + offset, FOLD_SWEEP_ROW);
+      if (bank_of(addr, old_fold) != bank_of(addr, new_fold)) return addr;
+    end
+    board.fail($sformatf("bench: no fine quad of tile %0d near x %0d changes bank between folds %0d and %0d", tile, 64 * index,
+                         old_fold, new_fold));
+    return addr;
+  endfunction
+
+  // fold_order: HASH_SELECT changed while a word of the fine quad waits at its bank
+  task automatic run_fold_order();
+    logic [1:0] fold;
+    logic [1:0] next_fold;
+    start_case(3'd7, 2'd0);
     board.plan_mask(0, 6'd7, 16'hFFFF, board.cycle + 2);
     wait_drained(200, "mask setup");
+    check_fold_change(0, 26'h0C44248, 6'd7, 2'd0, 2'd3, 1'b1);
+    if (board.failed) return;
 
-    // first word held at its bank under fold 0
-    board.progress($sformatf("tile 0 sends fine quad %h under fold 0, bank %0d held", addr, bank_of(addr, 2'd0)));
-    board.bank_ready_percent[bank_of(addr, 2'd0)] = 0;
-    first = board.test_beat(RATE_1X1_CODE, 6'd7, addr, 0, 0);
-    send_held_word(0, first, bank_of(addr, 2'd0));
-    check_snapshot(8'h00);
-
-    // second word under fold 3
-    board.progress($sformatf("fold 3, tile 0 sends fine quad %h again, now for bank %0d", addr, bank_of(addr, 2'd3)));
-    apb_write(ADDRESS_HASH_SELECT, 32'h3);
-    settle_config();
-    second = board.test_beat(RATE_1X1_CODE, 6'd7, addr, 0, 0);
-    check_held_order(0, first, second, bank_of(addr, 2'd0), bank_of(addr, 2'd3));
+    // Every tile has its own hold, and the hold compares both fold bits, so each tile sees one change of
+    // each bit alone.
+    board.progress("every tile, one fold bit changed at a time");
+    for (int tile = 0; tile < TILES; tile++) board.plan_mask(tile, 6'd7, 16'hFFFF, board.cycle + 2);
+    wait_drained(200, "mask setup");
+    fold = 2'd3;
+    for (int change = 0; change < 2 * TILES; change++) begin
+      next_fold = fold ^ (change % 2 == 0 ? 2'b01 : 2'b10);
+      check_fold_change(change / 2, fold_address(change / 2, change, fold, next_fold), 6'd7, fold, next_fold, 1'b0);
+      if (board.failed) return;
+      fold = next_fold;
+    end
   endtask
 
   // fold_reset: presetn alone returns the fold to 0 while a word of the fine quad waits at its bank
@@ -1657,11 +1721,7 @@ module vrs_tb;
     beat_t first;
     beat_t second;
     addr = 26'h18BCA18;
-    board.store_policy = STORE_PASSING;
-    board.set_traffic(0, 100);
-    apb_write(ADDRESS_DEPTH_FUNC, 32'h7);
-    apb_write(ADDRESS_HASH_SELECT, 32'h3);
-    settle_config();
+    start_case(3'd7, 2'd3);
     board.plan_mask(2, 6'd9, 16'hFFFF, board.cycle + 2);
     wait_drained(200, "mask setup");
 
@@ -1685,6 +1745,26 @@ module vrs_tb;
                        24'd0, RATE_1X1_CODE, 4'h0, 4'h0, 6'd9, addr);
     board.preset_store(second, 24'hFFFFFF);
     check_held_order(2, first, second, bank_of(addr, 2'd3), bank_of(addr, 2'd0));
+  endtask
+
+  // order: the three directed cases in one simulation
+  // No reset is placed between the cases, because each sets up its own state, and the end-of-run checks
+  // follow every case.
+  task automatic run_order();
+    board.case_name = "enable_drain";
+    run_enable_drain();
+    if (board.failed) return;
+    check_drained("end of enable_drain");
+
+    board.case_name = "fold_order";
+    run_fold_order();
+    if (board.failed) return;
+    check_drained("end of fold_order");
+
+    board.case_name = "fold_reset";
+    run_fold_reset();
+    if (board.failed) return;
+    board.case_name = "";
   endtask
 
   initial begin
@@ -1712,6 +1792,7 @@ module vrs_tb;
       "enable_drain": run_enable_drain();
       "fold_order": run_fold_order();
       "fold_reset": run_fold_reset();
+      "order": run_order();
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     finish_run();

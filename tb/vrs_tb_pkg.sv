@@ -141,6 +141,7 @@ package vrs_tb_pkg;
 
     // run control
     string test_name;
+    string case_name;
     int seed;
     int cycle;
     int cycle_limit;
@@ -254,13 +255,15 @@ package vrs_tb_pkg;
     // failure report
     function void fail(string reason);
       if (failed) return;
+      if (case_name != "") reason = {case_name, ": ", reason};
       $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
       failed = 1;
       $finish;
     endfunction
 
     function void progress(string text);
-      $display("[%0d] %s: %s", cycle, test_name, text);
+      if (case_name != "") $display("[%0d] %s: %s: %s", cycle, test_name, case_name, text);
+      else $display("[%0d] %s: %s", cycle, test_name, text);
     endfunction
 
 
@@ -902,6 +905,7 @@ package vrs_tb_pkg;
     function void initialize(string test_name, int seed);
       this.test_name = test_name;
       this.seed = seed;
+      case_name = "";
       cycle = 0;
       cycle_limit = 100000;
       failed = 1'b0;

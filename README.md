@@ -141,7 +141,7 @@ reason from a report, a review or a failing test.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its fourteen runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make synth-tile`, `make place-tile` | tile synthesis, floorplan and placement |
 | `make final-tile` | tile scan chains, clock tree, routing and GDS |
 | `make eco-tile`, `make views-tile` | the tile's timing ECO, then its LEF and one Liberty per corner, with a record of the database they were written from |
