@@ -628,6 +628,11 @@ the freeze on, the line and branch coverage of the sign-off command runs in
 CI with the bench and the mutants, and an RTL change needs a reason from a
 report, a review or a failing test.
 
+Two changes came after the freeze, each with a test that failed before it.
+The tile takes the depth returns owed to its accepted exports while
+``enable`` is clear, and the spine holds a word of a new fold until the
+earlier words of its tile have left their banks (``+test=order``).
+
 The mutant check of the sign-off command leaves two kinds of survivor that
 no test at the ports can catch. A lost reset term in a queue entry's gate
 enable can change only the data outputs while their valid is low, which the
