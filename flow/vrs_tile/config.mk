@@ -43,10 +43,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # put about 1,840 more scan inputs behind a hold buffer than 8 ps did.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
-# Slew is repaired 10% under each pin's limit, at placement and at global
-# route. On run tile r4's extraction, ten pins of one 115-load net read up to
-# 327.5 ps at FF against 320 ps, after repairs with no margin had passed them.
-export SLEW_MARGIN = 10
+# Slew is repaired 20% under each pin's limit, at placement and at global
+# route. On run tile r4, ten pins of one 115-load net read 278.7 ps at
+# global route and up to 327.5 ps at FF once extracted, against 320 ps.
+export SLEW_MARGIN = 20
 
 # floorplan
 # The scan netlist's 4,708 um2 at 58% gives a core of 8,122 um2, here
