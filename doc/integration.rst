@@ -7,10 +7,12 @@ instances and its own spine, so nothing inside it needs to be implemented
 again. The die is 546.048 x 204.66 um. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-The tile is signed off as run "tile r3". The block's current run is "u2",
-which is routed but has not been through its clock and timing ECOs, so
-every block figure below is from run u2 before its ECO unless another run
-is named.
+The figures below are those of release 1.0: the tile of run "tile r3" and
+the block of run "u2", whose routed database no ECO round improved. Both
+were laid out from the RTL before its two latest changes (the plan, "RTL
+freeze"), which change no port, pin or budget. The tile on the current RTL
+is run "tile r6", signed off with ``signoff run --release``. The block on
+it has not been laid out to the end yet.
 
 Connections
 -----------

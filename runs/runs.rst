@@ -572,3 +572,33 @@ produce the figure.
      - 0 (tile)
      - 5,451
      - release 1.0
+   * - tile r4
+     - tile
+     - the tile rebuilt from synthesis on the owed-return RTL at the release's flow; ``--release`` SIGNOFF FAIL (27 passed) on ten slew pins of one net at FF, up to 327.5 ps against 320 ps
+     - +17.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,440
+     - tile after the owed-return change, round 4
+   * - tile r5
+     - tile
+     - as tile r4 with a 10% slew margin in the repairs, which changed no net; stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile after the owed-return change, round 4
+   * - tile r6
+     - tile
+     - as tile r4 with a 20% slew margin in the repairs, one net buffered at global route; ``--release`` SIGNOFF PASS (28 passed, 1,118 s)
+     - +17.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,440
+     - tile after the owed-return change, round 4

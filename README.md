@@ -8,6 +8,30 @@ around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
 ![Routed block, run u2: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
+## Current RTL and its layout round
+
+**The RTL in `rtl/` has changed since release 1.0**, so release 1.0's GDS,
+netlists and figures are not of the current RTL. Two faults at the ports
+were mended, each with a case of the bench's `+test=order` that failed
+before (see the plan, "RTL freeze"):
+
+- A tile takes the depth returns owed to its accepted exports while
+  `enable` is clear, so every accepted export drains (commit 740bed1).
+- The spine holds a word of a new fold until the earlier words of its tile
+  have left their banks, so a `HASH_SELECT` write or `presetn` alone in
+  traffic no longer reorders color writes to one fine quad (commit
+  bb2587d).
+
+Both levels are being laid out again from the current RTL. The tile is
+run "tile r6" (record "Tile after the owed-return change, round 4"):
+`signoff run --release` gives `SIGNOFF PASS`, 28 passed, with setup
++17.7 ps at SS, hold +9.9 ps at FF and no slew pin over the limit. Its
+flow now repairs slew 20% under the limit, because run tile r4 failed
+sign-off's slew check on one 115-load net (327.5 ps against 320 ps). The
+block run on tile r6's views (run top v1) has not finished, so the block
+is not signed off on the current RTL, and the figures below stay those of
+release 1.0 until it is.
+
 ## Release 1.0
 
 **Release 1.0 is not signed off.** It is the commit tagged `release-1.0`.
