@@ -22,6 +22,7 @@ module vrs_spine_request_shadow
   logic [1:0] head_fold_next;
   logic [1:0] last_fold_next;
   logic [5:0] in_flight;
+  logic [BANKS-1:0] retire_q;
   logic [3:0] retired;
   logic fold_hold;
   logic skid_valid;
@@ -74,13 +75,23 @@ module vrs_spine_request_shadow
   end
 
   // count words between grant and bank port
-  // A word leaves the count one cycle after its bank port takes it, because
-  // retire comes from the bank queues' registered pops. The count is never
-  // low, so the hold below never ends early.
+  // Retire comes from the bank queues' registered pops at the east end and
+  // is registered again here, so the long wire from the strip ends in a flop
+  // and the adder stays local. A word then leaves the count two cycles after
+  // its bank port takes it. The count is never low, so the hold below never
+  // ends early.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_q <= '0;
+    end else begin
+      retire_q <= retire;
+    end
+  end
+
   always_comb begin
     retired = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      retired = retired + 4'(retire[bank]);
+      retired = retired + 4'(retire_q[bank]);
     end
   end
 
