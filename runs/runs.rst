@@ -602,3 +602,13 @@ produce the figure.
      - 0
      - 5,440
      - tile after the owed-return change, round 4
+   * - top v1
+     - top
+     - the block on the current RTL and tile r6's views; stopped by the gate before the detailed route on the request shadows' in-flight counts, then started again from synthesis with the retire bits registered
+     - -191.7
+     - -7,875.5
+     - -2.7
+     - 0
+     - -
+     - 111,754 (die)
+     - block on the current RTL, round 7

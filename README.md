@@ -28,9 +28,12 @@ run "tile r6" (record "Tile after the owed-return change, round 4"):
 +17.7 ps at SS, hold +9.9 ps at FF and no slew pin over the limit. Its
 flow now repairs slew 20% under the limit, because run tile r4 failed
 sign-off's slew check on one 115-load net (327.5 ps against 320 ps). The
-block run on tile r6's views (run top v1) has not finished, so the block
-is not signed off on the current RTL, and the figures below stay those of
-release 1.0 until it is.
+block run on tile r6's views (run top v1) stopped at its global route on
+setup into the spine's new in-flight counts (-191.7 ps at SS), whose retire
+bits are now registered (commit f746322, record "Block on the current RTL,
+round 7"), and was started again. The block is therefore not signed off on
+the current RTL, and the figures below stay those of release 1.0 until it
+is.
 
 ## Release 1.0
 
