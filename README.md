@@ -175,7 +175,7 @@ reason from a report, a review or a failing test.
 | `make gds-tile` | the tile's hand-off GDS, its via cells prefixed with the tile's name, which the block merges and both levels sign off |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
 | `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top's clock tree, global route with repair, detailed route (only once `top-grt-gate` passes), and final database with the tile's GDS merged |
-| `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow, on setup worse than -47 ps (5% of the period) at SS or on hold worse than -10 ps at FF, and counts slew and capacitance pins for the ECO |
+| `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow, on setup worse than -47 ps (5% of the period) at SS or on hold worse than -15 ps at FF, and counts slew and capacitance pins for the ECO |
 | `make cts-resume-top` | the top's tree repair again from the balanced tree that the tree stage keeps |
 | `make top-tile-clock-means`, `make check-top-clock-cases` | the tile's mean register arrival at SS and FF from its routed database, and the tree stage's checks on their planted cases |
 | `make check-top-tile-source-cases` | the tree stage's check that the tile's means and views come from one tile database, on its planted mismatches |
