@@ -263,13 +263,13 @@ grt-top: cts-top
 # block takes what is left, so slew and capacitance pins are counted for it
 # and do not stop the route.
 # A port's hold counts from the register that the SDC's helper picks nearest
-# the mean clock arrival when the SDC is read. A session of one corner picks
-# it for that corner, as sign-off and the ECO's sessions do; the global
-# route's repair loads both corners and times the written SDC's register,
-# picked at placement. In run top v1 that repair read hold +5.2 ps, and the
-# gate at FF read -11.2 ps on 28 endpoints, 22 behind bank_ready ports at
-# the strip's late ungated branch and 6 behind scan_in ports. Those are the
-# ECO's fast sessions' to repair, so the floor is -15 ps.
+# the mean clock arrival when the SDC is read. Sign-off, the gate and the
+# ECO read it one corner a session and pick that corner's register. The
+# global route's repair loads both corners and times the SDC written after
+# the tree, whose register was picked for both at once. In run top v1 that
+# repair read hold +5.2 ps, and the gate read -11.2 ps at FF on 28
+# endpoints behind bank_ready and scan_in ports. The ECO's fast sessions
+# repair those, so the floor is -15 ps.
 TOP_GRT_SETUP_FLOOR ?= -47
 TOP_GRT_HOLD_FLOOR ?= -15
 .PHONY: top-grt-gate

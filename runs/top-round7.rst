@@ -34,5 +34,40 @@ Each request shadow registers its eight retire bits before the popcount
 is local. A word then leaves its tile's count one cycle later, which
 lengthens a hold across a fold change by one cycle and changes nothing
 under one fold. The bench's twelve runs pass on it. Run top v1 was started
-again from synthesis at that commit and had not reached its global route
-when this record was written.
+again from synthesis at that commit.
+
+Global route after the fix
+--------------------------
+
+After the tree the flow read setup -2.7 ps at SS and hold +13.7 ps at FF.
+The gate then read no failing endpoint in the spine at SS, so the counts'
+path is closed, and stopped the run on hold at FF::
+
+  corner_timing: slow setup into_tiles    12 failing, worst -33.5 ps, total -190.1 ps
+  corner_timing: fast hold spine         28 failing, worst -11.2 ps, total -189.7 ps
+  top-grt-gate: overflow 0, setup -33.5 ps at SS, hold -11.2 ps at FF, 37 slew and 0 capacitance pins left for the ECO
+
+Of the 28 hold misses, 22 start at ``bank_ready`` ports and end in their
+bank queues' counts and valid flags, and 6 start at ``scan_in`` ports
+(the gate's sessions leave ``scan_en`` free). The route stage's own
+repair read hold +5.2 ps after its last pass, on the same global route::
+
+  worst slack max -56.1
+  worst slack min 5.2
+
+The two differ in the register that a port's budget counts from. The
+SDC's helper picks the register nearest the mean clock arrival when the
+SDC is read. The gate, the ECO and sign-off read the SDC in a session of
+one corner and pick that corner's register. The route stage's repair
+loads both corners and times the SDC that the tree stage wrote, in which
+every ``clk`` port counts from one register picked for both corners at
+once (an entry flop of bank 1's queue). At FF the gate's
+register is a leaf of the strip's gated branch at 487.8 ps, and bank 1's
+valid flag sits on the ungated branch at 567.2 ps, so a port path of
+81 ps meets 80 ps of skew, 8 ps of uncertainty and 5 ps of hold time.
+
+The ECO's fast sessions repair hold at FF with sign-off's register, and
+these nets are not among the ports that it keeps from hold repair (those
+that meet only tile pins or ring buffers). The gate's floor for hold at
+FF was therefore set to -15 ps (commit 9056bb8), and the run went on
+from its global route into the detailed route.
