@@ -7,12 +7,12 @@ instances and its own spine, so nothing inside it needs to be implemented
 again. The die is 546.048 x 204.66 um. Signals use M1 to M7, and M8 and M9
 carry power only.
 
-The figures below are those of release 1.0: the tile of run "tile r3" and
-the block of run "u2", whose routed database no ECO round improved. Both
-were laid out from the RTL before its two latest changes (the plan, "RTL
-freeze"), which change no port, pin or budget. The tile on the current RTL
-is run "tile r6", signed off with ``signoff run --release``. The block on
-it has not been laid out to the end yet.
+The tile is that of run "tile r6" and the block that of run "top v1",
+both laid out from the current RTL. The tile signs off. The block is
+routed and does not sign off yet (see "Open items"). Sections that name
+run u2 or tile r3 give figures of release 1.0's layout, which was drawn
+from the RTL before its two latest changes (the plan, "RTL freeze"). Those
+changes move no port, pin or budget.
 
 Connections
 -----------
@@ -530,12 +530,12 @@ power-virus power. Drop scales with current, so at virus power the limit is
      - 0.625%
 
 The table below is written by ``make top-ir-report`` from sign-off's
-``ir`` on run u2's routed database, each tile counted at its whole run's
-5.7621 mW (84.8 mW in all), and from the tile's own ``ir`` (run tile r3).
-The top level's worst drop is 1.07% on VDD (7.49 mV) and 1.11% on VSS
-(7.80 mV), both at clock buffers of column 2's tap in the band. The timing
-of run u2 was not closed after its last grid or clock change: sign-off
-reads setup -0.17 ps and hold -2.1 ps on it.
+``ir`` on run top v1's routed database, each tile counted at its whole
+run's 5.744 mW (85.5 mW in all), and from the tile's own ``ir`` (run tile
+r6). The top level's worst drop is 1.05% on VDD (7.33 mV, at a buffer of
+column 2's clock tap) and 1.07% on VSS (7.49 mV, at tile port 3's launch
+register), both in the band. The timing of run top v1 is not closed:
+sign-off reads setup -20.9 ps and hold -21.9 ps on it.
 
 .. include:: ir_table.rst
 
@@ -723,14 +723,19 @@ at the M9 fingers under the bumps only.
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off run on run u2's final
-database ended with ``SIGNOFF FAIL`` (record "Block, sixth round: ECO and
-sign-off"). Netlist checks, equivalence, crossings, the grid, LVS,
-gate-level simulation, mutants, power, IR, clocks and ``levels`` pass.
-The items below are open, and each figure is from that run unless the
-last column names another. The block's ``signoff run --release`` on the
-database that ``make signoff`` rebuilt from an empty build folder failed
-on the same items with the same figures (record "Release 1.0").
+The block is not signed off. Its whole sign-off run on run top v1's
+routed database ended with ``SIGNOFF FAIL``, 25 passed (record "Block on
+the current RTL, round 7"). Netlist checks, equivalence, crossings, the
+grid, routing, LVS, gate-level simulation, mutants, power, IR and
+``levels`` pass. The items below are open, and each figure is from that
+run unless the last column names another.
+
+Most of them share one cause. The east strip's clock arrives about 54 ps
+after the tiles' registers at SS, and every port's budget counts from the
+mean arrival, which the strip pulls late. Inputs into the tiles then have
+less time and inputs into the strip need more hold. Until this is closed,
+drive an edge input into a tile of column 1 or 3 up to 21 ps earlier than
+its budget states at SS.
 
 .. list-table::
    :header-rows: 1
@@ -740,51 +745,46 @@ on the same items with the same figures (record "Release 1.0").
      - figure
      - run
    * - setup at SS
-     - -0.17 ps at one endpoint, tile port 4's launch word into bank 0's
-       queue
-     - u2
+     - -20.9 ps at 16 endpoints, ports ``exp_valid``, ``dpw_ready`` and
+       ``dpr_valid`` into the tiles of columns 1 and 3
+     - top v1
    * - hold at FF
-     - -2.1 ps at 10 endpoints from ``u_tile_4``'s ``rt_data`` into its
-       input buffer, in both modes
-     - u2
+     - -21.9 ps at 47 endpoints from ``scan_in`` and ``bank_ready`` ports
+       into the strip's registers, in both modes
+     - top v1
+   * - port-register skew
+     - 48.2 ps at SS against 47.2 ps, at 44 of the bank queues' port
+       registers
+     - top v1
    * - slew
-     - 15 pins over 320 ps at SS, worst 339.8 ps at a crossbar select in
+     - 22 pins over 320 ps at SS, worst 475.9 ps at a crossbar select in
        bank 7
-     - u2
-   * - detailed route
-     - 1 router violation, M5 spacing between a VSS stack pad and
-       ``scan_out_68_buffered`` in the channel between ``u_tile_1`` and
-       ``u_tile_2``
-     - u2
+     - top v1
    * - DRC
      - 16 M6.AUX.3 in 231 of 1,155 windows, where the north ring's M6
        straps end over a stack's M6 pad at both die edges
-     - u2
+     - top v1
    * - clock shares
-     - the tiles' means 15.6 ps (SS) and 14.9 ps (FF) apart against 10 ps,
-       spine registers up to +54.9 and +42.2 ps from the tiles' mean
-       against 20 ps. The flat spread passes at 83.8 and 67.2 ps.
-     - u2
+     - the tiles' means 26.4 ps (SS) and 14.5 ps (FF) apart against 10 ps,
+       spine registers up to +84.2 and +64.6 ps from the tiles' mean
+       against 20 ps. The flat spread is 113.6 ps at SS against 100 ps,
+       and 79.9 ps at FF.
+     - top v1
    * - flat timing
-     - hold -6.1 ps at SS (tile outputs into the input buffers) and
-       -14.7 ps at FF (ports into tile registers), where sign-off reads the
-       same paths through the tile's views as met. The views have no
-       index for the clock transition at the tile's ``clk``, and a check
-       at a tile input does not take the derate of the tile's own clock
-       insertion. The block's own views take these paths from the tile's
-       views, so until this is closed an edge input into a tile needs
-       15 ps more hold at FF than its budget states.
-     - u2
+     - setup -31.3 ps at SS into the tiles' gate enables, hold -21.9 ps at
+       FF from the same ports as sign-off's. Between registers, a tile
+       output into its input buffer reads -2.1 ps at FF.
+     - top v1
    * - ring buffers beside their ports
-     - the floorplan check fails on 41 edge ports whose ring buffer lies
-       1.0 to 3.5 um from its port (limit 1 um)
-     - u2 placed
+     - the floorplan check fails on 13 edge ports whose ring buffer is not
+       in the ring under its port
+     - top v1
    * - ``scan_en`` into the tiles
      - every edge port lies inside the tile's budget, but the routed
-       ``scan_en`` branch reaches the tiles in 105.4 to 197.7 ps at FF,
+       ``scan_en`` branch reaches the tiles in 114.2 to 206.0 ps at FF,
        earlier than the 229.5 ps that the tile's shift budget assumes
-     - u2
+     - top v1
    * - sign-off record
      - the block has no whole sign-off run that passes, and so no sign-off
        record
-     - u2
+     - top v1

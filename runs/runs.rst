@@ -612,3 +612,13 @@ produce the figure.
      - -
      - 111,754 (die)
      - block on the current RTL, round 7
+   * - top v1, second start
+     - top
+     - from synthesis at commit f746322 with the retire bits registered; routed with no violation after the gate's hold floor went to -15 ps (commit 9056bb8); the ECO's one round (setup -15.4 ps, hold +1.7 ps, slew pins 22 to 26) was not taken; whole sign-off run on the routed database SIGNOFF FAIL (25 passed; failed: drc, slack, clocks, electrical, record)
+     - -20.9
+     - -165.4
+     - -21.9
+     - 0
+     - 0 (router), 16 (DRC)
+     - 111,754 (die)
+     - block on the current RTL, round 7

@@ -140,6 +140,14 @@ The views of run tile r6 read a clock insertion of 207.5 ps (fast) and
 343.5 ps (slow) at the registers, against 208.9 and 345.2 ps for tile r3.
 The block run on these views (run top v1) started at commit 18ce629.
 
+Later runs on the same database
+-------------------------------
+
+In a clean checkout at commit 9056bb8, ``signoff run`` on tile r6 gave
+``SIGNOFF PASS vrs_tile: 28 passed`` as a whole run, and with
+``--release`` both in its own run and in the ``tile_signoff`` step of
+``make signoff`` (622 s), with the figures above.
+
 Not run or not judged
 ---------------------
 

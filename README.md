@@ -6,7 +6,7 @@ fine pixels against the depth cache, and writes the surviving fine quads to
 eight render-target banks. It is built as eight identical hardened tiles
 around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
-![Routed block, run u2: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
+![Routed block, run top v1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
 ## Current RTL and its layout round
 
@@ -22,25 +22,41 @@ before (see the plan, "RTL freeze"):
   traffic no longer reorders color writes to one fine quad (commit
   bb2587d).
 
-Both levels are being laid out again from the current RTL. The tile is
-run "tile r6" (record "Tile after the owed-return change, round 4"):
-`signoff run --release` gives `SIGNOFF PASS`, 28 passed, with setup
-+17.7 ps at SS, hold +9.9 ps at FF and no slew pin over the limit. Its
-flow now repairs slew 20% under the limit, because run tile r4 failed
-sign-off's slew check on one 115-load net (327.5 ps against 320 ps). The
-block run on tile r6's views (run top v1) stopped at its global route on
-setup into the spine's new in-flight counts (-191.7 ps at SS), whose retire
-bits are now registered (commit f746322, record "Block on the current RTL,
-round 7"), and was started again. The block is therefore not signed off on
-the current RTL, and the figures below stay those of release 1.0 until it
-is.
+Both levels have been laid out again from the current RTL, and the
+figures under "Targets" are of that layout:
+
+- The tile is run "tile r6" (record "Tile after the owed-return change,
+  round 4"). Its whole sign-off run and `signoff run --release` both give
+  `SIGNOFF PASS`, 28 passed. Its flow repairs slew 20% under the limit,
+  because run tile r4 failed sign-off's slew check on one 115-load net
+  (327.5 ps against 320 ps).
+- The block is run "top v1" (record "Block on the current RTL, round 7"),
+  built by `make signoff` from commit f746322, whose spine registers its
+  retired words at each request shadow, with the detailed route's gate at
+  commit 9056bb8. It routed with no violation. The ECO's one round read
+  setup -15.4 ps and hold +1.7 ps but four more slew pins, so it was not
+  taken, and the routed database is the block's result. Its whole sign-off
+  run gives `SIGNOFF FAIL`, 25 passed, and fails `slack`, `clocks`,
+  `electrical`, `drc` and `record`.
+
+**The block is not signed off on the current RTL.** Most of its misses
+come from the clock of the east strip, which arrives about 54 ps after
+the tiles' registers at SS where the tree stage had balanced it within
+5 ps. The ports' budgets count from the mean arrival, which the strip
+pulls late. Inputs into the tiles of columns 1 and 3 then miss setup by
+up to 20.9 ps, `bank_ready` and `scan_in` into the strip's late
+registers miss hold at FF by up to 14.8 and 21.9 ps, and the flat clock
+spread reaches 113.6 ps at SS.
+The other misses are the crossbar's slew (22 pins, up to 475.9 ps) and
+release 1.0's 16 M6.AUX.3 markers at the north ring's strap ends, which
+are still in the floorplan. `signoff/pending` lists each of them.
 
 ## Release 1.0
 
 **Release 1.0 is not signed off.** It is the commit tagged `release-1.0`.
 It hands over the tile of run "tile r3" and the block of run u2, whose
 final database is its routed one, because no ECO round read better than
-it. The figures below come from run u2, routed by the flow at commit
+it. The figures in this section come from run u2, routed by the flow at commit
 0366136, from tile r3, and from sign-off runs of both on the tile's
 hand-off GDS. `make signoff` from an empty build folder, resumed from its
 stamps at commit 36f708b (whose flow equals the release's), rebuilt the
@@ -69,12 +85,14 @@ run, sign-off's record. The clock ECO and the timing ECO ran on run u2 and
 were not taken, because each read worse than the routed block. The own
 checks show hold misses between the tiles and the spine that the tile's
 views do not (flat timing), the clock shares, 0.9 ps of ring margin at FF
-against 1 ps, and 41 ring buffers off their ports. Every open item stands
-in `signoff/pending`, with its figure and the fix it needs, and in the
-integration notes' "Open items".
+against 1 ps, and 41 ring buffers off their ports. The record "Release
+1.0" keeps these figures, since `signoff/pending` and the integration
+notes now list the open items of the current layout. The clock ECO
+(`make clock-eco-top`) is outside `make signoff` and CI. It last ran on
+run u2 at commit 8468393, and run top v1 does not use it.
 
 To rebuild the release from committed files, run `make signoff` in a clean
-checkout (see Use). It runs each level from synthesis to GDS, the ECOs,
+checkout of its commit (see Use). It runs each level from synthesis to GDS, the ECOs,
 `signoff run --release` on each level, the own checks and the views, and
 ends with status 1 while the block is not signed off. Its steps took
 39,234 s over three sittings, about 32,800 s (9.1 h) without the stop
@@ -85,46 +103,47 @@ second session.
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
-r3"), at SS and FF with extracted parasitics and propagated clocks.
-Top figures name their run: run u2's whole sign-off run on its routed
-database (no ECO round was taken), or an older run where u2 has no figure.
+r6"), at SS and FF with extracted parasitics and propagated clocks.
+Top figures are from run top v1's whole sign-off run on its routed
+database (no ECO round was taken) and the own checks on that run's
+outputs, or name an older run where top v1 has no figure.
 A dash means not measured yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +15.0 ps (func) | tile r3 |
-| hold at FF, tile | 0 or more | +5.9 ps | tile r3 |
-| core clock at SS, top | slack 0 or more at 943 ps | -0.17 ps, one spine endpoint (sign-off's `slack`, whole run) | top u2 |
-| hold at FF, top | 0 or more | -2.1 ps, 10 endpoints from `u_tile_4`'s `rt_data` into its input buffer, func and shift (sign-off's `slack`) | top u2 |
-| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 83.8 ps at SS and 67.2 ps at FF (own check on the whole run's outputs); sign-off's skew over the spine's registers 72.6 ps, port-register skew 37.3 ps; the shares miss: the tiles' means 15.6 and 14.9 ps apart (10 ps), spine registers up to +54.9 and +42.2 ps from the tiles' mean (20 ps) | top u2 |
-| port-register skew, tile | 47.2 ps | 17.7 ps | tile r3 |
+| core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +17.7 ps (func) | tile r6 |
+| hold at FF, tile | 0 or more | +9.9 ps | tile r6 |
+| core clock at SS, top | slack 0 or more at 943 ps | -20.9 ps, 16 endpoints, ports `exp_valid`, `dpw_ready` and `dpr_valid` into the tiles of columns 1 and 3 (sign-off's `slack`, whole run); flat -31.3 ps at the same tiles' export skid gates (own check) | top v1 |
+| hold at FF, top | 0 or more | -21.9 ps, 47 endpoints from `scan_in` and `bank_ready` ports into the strip, func and shift, and -9.5 ps at TT on one (sign-off's `slack`); between registers flat -2.1 ps, one tile output into its input buffer (own check) | top v1 |
+| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 113.6 ps at SS and 79.9 ps at FF (own check on the whole run's outputs); sign-off's skew over the spine's registers 94.2 ps, port-register skew 48.2 ps against 47.2 ps; the shares miss: the tiles' means 26.4 and 14.5 ps apart (10 ps), spine registers up to +84.2 and +64.6 ps from the tiles' mean (20 ps) | top v1 |
+| port-register skew, tile | 47.2 ps | 19.6 ps | tile r6 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
-| spine logic utilization | 52% | routed: fences west 54.1%, tile ports 51.3 to 52.6%, arbiters 56.8%; port rings 58.5 and 58.7%; band 20.7% and strip 29.2% (sized by routing) | top u2, `make top-region-use` |
+| spine logic utilization | 52% | routed: fences west 53.7%, tile ports 51.3 to 52.6%, arbiters 57.0%; port rings 57.2 and 57.4%; band 21.6% and strip 29.4% (sized by routing) | top v1, `make top-region-use` |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r3, top u2 |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r6, top v1 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
-| SLVT share | 25% of cells at most | tile 3.01%, top 0.00%, block 2.48% | top u2 netlists, own check |
-| flops behind clock gates | 90% at least | tile 99.73%, top 95.70%, block 99.18% | top u2 netlists, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.101%, VSS 0.105%; top VDD 1.07% (7.49 mV), VSS 1.11% (7.80 mV), each tile counted at 5.7621 mW, both worst at clock buffers in the band (sign-off's `ir`, table in the integration notes) | tile r3, top u2 |
-| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.32% to 0.55% (tile and top drops added); spine VDD 1.34%, VSS 1.39% | top u2, own check |
-| idle power | 15% of full load at most | block 5.6% (5.818 mW idle against 103.318 mW), every tile 5.5%; the clock network is 78.6% of idle power; TT, gate-level activity on the final netlists | top u2, own check |
+| SLVT share | 25% of cells at most | tile 3.35%, top 0.00%, block 2.76% | top v1 netlists, own check |
+| flops behind clock gates | 90% at least | tile 99.73%, top 94.00%, block 98.93% | top v1 netlists, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.136%, VSS 0.137%; top VDD 1.05% (7.33 mV, at a clock buffer in the band), VSS 1.07% (7.49 mV, at a launch register in the band), each tile counted at 5.744 mW (sign-off's `ir`, table in the integration notes) | tile r6, top v1 |
+| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.36% to 0.59% (tile and top drops added); spine VDD 1.31%, VSS 1.34% | top v1, own check |
+| idle power | 15% of full load at most | block 6.0% (6.205 mW idle against 104.131 mW), every tile 5.3%; the clock network is 75.6% of idle power; TT, gate-level activity on the final netlists | top v1, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
-| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r3 |
-| detailed route, top | no violation | 1 router violation (M5 spacing between a VSS stack and the spine's `scan_out[68]` wire, x 237.6 um); DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top u2 |
-| cells placed, block | about 232,000 | 338,168 leaf cells in the final netlists (eight tiles of 34,941 and the top's 58,640, port buffers and tree included) | top u2 |
-| cells per tile | about 27,000 | 34,941 placed (5,191 hold buffers) | tile r3 |
-| cells in the spine | about 16,000 | 39,983 synthesized; 58,640 in run u2's final netlist with the port rings' buffers and the tree, 113 of them hold buffers | top u2 |
+| DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r6 |
+| detailed route, top | no violation | 0 router violations; DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top v1 |
+| cells placed, block | about 232,000 | 338,434 leaf cells in the final netlists (eight tiles of 34,781 and the top's 60,186, port buffers and tree included) | top v1 |
+| cells per tile | about 27,000 | 34,781 placed (4,888 hold buffers) | tile r6 |
+| cells in the spine | about 16,000 | 41,420 synthesized; 60,186 in run top v1's final netlist with the port rings' buffers and the tree, 108 of them hold buffers | top v1 |
 
 Static IR drop of the block under the virus load, VDD then VSS, from
-sign-off's `ir` on run u2 with each tile counted at its own run's power
+sign-off's `ir` on run top v1 with each tile counted at its own run's power
 (`make top-ir-maps`). The maps show the top's own nodes, so the tiles are
 black. The scale runs from dark blue at no drop through green and yellow
 to red at the top's 1.9% share:
 
-![VDD drop, run u2](doc/images/vrs_top_ir_VDD.png)
+![VDD drop, run top v1](doc/images/vrs_top_ir_VDD.png)
 
-![VSS drop, run u2](doc/images/vrs_top_ir_VSS.png)
+![VSS drop, run top v1](doc/images/vrs_top_ir_VSS.png)
 
 The spine is larger than first estimated because each stage of a word's
 path holds all 168 bits (see the plan, "Spine size"). The top's IR figures
