@@ -243,8 +243,8 @@ Block latency
 ~~~~~~~~~~~~~
 
 The block's latency is the arrival of each clock at the block's registers,
-counted from its port. The figures below come from run u2 routed, timed one
-corner a session on the flow's extraction (``make top-corner-timing``). The
+counted from its port. The figures below come from run top v1 routed, timed
+one corner a session on the flow's extraction (``make top-corner-timing``). The
 last column spans every ``clk`` register, with each tile's registers
 counted at its pin's arrival plus the view's shortest path.
 
@@ -257,17 +257,17 @@ counted at its pin's arrival plus the view's shortest path.
      - shortest to longest (ps)
    * - ``clk``
      - slow
-     - 798.6
-     - 700.7 to 895.0
+     - 805.9
+     - 690.5 to 914.5
    * - ``clk``
      - fast
-     - 508.7
-     - 440.9 to 575.4
+     - 514.0
+     - 442.5 to 592.1
 
-The typical corner and ``pclk`` were not measured. The clock ECO will move
-these figures. The block's Liberty views carry the latency as the shortest
-and the longest clock tree path of ``clk`` and ``pclk``, and have not been
-written yet (see Views).
+The typical corner and ``pclk`` were not measured. The latest registers are
+the strip's bank queues (see "Open items"). The block's Liberty views carry
+the latency as the shortest and the longest clock tree path of ``clk`` and
+``pclk``, and have not been written yet (see Views).
 
 The port budgets count from the block's mean arrival, so clock the
 registers that face the block's ports to reach their edge at the arrival at

@@ -226,10 +226,62 @@ check (13 ring buffers not under their ports, 41 in run u2) fail. The
 ring's delay passes at every edge port, and the ``scan_en`` branch is
 still faster at FF than the tile's shift budget.
 
+Why the strip's clock is late
+-----------------------------
+
+The tree's cells are the same in the balanced, the tree stage's, the
+global route's and the final database (1,462 clock drivers, same masters
+and fanouts), so the change lies in the clock wires. Timed at SS on three
+sets of parasitics, the path to the strip gains its lateness before the
+strip's first tap, on the trunk and the strip's branch, and keeps it to
+the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, arrival at SS with the late derate
+     - placement estimate
+     - global route
+     - routed
+   * - ``clk_strip_branch_3_buffer/A``
+     - 303.2 ps
+     - 336.5 ps
+     - 331.4 ps
+   * - ``clk_strip_pad_7/Y``
+     - 568.6 ps
+     - 611.8 ps
+     - 604.3 ps
+   * - ``gen_bank[1].u_bank_queue/bank_valid`` clock
+     - 828.7 ps
+     - 879.3 ps
+     - 863.8 ps
+   * - ``u_tile_7/clk``
+     - 413.1 ps
+     - 435.9 ps
+     - 423.2 ps
+   * - ``u_tile_2/clk``
+     - 451.8 ps
+     - 477.4 ps
+     - 450.4 ps
+
+The tree stage (``cts.tcl``) holds every clock net above the leaves to M6
+and M7, and chooses its padding on a global route with that range. The
+route stage's ``grt_layers.tcl`` gives them the platform's range, M4 to
+M7, since run s4 ran the band's M6 out with them. In the final database
+the trunk and the strip's branches run on M4 (the trunk 425.8 um, the
+strip's nets 166.4 um, with no M6 or M7), whose resistance is 20.3
+ohm/um against 11.9 on M6. The strip's path is the longest, so it gains
+the most, and the padding chosen on M6 and M7 no longer balances it. The
+same ranges stood in run u2, whose spine registers were up to +54.9 ps
+from the tiles' mean.
+
+The tree stage must balance on the layers that the route stage will use,
+either by choosing its padding on a global route with the route stage's
+range or by keeping those nets on M6 and M7 through the route stage with
+room made for them in the band. Neither was tried in this round.
+
 Not run or not judged
 ---------------------
 
-Why the strip's clock comes out about 50 ps later after the route stage's
-global route than in the tree stage's own global route was not traced.
 The clock ECO was not run on this block. The bump currents in the
 integration notes stay those of run u2.

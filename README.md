@@ -42,7 +42,9 @@ figures under "Targets" are of that layout:
 **The block is not signed off on the current RTL.** Most of its misses
 come from the clock of the east strip, which arrives about 54 ps after
 the tiles' registers at SS where the tree stage had balanced it within
-5 ps. The ports' budgets count from the mean arrival, which the strip
+5 ps. The tree stage chooses its padding with the clock nets above the
+leaves on M6 and M7, and the route stage routes them on M4, which is
+slower on the long way to the strip. The ports' budgets count from the mean arrival, which the strip
 pulls late. Inputs into the tiles of columns 1 and 3 then miss setup by
 up to 20.9 ps, `bank_ready` and `scan_in` into the strip's late
 registers miss hold at FF by up to 14.8 and 21.9 ps, and the flat clock
