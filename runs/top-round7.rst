@@ -218,6 +218,16 @@ ended::
      - -10.9 ps
      - -2.1 ps
 
+``make signoff`` at commit 9056bb8 then ran ``signoff run --release`` on
+the ECO stage's output (10,573 s to its last audit)::
+
+  SIGNOFF FAIL vrs_top (not signed off): 24 passed; failed: routing, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+  fail pending/*: nothing fails under the pending row vrs_top:routing: remove the row
+
+Its figures equal the whole run's. The routing check passes, and the row
+of run u2's router violation that the commit still held failed the
+release bars, so the row was removed.
+
 The own checks on that run's outputs with tile r6's: four-state, tile
 run, both scan checks, SLVT share (block 2.76%), gated flops (block
 98.93%), idle power (block 6.0%), IR at 1.25 times (tile instances 0.36%

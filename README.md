@@ -37,7 +37,10 @@ figures under "Targets" are of that layout:
   setup -15.4 ps and hold +1.7 ps but four more slew pins, so it was not
   taken, and the routed database is the block's result. Its whole sign-off
   run gives `SIGNOFF FAIL`, 25 passed, and fails `slack`, `clocks`,
-  `electrical`, `drc` and `record`.
+  `electrical`, `drc` and `record`. `signoff run --release` in `make
+  signoff` at commit 9056bb8 gave `SIGNOFF FAIL`, 24 passed, with the same
+  figures. It also failed `routing`, because that commit still listed run
+  u2's router violation as pending and this layout has none.
 
 **The block is not signed off on the current RTL.** Most of its misses
 come from the clock of the east strip, which arrives about 54 ps after
