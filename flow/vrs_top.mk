@@ -40,7 +40,7 @@ TOP_FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) $(FLOW_HOME)/p
 # stage that reads it.
 TOP_SDC_HELPER := $(shell echo 'puts [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]' | tclsh)
 TOP_HOOKS = $(addprefix $(TOP_ROOT)/flow/vrs_top/,fences.tcl floorplan.tcl geometry.tcl pdn.tcl pdn_trim.tcl ring_supply.tcl \
-    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_budget.tcl ring_place.tcl ring_size.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
+    place_repair.tcl post_floorplan.tcl ring.tcl ring_band.tcl ring_budget.tcl ring_pack.tcl ring_place.tcl ring_size.tcl spine.tcl stitch.tcl supply_check.tcl tile_repeaters.tcl tiles.tcl) \
   $(addprefix $(TOP_ROOT)/flow/scripts/,scan_swap.tcl scan_stitch.tcl scan_stitch_domain.tcl)
 TOP_TILE_CLOCK_MEANS := $(TOP_WORK)/tile_clock_means.txt
 TOP_CTS_INPUTS = $(TOP_ROOT)/constraints/vrs_top.sdc $(TOP_SDC_HELPER) $(TOP_CONFIG) $(TOP_ROOT)/flow/vrs_top/config_route.mk \

@@ -21,6 +21,7 @@
 # 3 ps over their SS budget. The sessions read shift mode, where every
 # port has a budget.
 source [file join [file dirname [info script]] ring_budget.tcl]
+source [file join [file dirname [info script]] ring_pack.tcl]
 set step $::env(RING_STEP)
 if {$step ni {measure choose}} {
   error "ring_size: unknown step $step"
@@ -140,18 +141,19 @@ foreach line $short {
 puts "ring_size: cells [join [lmap cell $ladder {expr {[dict exists $counts $cell] ? "$cell [dict get $counts $cell]" : [continue]}}] {, }]"
 puts "ring_size: [llength $short] ports without a cell that fits the margins"
 
-# legalize the changed cells
-# Ring cells stand FIRM, so the changed ones are freed for the legalizer
-# and fixed again after it.
+# pack the ring again with the chosen cells
+# Legalizing only the changed cells took some of them to the nearest free
+# sites between fixed neighbours, up to 3.5 um from their ports (run u2:
+# 41, run top v1: 13). Packing every port buffer again from west to east,
+# as the floorplan does, keeps each beside its port.
 puts "ring_size: [llength $changed] ring cells changed"
-foreach inst $changed {
-  $inst setPlacementStatus PLACED
+set buffers [ring_port_buffers $block]
+dict for {side entries} $buffers {
+  foreach entry $entries {
+    [lindex $entry 1] setPlacementStatus NONE
+  }
 }
-if {[llength $changed]} {
-  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-  check_placement -verbose
-}
-foreach inst $changed {
-  $inst setPlacementStatus FIRM
-}
+lassign [pack_ring_buffers $block [ring_rows $block] $buffers] total worst
+puts [format "ring_size: %d port buffers packed again, at most %.3f um from their ports" $total $worst]
+check_placement -verbose
 write_db $::env(RING_OUTPUT)

@@ -159,6 +159,21 @@ foreach window $windows {
   }
 }
 
+# Return the x extents of the M6 pads of NET_NAME centred on the rail at Y.
+# A pad is an M6 shape under a micrometre each way.
+proc rail_pads {block net_name m6 y units} {
+  set pads {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
+      if {[$shape getDX] >= $units || [$shape getDY] >= $units} continue
+      if {([$shape yMin] + [$shape yMax]) / 2 != $y} continue
+      lappend pads [list [$shape xMin] [$shape xMax]]
+    }
+  }
+  return $pads
+}
+
 # lay the M6 straps along each ring
 # Each strap reaches every stack of its net on its rail, new or old.
 set straps 0
@@ -178,9 +193,27 @@ foreach ring {south north} {
           set x_high [expr {max($x_high, [$shape xMax])}]
         }
       }
-      set x_high [expr {min($x_high, [$die xMax] - $east_clearance)}]
       if {$x_low >= $x_high} {
         error "ring_supply: no $net_name stack on the $ring ring's rail at [expr {double($y) / $units}] um"
+      }
+
+      # cover the end stacks' M6 pads
+      # A pad stands 43 nm out past its via on each side, and a strap that
+      # ends on the via leaves a bend (M6.AUX.3, run u2 and run top v1).
+      set pads [rail_pads $block $net_name $m6 $y $units]
+      foreach pad $pads {
+        lassign $pad pad_low pad_high
+        if {$pad_high >= $x_low && $pad_low <= $x_high} {
+          set x_low [expr {min($x_low, $pad_low)}]
+          set x_high [expr {max($x_high, $pad_high)}]
+        }
+      }
+      set x_high [expr {min($x_high, [$die xMax] - $east_clearance)}]
+      foreach pad $pads {
+        lassign $pad pad_low pad_high
+        if {($pad_low < $x_low && $pad_high > $x_low) || ($pad_low < $x_high && $pad_high > $x_high)} {
+          error "ring_supply: the $ring ring's $net_name strap at [expr {double($y) / $units}] um ends inside a pad"
+        }
       }
       odb::dbSBox_create [dict get $swires $net_name] $m6 $x_low [expr {$y - $strap_width / 2}] \
         $x_high [expr {$y + $strap_width / 2}] STRIPE
