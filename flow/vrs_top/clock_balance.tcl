@@ -38,7 +38,7 @@ puts "clock_balance: clock_double on $upper_count clock nets above the leaves, $
 source [file join [file dirname [info script]] route_layers.tcl]
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -verbose
-report_clock_layers clock_balance {clk pclk} {M6 M7}
+report_clock_layers clock_balance {clk pclk} {M4 M5 M6 M7}
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 
@@ -155,7 +155,7 @@ foreach tap $taps {
 }
 set means [pad_batch clock_balance $items $means measure_routed]
 global_route -end_incremental -allow_congestion
-report_clock_layers clock_balance {clk pclk} {M6 M7}
+report_clock_layers clock_balance {clk pclk} {M4 M5 M6 M7}
 report_groups clock_balance "balanced, global route" $means
 
 # compare with the placement estimate

@@ -48,27 +48,26 @@ proc read_tile_spread {path} {
   return $result
 }
 
-# Estimate clock wires at M6 (horizontal) and M7 (vertical) for every
-# scene, at the layer's capacitance and its resistance, halved on M7 for the
-# rule's double width.
+# Estimate clock wires at M4 (horizontal) and M5 (vertical) for every
+# scene, at the layer's resistance and capacitance. The clock rule widens
+# only M7, which the global route leaves nearly unused (cts.tcl).
 proc set_clock_pair_rc {prefix} {
-  set_wire_rc -clock -layers {M6 M7}
+  set_wire_rc -clock -layers {M4 M5}
   foreach scene [sta::scenes] {
     set values {}
-    foreach layer {M6 M7} {
+    foreach layer {M4 M5} {
       set tech_layer [[ord::get_db_tech] findLayer $layer]
       set per_micron [sta::distance_ui_sta 1.0]
-      set width_factor [expr {$layer eq "M7" ? 2 : 1}]
-      lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron / $width_factor}]] \
+      lappend values [sta::resistance_sta_ui [expr {[est::layer_resistance $tech_layer $scene] * $per_micron}]] \
         [sta::capacitance_sta_ui [expr {[est::layer_capacitance $tech_layer $scene] * $per_micron}]]
     }
     lassign $values h_resistance h_capacitance v_resistance v_capacitance
     if {[tcl::mathfunc::min {*}$values] <= 0} {
-      error "$prefix: no layer RC for M6 and M7 at $scene (read the platform's setRC.tcl first)"
+      error "$prefix: no layer RC for M4 and M5 at $scene (read the platform's setRC.tcl first)"
     }
     set_wire_rc -clock -corner $scene -h_resistance $h_resistance -h_capacitance $h_capacitance \
       -v_resistance $v_resistance -v_capacitance $v_capacitance
-    puts [format "%s: %s clock wires at %.2f ohm/um and %.3f fF/um (M6), %.2f ohm/um and %.3f fF/um (M7)" $prefix $scene \
+    puts [format "%s: %s clock wires at %.2f ohm/um and %.3f fF/um (M4), %.2f ohm/um and %.3f fF/um (M5)" $prefix $scene \
       [expr {$h_resistance * 1000}] $h_capacitance [expr {$v_resistance * 1000}] $v_capacitance]
   }
 }

@@ -2,28 +2,31 @@
 
 # clock layers and rule
 # Every clock net above the leaves (trunk, branches, taps, the nets down to
-# the clock gates and the upper levels of the builder's trees) is routed on
-# M6 and M7 at double spacing, and on M7 at double width. They have the
-# lowest resistance of the block's routing layers (11.9 and 12.5 ohm/um,
-# against 19 and 20 on M5 and M4). M6 keeps its own width, because a
-# double-width M6 jog is an even multiple of the minimum width (M6.W.3) and
-# bends (M6.AUX.3): 9 markers and 6 router violations in run s4. The trunk and the branches run along the band, outside the tiles,
-# which own M1 to M6 inside their outline, and over the band and the strip
-# M7 keeps only every fourth strap pair. The global router applies
-# its clock range to exactly these nets, and the range is kept in the
-# database for the route stage. The leaf nets keep the default rule and
+# the clock gates and the upper levels of the builder's trees) gets the
+# clock layers of the route stage, M4 to M7 (grt_layers.tcl), so that the
+# balance below pads on the layers that the nets are routed on. Run top v1
+# balanced them on M6 and M7 alone while the route stage put them on M4
+# and M5, whose resistance is about 1.7 times M6's; the strip, the farthest
+# tap, then arrived 54 ps behind the tiles at SS. The range is written out,
+# because the platform gives this stage no MAX_ROUTING_LAYER. The global
+# router applies its clock range to exactly these nets, and the range is
+# kept in the database for the route stage. Where the router takes them up
+# to M6 and M7, the rule doubles the spacing there and the width on M7. M6
+# keeps its own width, because a double-width M6 jog is an even multiple
+# of the minimum width (M6.W.3) and bends (M6.AUX.3): 9 markers and 6
+# router violations in run s4. The leaf nets keep the default rule and
 # layers, because about 6,100 of their sinks sit in the strip's crowded
 # columns.
-set_routing_layers -clock M6-M7
+set_routing_layers -clock M4-M7
 create_ndr -name clock_double -width {M6 *1 M7 *2} -spacing {M6 *2 M7 *2}
 
-# estimate clock wires on the pair
+# estimate clock wires on their layers
 # The platform's clock estimate is 51 ohm/um, an average of the lower
-# layers. The nets above the leaves are estimated at M6 (horizontal) and M7
-# (vertical) from the platform's layer RC, with half the resistance on M7
-# for the double width. The capacitance stays at the layer's value. The extraction
-# rules hold one width a layer, so the rule's real capacitance is known only
-# once the routed block is extracted, and the clock ECO trims what is left.
+# layers. The nets above the leaves are estimated at M4 (horizontal) and M5
+# (vertical), where the balance's global route puts nearly all of their
+# wire, from the platform's layer RC (clock_groups.tcl). The extraction
+# rules hold one width a layer, so the real parasitics are known only once
+# the routed block is extracted, and the clock ECO trims what is left.
 source [file join [file dirname [info script]] clock_groups.tcl]
 set_clock_pair_rc cts
 

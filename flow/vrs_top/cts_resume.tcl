@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_balanced.odb 3_place.sdc
 
 # set the clock layers and estimates
-set_routing_layers -clock M6-M7
+set_routing_layers -clock M4-M7
 source [file join [file dirname [info script]] clock_groups.tcl]
 set_clock_pair_rc cts_resume
 

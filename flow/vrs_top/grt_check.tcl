@@ -39,6 +39,15 @@ legalize_repair repair_design
 estimate_parasitics -global_routing
 repair_timing_helper
 legalize_repair repair_timing
+
+# repair slew and capacitance again
+# Run top v1 left this stage with 20 pins over the slew limit on its own
+# parasitics, up to 602 ps at SS on two bits of tile port 3's launch word,
+# whose INVx3 drivers reach all eight banks unbuffered (476 ps once
+# routed). A second repair on that database buffered all 18 nets.
+estimate_parasitics -global_routing
+repair_design_helper
+legalize_repair repair_design_after_timing
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
