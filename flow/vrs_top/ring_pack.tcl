@@ -71,6 +71,7 @@ proc ring_port_buffers {block} {
     } else {
       continue
     }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] != 1} {
       error "ring_pack: port [$bterm getName] has [llength $iterms] pins on its net, expected its buffer alone"
