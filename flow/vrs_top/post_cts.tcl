@@ -41,10 +41,26 @@ foreach corner $::env(CORNERS) {
 set_false_path -hold -to [get_pins -of_objects [get_cells u_tile_*] -filter "direction == input"]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# keep repair off the scan_en port's net
-# The port drives only its fixed buffer. Hold repair of the band branch
-# otherwise tries to buffer the port itself and stops (RSZ-3009).
-[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
+# keep repair off the ports' nets
+# Each port meets only its fixed buffer. Hold repair otherwise tries to
+# buffer the port itself and stops (RSZ-3009: scan_en's band branch in
+# run s4, the spine chain port scan_in[72] in run top w2).
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set fixed 1
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      set fixed 0
+    }
+  }
+  if {$fixed} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "post_cts: $port_nets port nets that meet only fixed cells kept from repair"
 repair_timing_helper
 # Hold buffers crowd beside the tiles' ports, so the legalizer may move
 # them further than its default.
