@@ -677,6 +677,44 @@ and in the flow's own bookkeeping.
      - The chain ports' places leave out the tracks beside the stacks in
        the channels and at the strip's ends.
      - sign-off's ``routing`` on the next routed block
+   * - C39
+     - The tree is balanced on other layers than the route stage uses. The
+       tree stage kept the clock nets above the leaves on M6 and M7 and
+       estimated them there, while the route stage (since run s4) lets
+       them use M4 to M7 and the router puts them on M4 and M5. Run top v1
+       routed: the strip's clock 54 ps behind the tiles' registers at SS
+       (balanced within 5 ps on the tree's global route), setup -20.9 ps
+       into the tiles, hold -21.9 ps into the strip, port-register skew
+       48.2 ps against 47.2 ps and a flat spread of 113.6 ps.
+     - high
+     - The tree stage takes the route stage's range (M4 to M7) for its own
+       global route and padding, and estimates the nets above the leaves
+       at M4 and M5. The rule keeps doubling spacing on M6 and M7 only.
+     - group insertions on the tree's global route and after extraction;
+       ``make clock-check-top``; sign-off's ``clocks`` and ``slack``
+   * - C40
+     - The block's global-route stage ends with slew misses that its own
+       repair would fix. Run top v1: 20 pins over the limit on the stage's
+       parasitics after its timing repair, up to 602 ps at SS on two bits
+       of tile port 3's launch word, whose INVx3 drivers reach all eight
+       banks; 476 ps routed against 320 ps.
+     - medium
+     - A second slew and capacitance repair after the timing repair, at
+       the same margin.
+     - the gate's slew count before the detailed route; sign-off's
+       ``electrical`` on the routed block
+   * - C41
+     - Floorplan faults known at run u2 remain in run top v1. The ring's
+       M6 straps end on the end stacks' vias, 43 nm short of their pads
+       (16 M6.AUX.3 in the sampled windows), and ring sizing legalizes
+       only the cells it changes, which left 13 ring buffers 1.0 to
+       3.5 um from their ports.
+     - medium
+     - The straps cover every pad that they reach, and the stage stops on
+       a strap that would end inside one. Ring sizing packs every port
+       buffer again from west to east with its chosen cell, as the
+       floorplan does.
+     - sign-off's ``drc``; ``make check-top-floorplan``
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted
