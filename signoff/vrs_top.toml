@@ -4,10 +4,15 @@ include = ["signoff/vrs_top.limits.toml", "signoff/vrs_top.sources.toml"]
 design = "designs/vrs_top.json"
 patience = 12
 
+# The ECO stage's variant is the block's result. A routed database that no
+# ECO round has changed is judged with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/vrs_top/synth.v"
-odb = "build/vrs_top/results/asap7/vrs_top/eco/6_final.odb"
-gds = "build/vrs_top/results/asap7/vrs_top/eco/6_final.gds"
+odb = "build/vrs_top/results/asap7/vrs_top/$variant/6_final.odb"
+gds = "build/vrs_top/results/asap7/vrs_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
