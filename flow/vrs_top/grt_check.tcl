@@ -41,14 +41,26 @@ repair_timing_helper
 legalize_repair repair_timing
 
 # repair slew and capacitance again
-# Run top v1 left this stage with 20 pins over the slew limit on its own
-# parasitics, up to 602 ps at SS on two bits of tile port 3's launch word,
-# whose INVx3 drivers reach all eight banks unbuffered (476 ps once
-# routed). A second repair on that database buffered all 18 nets.
+# A hold buffer, a resized driver or a legalization's reroute can take a
+# net over the limit again. Run top v1 left this stage with 20 pins over
+# on its own parasitics, up to 602 ps at SS on two bits of tile port 3's
+# launch word, whose INVx3 drivers reach all eight banks unbuffered, and
+# one more repair after its timing repair still left another bit of that
+# word at 437 ps in run top w1. The repair runs until no pin is over the
+# limit, three times at most.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set slew_pins [sta::max_slew_violation_count]
+  set capacitance_pins [sta::max_capacitance_violation_count]
+  puts "grt_check: before slew repair $pass, $slew_pins slew and $capacitance_pins capacitance pins over the limit"
+  if {$slew_pins == 0 && $capacitance_pins == 0} {
+    break
+  }
+  repair_design_helper
+  legalize_repair repair_design_$pass
+}
 estimate_parasitics -global_routing
-repair_design_helper
-legalize_repair repair_design_after_timing
-estimate_parasitics -global_routing
+puts "grt_check: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins left"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
