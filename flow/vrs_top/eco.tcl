@@ -72,7 +72,7 @@ if {$::eco_corner eq "fast"} {
   set nets [lsort -unique $nets]
   puts "eco: fast [llength $nets] nets of setup-critical endpoints kept from hold repair"
   set port_nets [eco_port_nets]
-  puts "eco: fast [llength $port_nets] ports that meet their tile pins or ring buffers kept from hold repair"
+  puts "eco: fast [llength $port_nets] nets of ports that meet their tile pins or ring buffers, and of those buffers on to the tiles, kept from hold repair"
   set nets [concat $nets $port_nets]
   if {[llength $nets]} {
     set_dont_touch $nets

@@ -234,21 +234,48 @@ puts "eco: $::eco_corner corner, [file tail $::env(ECO_INPUT)] with [file tail $
 # nets alone, and their misses are reported apart. With the port ring
 # every block port drives its own ring buffer, fixed at the floorplan, and
 # repair cannot buffer ahead of it (run s4's ECO stopped on RSZ-3009 at
-# exp_valid[4]), so those nets are left alone too and hold is repaired
-# behind the ring buffer.
+# exp_valid[4]), so those nets are left alone too. So is the ring buffer's
+# net on to its tile pin: new cells are kept out of the ring under the
+# tiles, so a hold buffer there lands in the band (run top w1's ECO:
+# exp_data[83] into u_tile_0, and the ring-band check stopped the
+# session). The ring's sizing holds those paths inside the tile's budget.
 proc eco_port_nets {} {
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]] || [$net isDoNotTouch]} continue
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]]} continue
     set tiles_only 1
+    set buffers {}
     foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock] && ![[$iterm getInst] isDoNotTouch]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst isDoNotTouch]} {
+        lappend buffers $inst
+      } else {
         set tiles_only 0
       }
     }
-    if {$tiles_only} {
+    if {!$tiles_only} continue
+    if {![$net isDoNotTouch]} {
       lappend nets [get_nets [$net getName]]
+    }
+
+    # the ring buffer's net on to its tile pin
+    foreach inst $buffers {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set output [$iterm getNet]
+        if {$output eq "NULL" || [$output isDoNotTouch]} continue
+        set to_tiles 1
+        foreach load [$output getITerms] {
+          if {$load ne $iterm && ![[[$load getInst] getMaster] isBlock]} {
+            set to_tiles 0
+          }
+        }
+        if {$to_tiles} {
+          lappend nets [get_nets [$output getName]]
+        }
+      }
     }
   }
   return $nets
