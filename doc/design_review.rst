@@ -699,8 +699,10 @@ and in the flow's own bookkeeping.
        of tile port 3's launch word, whose INVx3 drivers reach all eight
        banks; 476 ps routed against 320 ps.
      - medium
-     - A second slew and capacitance repair after the timing repair, at
-       the same margin.
+     - Slew and capacitance repair again after the timing repair, at the
+       same margin, until no pin is over the limit (three passes at most).
+       Run top w1, with one such pass, still left one bit of that launch
+       word at 437 ps.
      - the gate's slew count before the detailed route; sign-off's
        ``electrical`` on the routed block
    * - C41
