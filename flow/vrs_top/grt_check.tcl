@@ -26,6 +26,26 @@ proc legalize_repair {stage} {
   puts "grt_check: after $stage, $moved cells moved off the tiles and out of the ring"
 }
 
+# keep repair off the nets into fixed cells
+# Repair cannot put a buffer ahead of a fixed cell and stops when it tries
+# (run top w2: RSZ-3006 on a spine chain's last flop, whose net also feeds
+# the fixed buffer of scan_out[66]). Those nets are left as they are, and
+# their slew is counted with the rest after the repairs.
+set fixed_load_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      lappend fixed_load_nets $net
+      break
+    }
+  }
+}
+foreach net $fixed_load_nets {
+  $net setDoNotTouch 1
+}
+puts "grt_check: [llength $fixed_load_nets] nets into fixed cells kept from repair"
+
 # repair slew and capacitance on the global route's parasitics
 # Routed slews came out up to 1.4 times the global route's estimate on the
 # crossbar's outputs into the bank queues (run s4: 334 pins over the limit
@@ -58,6 +78,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   repair_design_helper
   legalize_repair repair_design_$pass
+}
+foreach net $fixed_load_nets {
+  $net setDoNotTouch 0
 }
 estimate_parasitics -global_routing
 puts "grt_check: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins left"
