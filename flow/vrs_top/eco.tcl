@@ -21,6 +21,13 @@ set before [eco_signatures]
 set cells [eco_cells]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# keep repair off the nets into fixed cells
+set fixed_load_nets [eco_fixed_load_nets]
+if {[llength $fixed_load_nets]} {
+  set_dont_touch $fixed_load_nets
+}
+puts "eco: $::eco_corner [llength $fixed_load_nets] nets into fixed cells kept from repair"
+
 if {$::eco_corner eq "slow"} {
   # repair slew, capacitance and setup at SS
   # Setup repair on this block runs for hours when it is left to finish,
@@ -83,6 +90,10 @@ if {$::eco_corner eq "fast"} {
   if {[llength $nets]} {
     unset_dont_touch $nets
   }
+}
+
+if {[llength $fixed_load_nets]} {
+  unset_dont_touch $fixed_load_nets
 }
 
 # place the new cells

@@ -281,6 +281,25 @@ proc eco_port_nets {} {
   return $nets
 }
 
+# nets into fixed cells
+# Repair cannot put a buffer ahead of a fixed cell and stops when it tries
+# (RSZ-3006 in run top w2's global route, on a spine chain's last flop,
+# whose net also feeds scan_out[66]'s fixed port buffer). The ECO keeps
+# these nets from every repair, as the global-route stage does.
+proc eco_fixed_load_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        lappend nets [get_nets [$net getName]]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # slack by class of endpoint
 # Paths into the tiles end on a tile pin, and those that start on a port
 # are counted apart. Paths from the tiles start on one and end in the
