@@ -622,3 +622,23 @@ produce the figure.
      - 0 (router), 16 (DRC)
      - 111,754 (die)
      - block on the current RTL, round 7
+   * - top w1
+     - top
+     - run top v1's placement with the tree balanced on the route stage's clock layers (M4 to M7) and a second slew repair after the global route's timing repair; gate at global route: setup -2.0 ps, hold -7.7 ps, 14 slew pins; routed with no violation (2,087 s); flat clock spread 65.7 ps at SS and 42.8 ps at FF
+     - -8.8
+     - -47.9
+     - -10.3
+     - 0
+     - 0 (router)
+     - 111,754 (die)
+     - block on the current RTL, round 8
+   * - top w2
+     - top
+     - from synthesis with every fix of round 8 (ring straps over their end pads, ring buffers packed beside their ports, clock layers, repeated slew repair, port nets and nets into fixed cells kept from repair); the tree stage's first try stopped on RSZ-3009 and the global route's first try on RSZ-3006; floorplan check passes on its placement; figures after the tree's repair on placement parasitics, the global route started again with the RSZ-3006 fix
+     - -19.5
+     - -2,385.1
+     - +4.7
+     - -
+     - -
+     - 111,754 (die)
+     - block on the current RTL, round 8
