@@ -799,3 +799,16 @@ writing its outputs, because it failed when no round was taken. Run u2's
 final database had been copied to those outputs by hand. The stage now
 writes them from its input in that case, and the rebuild resumed from its
 stamps.
+
+Where these stand after run top w1: C39's fix holds through the detailed
+route. On run top w1's extraction the strip sits 4.7 ps after the tiles'
+mean at SS (54.4 ps in run top v1), the flat spread is 65.3 ps at SS and
+40.8 ps at FF, and no port path into or out of the tiles fails sign-off's
+``slack``. The tiles' means stay 26.7 ps apart at SS, because one padding
+buffer moves a tap by 24 ps there. C40's single second repair still left
+one launch-word net at 437 ps, so the repair now repeats. C41's floorplan
+passes ``make check-top-floorplan`` on run top w2's placement, and its
+straps reach past every end pad; run top w2 has not been routed at this
+writing. With the strip balanced, C36 now shows as the flat check's hold
+misses at the tiles' inputs (-17.5 ps at FF on 1,612 endpoints), which
+run top v1's late port reference had hidden.

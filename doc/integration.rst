@@ -243,7 +243,7 @@ Block latency
 ~~~~~~~~~~~~~
 
 The block's latency is the arrival of each clock at the block's registers,
-counted from its port. The figures below come from run top v1 routed, timed
+counted from its port. The figures below come from run top w1 routed, timed
 one corner a session on the flow's extraction (``make top-corner-timing``). The
 last column spans every ``clk`` register, with each tile's registers
 counted at its pin's arrival plus the view's shortest path.
@@ -257,12 +257,12 @@ counted at its pin's arrival plus the view's shortest path.
      - shortest to longest (ps)
    * - ``clk``
      - slow
-     - 805.9
-     - 690.5 to 914.5
+     - 792.1
+     - 707.5 to 869.9
    * - ``clk``
      - fast
-     - 514.0
-     - 442.5 to 592.1
+     - 504.1
+     - 452.5 to 561.7
 
 The typical corner and ``pclk`` were not measured. The latest registers are
 the strip's bank queues (see "Open items"). The block's Liberty views carry
@@ -530,12 +530,13 @@ power-virus power. Drop scales with current, so at virus power the limit is
      - 0.625%
 
 The table below is written by ``make top-ir-report`` from sign-off's
-``ir`` on run top v1's routed database, each tile counted at its whole
-run's 5.744 mW (85.5 mW in all), and from the tile's own ``ir`` (run tile
-r6). The top level's worst drop is 1.05% on VDD (7.33 mV, at a buffer of
-column 2's clock tap) and 1.07% on VSS (7.49 mV, at tile port 3's launch
-register), both in the band. The timing of run top v1 is not closed:
-sign-off reads setup -20.9 ps and hold -21.9 ps on it.
+``power`` and ``ir`` on run top w1's routed database, run on their own with
+the tile's whole run present so that each tile counts at its 5.744 mW
+(85.6 mW in all), and from the tile's own ``ir`` (run tile r6). The top
+level's worst drop is 1.07% on VDD (7.47 mV, at a padding buffer of column
+2's clock tap) and 1.04% on VSS (7.30 mV, at a repeater near the strip),
+both in the band. The timing of run top w1 is not closed: sign-off reads
+setup -8.8 ps and hold -11.3 ps on it.
 
 .. include:: ir_table.rst
 
@@ -723,19 +724,21 @@ at the M9 fingers under the bumps only.
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off run on run top v1's
-routed database ended with ``SIGNOFF FAIL``, 25 passed (record "Block on
-the current RTL, round 7"). Netlist checks, equivalence, crossings, the
-grid, routing, LVS, gate-level simulation, mutants, power, IR and
-``levels`` pass. The items below are open, and each figure is from that
-run unless the last column names another.
+The block is not signed off. Its latest whole sign-off run is on run top
+w1's routed database (record "Block on the current RTL, round 8"). It
+fails ``slack``, ``electrical`` and ``drc``, and passes the netlist
+checks, equivalence, crossings, the grid, routing, LVS, gate-level
+simulation, mutants, power and IR. The items below are open, and each figure is from that run
+and the project's own checks on its outputs unless the last column names
+another run.
 
-Most of them share one cause. The east strip's clock arrives about 54 ps
-after the tiles' registers at SS, and every port's budget counts from the
-mean arrival, which the strip pulls late. Inputs into the tiles then have
-less time and inputs into the strip need more hold. Until this is closed,
-drive an edge input into a tile of column 1 or 3 up to 21 ps earlier than
-its budget states at SS.
+The largest is hold at the tiles' inputs in the flat read. Sign-off times
+the block through the tile's views and passes those inputs, but the flat
+read of both netlists misses them at FF by up to 17.5 ps. The views are
+written at an ideal clock edge and leave out the derate of the tile's own
+insertion delay, while the block drives each tile's ``clk`` pin with a
+slow edge (the design review, C36). Until this is closed, hold every edge
+input of a tile at least 18 ps past its block budget's minimum at FF.
 
 .. list-table::
    :header-rows: 1
@@ -745,46 +748,44 @@ its budget states at SS.
      - figure
      - run
    * - setup at SS
-     - -20.9 ps at 16 endpoints, ports ``exp_valid``, ``dpw_ready`` and
-       ``dpr_valid`` into the tiles of columns 1 and 3
-     - top v1
-   * - hold at FF
-     - -21.9 ps at 47 endpoints from ``scan_in`` and ``bank_ready`` ports
-       into the strip's registers, in both modes
-     - top v1
-   * - port-register skew
-     - 48.2 ps at SS against 47.2 ps, at 44 of the bank queues' port
-       registers
-     - top v1
+     - -8.8 ps at 10 endpoints, launch words of tile port 4 into bank 7's
+       queue
+     - top w1
+   * - hold
+     - -11.3 ps at SS and -10.3 ps at FF, from the spine's chain ports
+       ``scan_in[68]`` and ``scan_in[75]`` into the first scan input of
+       their chains, in both modes
+     - top w1
    * - slew
-     - 22 pins over 320 ps at SS, worst 475.9 ps at a crossbar select in
-       bank 7
-     - top v1
+     - 8 pins over 320 ps at SS, all on one bit of tile port 3's launch
+       word into the eight crossbars, worst 437.3 ps
+     - top w1
    * - DRC
      - 16 M6.AUX.3 in 231 of 1,155 windows, where the north ring's M6
-       straps end over a stack's M6 pad at both die edges
-     - top v1
-   * - clock shares
-     - the tiles' means 26.4 ps (SS) and 14.5 ps (FF) apart against 10 ps,
-       spine registers up to +84.2 and +64.6 ps from the tiles' mean
-       against 20 ps. The flat spread is 113.6 ps at SS against 100 ps,
-       and 79.9 ps at FF.
-     - top v1
+       straps end on a stack's via short of its M6 pad at both die edges
+       (run top w2's floorplan covers the pads)
+     - top w1
    * - flat timing
-     - setup -31.3 ps at SS into the tiles' gate enables, hold -21.9 ps at
-       FF from the same ports as sign-off's. Between registers, a tile
-       output into its input buffer reads -2.1 ps at FF.
-     - top v1
+     - hold -17.5 ps at FF on 1,612 endpoints, worst the edge ports into
+       the tiles' input registers, and the same setup and hold misses as
+       sign-off's at SS
+     - top w1
+   * - clock shares
+     - the tiles' means 26.7 ps apart at SS against 10 ps (9.7 ps at FF),
+       spine registers up to +25.4 ps (SS) and +26.3 ps (FF) from the
+       tiles' mean against 20 ps. The flat spread is 65.3 ps at SS and
+       40.8 ps at FF, inside 100 ps.
+     - top w1
    * - ring buffers beside their ports
      - the floorplan check fails on 13 edge ports whose ring buffer is not
-       in the ring under its port
-     - top v1
+       in the ring under its port (run top w2's placement passes)
+     - top w1
    * - ``scan_en`` into the tiles
      - every edge port lies inside the tile's budget, but the routed
-       ``scan_en`` branch reaches the tiles in 114.2 to 206.0 ps at FF,
+       ``scan_en`` branch reaches the tiles in 116.5 to 207.0 ps at FF,
        earlier than the 229.5 ps that the tile's shift budget assumes
-     - top v1
+     - top w1
    * - sign-off record
      - the block has no whole sign-off run that passes, and so no sign-off
        record
-     - top v1
+     - top w1

@@ -6,7 +6,7 @@ fine pixels against the depth cache, and writes the surviving fine quads to
 eight render-target banks. It is built as eight identical hardened tiles
 around a crossbar spine, in ASAP7 at 1.06 GHz, with no macros.
 
-![Routed block, run top v1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
+![Routed block, run top w1: eight tiles in two mirrored rows (outlines), the port rings along the long edges, the spine band between the rows and the bank strip at the east end](doc/images/vrs_top_routed.png)
 
 ## Current RTL and its layout round
 
@@ -30,31 +30,35 @@ figures under "Targets" are of that layout:
   `SIGNOFF PASS`, 28 passed. Its flow repairs slew 20% under the limit,
   because run tile r4 failed sign-off's slew check on one 115-load net
   (327.5 ps against 320 ps).
-- The block is run "top v1" (record "Block on the current RTL, round 7"),
-  built by `make signoff` from commit f746322, whose spine registers its
-  retired words at each request shadow, with the detailed route's gate at
-  commit 9056bb8. It routed with no violation. The ECO's one round read
-  setup -15.4 ps and hold +1.7 ps but four more slew pins, so it was not
-  taken, and the routed database is the block's result. Its whole sign-off
-  run gives `SIGNOFF FAIL`, 25 passed, and fails `slack`, `clocks`,
-  `electrical`, `drc` and `record`. `signoff run --release` in `make
-  signoff` at commit 9056bb8 gave `SIGNOFF FAIL`, 24 passed, with the same
-  figures. It also failed `routing`, because that commit still listed run
-  u2's router violation as pending and this layout has none.
+- The block's first run, "top v1" (record "Block on the current RTL,
+  round 7"), routed with no violation and failed sign-off on `slack`,
+  `clocks`, `electrical`, `drc` and `record`. Most of those misses came
+  from the east strip's clock, which arrived about 54 ps after the tiles'
+  registers at SS, because the tree stage balanced the clock nets above the
+  leaves on M6 and M7 while the route stage routes them on M4 and M5.
+- Run "top w1" (record "Block on the current RTL, round 8") rebuilt the
+  tree, the global route and the detailed route on run top v1's placement,
+  with the tree balanced on the route stage's clock layers and the global
+  route's slew repair run again after its timing repair. It routed with no
+  violation. The strip now arrives 4.7 ps after the tiles' mean at SS
+  (+54.4 ps in run top v1), and the flat clock spread fell from 113.6 to
+  65.3 ps at SS. Sign-off's `slack` reads setup -8.8 ps at SS (10 launch
+  words into bank 7's queue) and hold -11.3 ps at SS and -10.3 ps at FF
+  (the spine's chain ports `scan_in[68]` and `scan_in[75]` into their
+  first scan inputs), `electrical` 8 slew pins on one launch-word net, and
+  `drc` the 16 M6.AUX.3 of the floorplan that run top w1 keeps.
+- Run "top w2" takes every fix of the round from synthesis, with the ring
+  straps that cover their end pads and the ring buffers packed beside
+  their ports, and is being routed.
 
-**The block is not signed off on the current RTL.** Most of its misses
-come from the clock of the east strip, which arrives about 54 ps after
-the tiles' registers at SS where the tree stage had balanced it within
-5 ps. The tree stage chooses its padding with the clock nets above the
-leaves on M6 and M7, and the route stage routes them on M4, which is
-slower on the long way to the strip. The ports' budgets count from the mean arrival, which the strip
-pulls late. Inputs into the tiles of columns 1 and 3 then miss setup by
-up to 20.9 ps, `bank_ready` and `scan_in` into the strip's late
-registers miss hold at FF by up to 14.8 and 21.9 ps, and the flat clock
-spread reaches 113.6 ps at SS.
-The other misses are the crossbar's slew (22 pins, up to 475.9 ps) and
-release 1.0's 16 M6.AUX.3 markers at the north ring's strap ends, which
-are still in the floorplan. `signoff/pending` lists each of them.
+**The block is not signed off on the current RTL.** The own flat timing
+check reads hold -17.5 ps at FF on 1,612 endpoints, worst at the ports
+into the tiles' input registers (`exp_data[83]` into `u_tile_0`), which
+sign-off passes through the tile's views. Run top v1 hid this behind its late
+strip. The tile's views are written at an ideal clock edge, while the
+block drives each tile's `clk` pin with a slow edge, and the views leave
+out the derate of the tile's own insertion delay (the design review,
+C36). `signoff/pending` lists every open item with its figure.
 
 ## Release 1.0
 
@@ -94,7 +98,7 @@ against 1 ps, and 41 ring buffers off their ports. The record "Release
 1.0" keeps these figures, since `signoff/pending` and the integration
 notes now list the open items of the current layout. The clock ECO
 (`make clock-eco-top`) is outside `make signoff` and CI. It last ran on
-run u2 at commit 8468393, and run top v1 does not use it.
+run u2 at commit 8468393, and runs top v1 and w1 do not use it.
 
 To rebuild the release from committed files, run `make signoff` in a clean
 checkout of its commit (see Use). It runs each level from synthesis to GDS, the ECOs,
@@ -109,46 +113,46 @@ second session.
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Tile figures are from its whole sign-off run on the ECO database (run "tile
 r6"), at SS and FF with extracted parasitics and propagated clocks.
-Top figures are from run top v1's whole sign-off run on its routed
+Top figures are from run top w1's whole sign-off run on its routed
 database (no ECO round was taken) and the own checks on that run's
-outputs, or name an older run where top v1 has no figure.
+outputs, or name an older run where top w1 has no figure.
 A dash means not measured yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | slack 0 or more at 943 ps | +17.7 ps (func) | tile r6 |
 | hold at FF, tile | 0 or more | +9.9 ps | tile r6 |
-| core clock at SS, top | slack 0 or more at 943 ps | -20.9 ps, 16 endpoints, ports `exp_valid`, `dpw_ready` and `dpr_valid` into the tiles of columns 1 and 3 (sign-off's `slack`, whole run); flat -31.3 ps at the same tiles' export skid gates (own check) | top v1 |
-| hold at FF, top | 0 or more | -21.9 ps, 47 endpoints from `scan_in` and `bank_ready` ports into the strip, func and shift, and -9.5 ps at TT on one (sign-off's `slack`); between registers flat -2.1 ps, one tile output into its input buffer (own check) | top v1 |
-| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 113.6 ps at SS and 79.9 ps at FF (own check on the whole run's outputs); sign-off's skew over the spine's registers 94.2 ps, port-register skew 48.2 ps against 47.2 ps; the shares miss: the tiles' means 26.4 and 14.5 ps apart (10 ps), spine registers up to +84.2 and +64.6 ps from the tiles' mean (20 ps) | top v1 |
+| core clock at SS, top | slack 0 or more at 943 ps | -8.8 ps, 10 endpoints, launch words of tile port 4 into bank 7's queue (sign-off's `slack`, whole run); flat -8.8 ps at the same paths (own check) | top w1 |
+| hold at FF, top | 0 or more | -10.3 ps, 9 endpoints from the spine's chain ports `scan_in[75]` and others into their first scan inputs, func and shift, and -11.3 ps at SS and -5.7 ps at TT on three (sign-off's `slack`); flat -17.5 ps on 1,612 endpoints, worst the edge ports into the tiles' input registers (own check) | top w1 |
+| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 65.3 ps at SS and 40.8 ps at FF (own check on the whole run's outputs); the shares miss: the tiles' means 26.7 and 9.7 ps apart (10 ps), spine registers up to +25.4 and +26.3 ps from the tiles' mean (20 ps) | top w1 |
 | port-register skew, tile | 47.2 ps | 19.6 ps | tile r6 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
-| spine logic utilization | 52% | routed: fences west 53.7%, tile ports 51.3 to 52.6%, arbiters 57.0%; port rings 57.2 and 57.4%; band 21.6% and strip 29.4% (sized by routing) | top v1, `make top-region-use` |
+| spine logic utilization | 52% | routed: fences west 53.6%, tile ports 51.4 to 52.9%, arbiters 57.3%; port rings 57.3 and 57.4%; band 21.7% and strip 29.4% (sized by routing) | top w1, `make top-region-use` |
 | channels between tiles | 10 um at most | 6.048 um | top q5 |
-| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r6, top v1 |
+| die | tile 8,557 um2, block 112,400 um2 (goals) | tile 113.184 x 75.6 um (8,556.7 um2), block 546.048 x 204.66 um (111,754 um2) | tile r6, top w1 |
 | routing layers | tiles M1-M6, top to M7, M8-M9 power | as set in the flows, checked by sign-off on the tile | tile r2 ECO |
-| SLVT share | 25% of cells at most | tile 3.35%, top 0.00%, block 2.76% | top v1 netlists, own check |
-| flops behind clock gates | 90% at least | tile 99.73%, top 94.00%, block 98.93% | top v1 netlists, own check |
-| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.136%, VSS 0.137%; top VDD 1.05% (7.33 mV, at a clock buffer in the band), VSS 1.07% (7.49 mV, at a launch register in the band), each tile counted at 5.744 mW (sign-off's `ir`, table in the integration notes) | tile r6, top v1 |
-| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.36% to 0.59% (tile and top drops added); spine VDD 1.31%, VSS 1.34% | top v1, own check |
-| idle power | 15% of full load at most | block 6.0% (6.205 mW idle against 104.131 mW), every tile 5.3%; the clock network is 75.6% of idle power; TT, gate-level activity on the final netlists | top v1, own check |
+| SLVT share | 25% of cells at most | tile 3.35%, top 0.00%, block 2.76% | top w1 netlists, own check |
+| flops behind clock gates | 90% at least | tile 99.73%, top 94.00%, block 98.93% | top w1 netlists, own check |
+| static IR at virus power | 0.5% tile, 1.9% top | tile VDD 0.136%, VSS 0.137%; top VDD 1.07% (7.47 mV, at a clock pad of column 2's tap in the band), VSS 1.04% (7.30 mV, at a repeater in the band), each tile counted at 5.744 mW (sign-off's `power` and `ir` in a run of their own with the tile's whole run present, table in the integration notes) | tile r6, top w1 |
+| static IR at 1.25 times virus power | 3% per rail | every tile instance 0.36% to 0.59% (tile and top drops added); spine VDD 1.33%, VSS 1.30% | top w1, own check |
+| idle power | 15% of full load at most | block 6.0% (6.280 mW idle against 104.329 mW), every tile 5.3%; the clock network is 75.8% of idle power; TT, gate-level activity on the final netlists | top w1, own check |
 | tile output to bank port | 4 cycles at most | 3 cycles | `+test=latency` |
 | peak throughput | 7.9 fine quads a cycle at least | 8.000 | `+test=workload`, `+test=virus` |
 | DRC and LVS, tile | no violation | 0 DRC, LVS clean | tile r6 |
-| detailed route, top | no violation | 0 router violations; DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows | top v1 |
-| cells placed, block | about 232,000 | 338,434 leaf cells in the final netlists (eight tiles of 34,781 and the top's 60,186, port buffers and tree included) | top v1 |
+| detailed route, top | no violation | 0 router violations; DRC 16 M6.AUX.3 at the north ring's M6 strap ends in 231 of 1,155 windows, where run top w1 keeps run top v1's floorplan | top w1 |
+| cells placed, block | about 232,000 | 338,539 leaf cells in the final netlists (eight tiles of 34,781 and the top's 60,291, port buffers and tree included) | top w1 |
 | cells per tile | about 27,000 | 34,781 placed (4,888 hold buffers) | tile r6 |
-| cells in the spine | about 16,000 | 41,420 synthesized; 60,186 in run top v1's final netlist with the port rings' buffers and the tree, 108 of them hold buffers | top v1 |
+| cells in the spine | about 16,000 | 41,420 synthesized; 60,291 in run top w1's final netlist with the port rings' buffers and the tree | top w1 |
 
 Static IR drop of the block under the virus load, VDD then VSS, from
-sign-off's `ir` on run top v1 with each tile counted at its own run's power
+sign-off's `ir` on run top w1 with each tile counted at its own run's power
 (`make top-ir-maps`). The maps show the top's own nodes, so the tiles are
 black. The scale runs from dark blue at no drop through green and yellow
 to red at the top's 1.9% share:
 
-![VDD drop, run top v1](doc/images/vrs_top_ir_VDD.png)
+![VDD drop, run top w1](doc/images/vrs_top_ir_VDD.png)
 
-![VSS drop, run top v1](doc/images/vrs_top_ir_VSS.png)
+![VSS drop, run top w1](doc/images/vrs_top_ir_VSS.png)
 
 The spine is larger than first estimated because each stage of a word's
 path holds all 168 bits (see the plan, "Spine size"). The top's IR figures
