@@ -568,8 +568,9 @@ top-path-read:
 # (eco_route.tcl, step route), spliced back into the block and extracted
 # (step splice). Before the first round and after each, a check session at
 # each corner in each sign-off mode counts the failing endpoints and reads
-# the worst slacks and the slew pins. A round is taken only if it reads no
-# worse than its input. Rounds stop when all four views read no failing
+# the worst slacks and the slew pins. A round is taken only if its full
+# route leaves no router violation and it reads no worse than its input.
+# Rounds stop when all four views read no failing
 # endpoint, when a round changes no net or is not taken, or after
 # TOP_ECO_ROUNDS. Slack that is still short does not stop the stage, since
 # sign-off judges it, unless no round was taken and the input itself reads
@@ -784,6 +785,14 @@ run-eco-top:
 	    $(TOP_ECO_FULL_ROUTE); \
 	  fi; \
 	  grep -h "^eco_route" $(TOP_ECO_LOGS)/$$stem.log; \
+	  if [ $$routed = full ]; then \
+	    violations=$$(sed -n 's/^eco_route: full route leaves \([0-9]*\) router violations$$/\1/p' $(TOP_ECO_LOGS)/$$stem.log); \
+	    if [ -z "$$violations" ]; then echo "eco-top: round $$round, no router violation count in $$stem.log" >&2; exit 1; fi; \
+	    if [ $$violations != 0 ]; then \
+	      echo "eco-top: round $$round leaves $$violations router violations, not taken" | tee -a $(TOP_ECO_RESULTS)/6_eco_summary.txt; \
+	      break; \
+	    fi; \
+	  fi; \
 	  input=$(TOP_ECO_RESULTS)/6_eco_$${round}.odb; \
 	  spef_slow=$(TOP_ECO_RESULTS)/6_eco_$${round}_slow.spef; spef_fast=$(TOP_ECO_RESULTS)/6_eco_$${round}_fast.spef; \
 	done; \
@@ -838,6 +847,7 @@ eco-top-compare-cases:
 	cp input.txt equal.txt && \
 	sed 's/setup -5.1 hold 20.0 slew 19/setup -4.3 hold 20.0 slew 3/; s/hold -1.3/hold 5.0/' input.txt > better.txt && \
 	sed 's/^func fast failing 3 setup 80.0/func fast failing 3 setup 60.0/' input.txt > fast_setup.txt && \
+	sed 's/^shift slow failing 0 setup 12.0/shift slow failing 0 setup 9.0/' input.txt > positive.txt && \
 	sed 's/^func slow failing 12 setup -5.1/func slow failing 40 setup -120.5/' input.txt > setup.txt && \
 	sed 's/^shift fast failing 2 setup 90.0 hold -1.3/shift fast failing 5 setup 90.0 hold -3.2/' input.txt > hold.txt && \
 	sed 's/^func slow \(.*\) slew 19/func slow \1 slew 104/' input.txt > slew.txt && \
@@ -854,6 +864,7 @@ eco-top-compare-cases:
 	expect equal 0 "func slow worst setup -5.1 -> -5.1 ps, no worse" 0; \
 	expect better 0 "func slow worst setup -5.1 -> -4.3 ps, no worse" 0; \
 	expect fast_setup 0 "func fast worst hold -1.3 -> -1.3 ps, no worse" 0; \
+	expect positive 0 "shift slow worst setup 12.0 -> 9.0 ps, no worse" 0; \
 	expect setup 3 "func slow worst setup -5.1 -> -120.5 ps, worse" 1; \
 	expect hold 3 "shift fast worst hold -1.3 -> -3.2 ps, worse" 1; \
 	expect slew 3 "func slow slew pins 19 -> 104, worse" 1; \

@@ -35,8 +35,10 @@ set round [read_readings $round_path]
 
 # compare each view of the round with its input
 # Setup is judged at SS and hold at FF, as sign-off judges them, and slew
-# pins at both corners. Equal readings are no worse. Status 3 marks a round
-# that reads worse in any of them.
+# pins at both corners. A slack counts only below zero, as sign-off judges
+# it: run top w1's first round was refused for shift setup at SS going
+# from 5,114.2 to 5,112.5 ps while its misses shrank. Equal readings are no
+# worse. Status 3 marks a round that reads worse in any of them.
 set worse 0
 foreach mode {func shift} {
   foreach corner {slow fast} {
@@ -55,7 +57,7 @@ foreach mode {func shift} {
         set verdict [expr {$now > $was ? "worse" : "no worse"}]
         puts [format "eco_compare: %s %s slew pins %d -> %d, %s" $mode $corner $was $now $verdict]
       } else {
-        set verdict [expr {$now < $was ? "worse" : "no worse"}]
+        set verdict [expr {min($now, 0.0) < min($was, 0.0) ? "worse" : "no worse"}]
         puts [format "eco_compare: %s %s worst %s %.1f -> %.1f ps, %s" $mode $corner $check $was $now $verdict]
       }
       if {$verdict eq "worse"} {
