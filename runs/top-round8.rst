@@ -262,7 +262,24 @@ session::
 
 The ECO kept only the port nets from hold repair, not the ring buffers'
 nets on to the tiles, while new cells are kept out of the ring under the
-tiles. It now keeps both (``eco_load.tcl``), and the ECO ran again.
+tiles. It now keeps both (``eco_load.tcl``), and the ECO ran again. Its
+first round repaired at SS and at FF, was routed in full with the route
+stage's steps, and was then refused::
+
+  eco_route: full route leaves 2 router violations
+  eco_compare: func slow worst setup -8.8 -> -3.9 ps, no worse
+  eco_compare: func slow slew pins 8 -> 1, no worse
+  eco_compare: func fast worst hold -10.3 -> -0.5 ps, no worse
+  eco_compare: shift slow worst setup 5114.2 -> 5112.5 ps, worse
+  eco-top: round 1 reads worse than its input, not taken
+
+The comparison refused the round for shift setup at SS, 5,112.5 ps of
+slack against 5,114.2, while every miss shrank, and no rule looked at the
+2 router violations. The comparison now counts a slack only below zero,
+as sign-off does, and a round whose full route leaves a router violation
+is not taken (``eco_compare.tcl``, ``flow/vrs_top.mk``). Under these rules
+this round would still not be taken, for its 2 router violations, so run
+top w1's routed database stands as its result.
 
 Run top w2
 ----------
