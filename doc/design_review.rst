@@ -808,7 +808,6 @@ mean at SS (54.4 ps in run top v1), the flat spread is 65.3 ps at SS and
 buffer moves a tap by 24 ps there. C40's single second repair still left
 one launch-word net at 437 ps, so the repair now repeats. C41's floorplan
 passes ``make check-top-floorplan`` on run top w2's placement, and its
-straps reach past every end pad; run top w2 has not been routed at this
-writing. With the strip balanced, C36 now shows as the flat check's hold
+straps reach past every end pad; no routed block has it yet. With the strip balanced, C36 now shows as the flat check's hold
 misses at the tiles' inputs (-17.5 ps at FF on 1,612 endpoints), which
 run top v1's late port reference had hidden.

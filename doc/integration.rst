@@ -728,7 +728,7 @@ The block is not signed off. Its latest whole sign-off run is on run top
 w1's routed database (record "Block on the current RTL, round 8"). It
 fails ``slack``, ``electrical`` and ``drc``, and passes the netlist
 checks, equivalence, crossings, the grid, routing, LVS, gate-level
-simulation, mutants, power and IR. The items below are open, and each figure is from that run
+simulation, mutants, power, IR and every item of ``clocks``. The items below are open, and each figure is from that run
 and the project's own checks on its outputs unless the last column names
 another run.
 

@@ -624,7 +624,7 @@ produce the figure.
      - block on the current RTL, round 7
    * - top w1
      - top
-     - run top v1's placement with the tree balanced on the route stage's clock layers (M4 to M7) and a second slew repair after the global route's timing repair; gate at global route: setup -2.0 ps, hold -7.7 ps, 14 slew pins; routed with no violation (2,087 s); flat clock spread 65.7 ps at SS and 42.8 ps at FF
+     - run top v1's placement with the tree balanced on the route stage's clock layers (M4 to M7) and a second slew repair after the global route's timing repair; gate at global route: setup -2.0 ps, hold -7.7 ps, 14 slew pins; routed with no violation (2,087 s); flat clock spread 65.7 ps at SS and 42.8 ps at FF; whole sign-off run on the routed database SIGNOFF FAIL (24 passed; open: drc, slack, electrical, record; clocks failed only on run top v1's stale pending row, levels for want of the tile's run in the build folder)
      - -8.8
      - -47.9
      - -10.3

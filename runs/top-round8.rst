@@ -177,11 +177,17 @@ Sign-off of run top w1
 ----------------------
 
 The whole sign-off run on the routed database, with ``-D variant=base``
-(no ECO round had run), fails ``slack``, ``electrical`` and ``drc``, and
-passes the netlist checks, equivalence, crossings, the grid, routing, LVS,
-gate-level simulation, mutants, power and IR. Its timing audits, ``clocks``
-and ``levels`` were still running when this section was written. Its
-failing items::
+(no ECO round had run), took 12,509 s at six threads::
+
+  SIGNOFF FAIL vrs_top (not signed off): 24 passed; failed: clocks, levels; open: drc, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+It ran from a checkout whose ``signoff/pending`` still held run top v1's
+rows. Every item of ``clocks`` passes (port-register skew 20.5 ps at SS
+against 47.2 ps, 0 of 5,463 port registers over; run top v1 read 48.2 ps),
+and the check fails only on v1's stale ``vrs_top:clocks`` row, which the
+committed file no longer has. ``levels`` failed because the tile's whole
+run did not stand under ``build/signoff`` when the run began; run on its
+own once it did, it passes (``--only levels``). The failing items::
 
   fail setup/func/SS: -0.008814 ns (at least 0), gen_tile_port[4].u_launch_register/data_out[142]$_DFF_P_/QN to gen_bank[7].u_bank_queue/gen_entry[2].data[142]$_DFF_P_/D; 10 of 27172 endpoints miss
   fail hold/func/SS: -0.011266 ns (at least 0), scan_in[68] to gen_tile_port[7].u_request_shadow/in_flight[2]$_SDFF_PP0_/SI; 3 of 27166 endpoints miss
@@ -310,3 +316,7 @@ The net of a spine chain's last flop also feeds the fixed buffer of
 ``scan_out[66]``. The stage now keeps every net into a fixed cell from its
 repairs and counts their slew with the rest (``grt_check.tcl``), and the
 ECO does the same (``eco_load.tcl``).
+
+Its second global route, with both fixes, was still in its timing repair
+when this record was last written, so run top w2 has no routed figure
+here.

@@ -46,10 +46,15 @@ figures under "Targets" are of that layout:
   words into bank 7's queue) and hold -11.3 ps at SS and -10.3 ps at FF
   (the spine's chain ports `scan_in[68]` and `scan_in[75]` into their
   first scan inputs), `electrical` 8 slew pins on one launch-word net, and
-  `drc` the 16 M6.AUX.3 of the floorplan that run top w1 keeps.
+  `drc` the 16 M6.AUX.3 of the floorplan that run top w1 keeps. Its whole
+  run gives `SIGNOFF FAIL`, 24 passed; `clocks` failed there only on run
+  top v1's stale pending row (port-register skew 20.5 ps against 47.2 ps)
+  and `levels` only because the tile's whole run was not yet in the build
+  folder (it passes run on its own).
 - Run "top w2" takes every fix of the round from synthesis, with the ring
   straps that cover their end pads and the ring buffers packed beside
-  their ports, and is being routed.
+  their ports. Its placement passes the floorplan check, and it has not
+  been routed yet.
 
 **The block is not signed off on the current RTL.** The own flat timing
 check reads hold -17.5 ps at FF on 1,612 endpoints, worst at the ports
@@ -124,7 +129,7 @@ A dash means not measured yet.
 | hold at FF, tile | 0 or more | +9.9 ps | tile r6 |
 | core clock at SS, top | slack 0 or more at 943 ps | -8.8 ps, 10 endpoints, launch words of tile port 4 into bank 7's queue (sign-off's `slack`, whole run); flat -8.8 ps at the same paths (own check) | top w1 |
 | hold at FF, top | 0 or more | -10.3 ps, 9 endpoints from the spine's chain ports `scan_in[75]` and others into their first scan inputs, func and shift, and -11.3 ps at SS and -5.7 ps at TT on three (sign-off's `slack`); flat -17.5 ps on 1,612 endpoints, worst the edge ports into the tiles' input registers (own check) | top w1 |
-| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 65.3 ps at SS and 40.8 ps at FF (own check on the whole run's outputs); the shares miss: the tiles' means 26.7 and 9.7 ps apart (10 ps), spine registers up to +25.4 and +26.3 ps from the tiles' mean (20 ps) | top w1 |
+| clock skew across tiles and spine | 100 ps | flat spread over every `clk` register 65.3 ps at SS and 40.8 ps at FF (own check on the whole run's outputs); sign-off's port-register skew 20.5 ps at SS against 47.2 ps; the shares miss: the tiles' means 26.7 and 9.7 ps apart (10 ps), spine registers up to +25.4 and +26.3 ps from the tiles' mean (20 ps) | top w1 |
 | port-register skew, tile | 47.2 ps | 19.6 ps | tile r6 |
 | tile utilization | 58% | 58.0% at the floorplan, 67.5% routed with hold buffers | tile r3 |
 | spine logic utilization | 52% | routed: fences west 53.6%, tile ports 51.4 to 52.9%, arbiters 57.3%; port rings 57.3 and 57.4%; band 21.7% and strip 29.4% (sized by routing) | top w1, `make top-region-use` |
