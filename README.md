@@ -59,8 +59,8 @@ figures under "Targets" are of that layout:
 **The block is not signed off on the current RTL.** The own flat timing
 check reads hold -17.5 ps at FF on 1,612 endpoints, worst at the ports
 into the tiles' input registers (`exp_data[83]` into `u_tile_0`), which
-sign-off passes through the tile's views. Run top v1 hid this behind its late
-strip. The tile's views are written at an ideal clock edge, while the
+sign-off passes through the tile's views. Run top v1's late strip most
+likely hid this. The tile's views are written at an ideal clock edge, while the
 block drives each tile's `clk` pin with a slow edge, and the views leave
 out the derate of the tile's own insertion delay (the design review,
 C36). `signoff/pending` lists every open item with its figure.
