@@ -258,7 +258,8 @@ grt-top: cts-top
 
 # gate of the detailed route
 # The global route is timed one corner a session on its own parasitics. The
-# detailed route starts with no overflow, setup at SS within 5% of the
+# detailed route starts with no overflow, neither in the last full route's
+# table nor from an incremental route after it, setup at SS within 5% of the
 # period (47 ps) and hold at FF at -15 ps or better. The ECO on the routed
 # block takes what is left, so slew and capacitance pins are counted for it
 # and do not stop the route.
@@ -277,13 +278,14 @@ top-grt-gate:
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-corner-timing \
 	  TOP_CORNER_ODB=$(TOP_RESULTS)/5_1_grt.odb TOP_CORNER_GRT=1
 	@awk -v setup_floor=$(TOP_GRT_SETUP_FLOOR) -v hold_floor=$(TOP_GRT_HOLD_FLOOR) ' \
-	  FILENAME ~ /5_1_grt.log$$/ { if ($$1 == "Total" && $$(NF-1) == "/" && $$(NF-3) == "/") { overflow = $$NF; tables++ } next } \
+	  FILENAME ~ /5_1_grt.log$$/ { if (/GRT-0115/) late = 1; if ($$1 == "Total" && $$(NF-1) == "/" && $$(NF-3) == "/") { overflow = $$NF; tables++; late = 0 } next } \
 	  /^corner_timing: slow setup worst/ { setup = $$5; seen++ } \
 	  /^corner_timing: fast hold worst/ { hold = $$5; seen++ } \
 	  /^corner_timing: .* pins over their slew limit/ { slew += $$3; limits += $$9; seen++ } \
 	  END { \
 	    if (seen != 4) { print "top-grt-gate: corner reports incomplete"; exit 1 } \
 	    if (tables == 0) { print "top-grt-gate: no congestion report in the global route log"; exit 1 } \
+	    if (late) { print "top-grt-gate: an incremental route after the last full route left overflow (GRT-0115)"; exit 1 } \
 	    printf "top-grt-gate: overflow %d, setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance pins left for the ECO\n", overflow, setup, hold, slew, limits; \
 	    if (overflow > 0 || setup < setup_floor || hold < hold_floor) { print "top-grt-gate: global route not ready for the detailed route"; exit 1 } \
 	  }' $(TOP_LOGS)/5_1_grt.log $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt

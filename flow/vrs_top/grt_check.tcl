@@ -18,12 +18,51 @@ set_dont_use $::env(DONT_USE_CELLS)
 # bank quarters, and with the ring fenced their nearest free sites can be
 # 70 um away in the band (run s4: DPL-0036 on 21 of them at the default
 # 27 um), hence the wider search.
+# The incremental route may end with overflow, which is then routed again in
+# full (full_route_if_congested). In run top w2 the route after the timing
+# repair left overflow of 1 or 2 in four GCells of the strip and stopped
+# the stage (GRT-0116), though the full route before the repairs had
+# reached none. The incremental route writes its overflow to the report
+# file of the stage's first route, so every report file is read for it.
+set congestion_reports [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_full.rpt]
+set congested_after {}
 proc legalize_repair {stage} {
+  global congestion_reports congested_after
   set moved [expr {[move_repeaters_off_tiles] + [move_cells_out_of_ring]}]
   global_route -start_incremental
   detailed_placement -max_displacement {60 120}
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$stage.rpt
+  set report $::env(REPORTS_DIR)/congestion_post_$stage.rpt
+  lappend congestion_reports $report
+  file delete -force {*}$congestion_reports
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  foreach file $congestion_reports {
+    if {[file exists $file] && [string match "*violation type*" [read_file $file]]} {
+      lappend congested_after $stage
+      puts "grt_check: overflow left after $stage's incremental route ([file tail $file])"
+      break
+    }
+  }
   puts "grt_check: after $stage, $moved cells moved off the tiles and out of the ring"
+}
+
+proc read_file {name} {
+  set channel [open $name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Route every net again when an incremental route left overflow. This full
+# route stops the stage if it cannot clear the overflow either.
+proc full_route_if_congested {} {
+  global congested_after
+  if {![llength $congested_after]} {
+    return
+  }
+  puts "grt_check: full global route after overflow left by $congested_after"
+  set congested_after {}
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  puts "grt_check: full global route ended with no overflow"
 }
 
 # keep repair off the nets into fixed cells
@@ -59,6 +98,7 @@ legalize_repair repair_design
 estimate_parasitics -global_routing
 repair_timing_helper
 legalize_repair repair_timing
+full_route_if_congested
 
 # repair slew and capacitance again
 # A hold buffer, a resized driver or a legalization's reroute can take a
@@ -78,6 +118,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   repair_design_helper
   legalize_repair repair_design_$pass
+  full_route_if_congested
 }
 foreach net $fixed_load_nets {
   $net setDoNotTouch 0
