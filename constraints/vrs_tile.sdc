@@ -20,6 +20,16 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock edge at the clk pin
+# The block drives each tile's clk pin from a buffer of its own beside the
+# pin and keeps the edge there within this transition at SS and FF. The
+# tile's runs, sign-off and views all take the clock at this edge, so the
+# views' clock insertion is the one that the block sees. Views written at an
+# ideal edge read about 6 ps early at FF against the flat block, whose tree
+# drove two tiles from one BUFx4 (149 ps at FF in run top w1).
+set clk_transition 25
+set_input_transition $clk_transition [get_ports clk]
+
 # Hold scan_en low in functional sign-off, so that only capture paths are
 # timed at the full clock rate.
 if {$mode eq "func"} {
@@ -46,7 +56,7 @@ set outer_inputs [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mas
   dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready scan_en scan_in[*]}]
 set_load 4 [all_outputs]
 if {![info exists ::env(VIEW_NO_DRIVERS)] || !$::env(VIEW_NO_DRIVERS)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $outer_inputs
 }
 
@@ -61,9 +71,10 @@ source [file join [file dirname [file normalize [file join [lindex [auto_execok 
 set outside [at_mean_arrival clk]
 
 proc set_port_budget {outside inputs outputs budget} {
+  global insertion_margin
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [expr {0 - $insertion_margin}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $budget $outputs
@@ -88,14 +99,23 @@ set ring [dict create \
 # that far off the block's reference either way.
 set window 15
 
+# The block times the tiles through their views, whose input hold checks
+# leave out the 5% late derate on the tile's own clock insertion (228 ps at
+# FF to the latest registers in run tile r6). The flat block read -17.5 ps
+# at FF into the export skid where the views read a pass. Every input's
+# minimum budget is lowered by that derate, so that the tile pads its input
+# paths for it.
+set insertion_margin 12
+
 # An outer-edge budget is the block's budget plus the ring's delay at SS
 # and the window. Its minimum is the block's minimum of 0 plus the ring's
-# delay at FF less the window.
+# delay at FF less the window, and for an input less the insertion margin.
 proc set_edge_budget {outside ring window inputs outputs block_budget} {
+  global insertion_margin
   set_input_delay {*}$outside \
     -max [expr {$block_budget + [dict get $ring in_slow] + $window}] $inputs
   set_input_delay {*}$outside \
-    -min [expr {0 + [dict get $ring in_fast] - $window}] $inputs
+    -min [expr {0 + [dict get $ring in_fast] - $window - $insertion_margin}] $inputs
   if {[llength $outputs]} {
     set_output_delay {*}$outside \
       -max [expr {$block_budget + [dict get $ring out_slow] + $window}] $outputs
@@ -139,14 +159,15 @@ set_edge_budget $outside $ring $window \
 # branch of its own along the port ring, about 0.6 mm long out to tiles 3
 # and 7, so its delay is the branch's and not one ring buffer's. These are
 # the branch's longest delay from the block port to a tile pin at SS
-# (u_tile_3) and its shortest at FF (u_tile_5), measured on the placed
-# block of run top s2 with placement parasitics, one corner a session.
-set scan_en_branch_slow_max 618.6
-set scan_en_branch_fast_min 229.5
+# (u_tile_3) and its shortest at FF (u_tile_1), measured on the routed
+# block of run top w1 with its extracted parasitics, one corner a session
+# (make top-ring-delay).
+set scan_en_branch_slow_max 380.1
+set scan_en_branch_fast_min 116.5
 set_input_delay {*}$outside \
   -max [expr {$scan_budget + $scan_en_branch_slow_max + $window}] [get_ports scan_en]
 set_input_delay {*}$outside \
-  -min [expr {0 + $scan_en_branch_fast_min - $window}] [get_ports scan_en]
+  -min [expr {0 + $scan_en_branch_fast_min - $window - $insertion_margin}] [get_ports scan_en]
 
 # inner edge in shift mode
 if {$mode eq "shift"} {

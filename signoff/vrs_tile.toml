@@ -20,17 +20,18 @@ sdc = ["constraints/vrs_tile.sdc"]
 # On the outer edge the maximum is the block's budget plus the port ring's
 # delay at SS (38.2 ps in, 39.1 ps out, run ring 1) and the 15 ps window,
 # and the minimum the ring's delay at FF (10.7 ps in, 14.1 ps out) less the
-# window.
+# window. Every input's minimum is 12 ps lower again, for the late derate on
+# the tile's own clock insertion, which the views' hold checks leave out.
 [[timing.port]]
 name = ["exp_*", "msk_*"]
 modes = ["func"]
-input_ns = [-0.0043, 0.483]
+input_ns = [-0.0163, 0.483]
 output_ns = [-0.0009, 0.484]
 
 [[timing.port]]
 name = ["dpr_*", "dpw_*"]
 modes = ["func"]
-input_ns = [-0.0043, 0.433]
+input_ns = [-0.0163, 0.433]
 output_ns = [-0.0009, 0.434]
 
 [[timing.port]]
@@ -41,18 +42,18 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = ["rt_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [-0.012, 0.25]
 
 [[timing.port]]
 name = ["cfg_*", "sts_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [-0.012, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [-0.012, 0.30]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -62,12 +63,13 @@ output_pct = [0.0, 40.0]
 
 # scan_en reaches the tile on the block's scan-enable branch. Its maximum
 # is the block's 40% of the shift period plus the branch's longest delay at
-# SS (618.6 ps, run top s2) and the window, and its minimum the branch's
-# shortest delay at FF (229.5 ps) less the window.
+# SS (380.1 ps, run top w1 routed) and the window, and its minimum the
+# branch's shortest delay at FF (116.5 ps) less the window and the
+# insertion margin.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.2145, 4.6336]
+input_ns = [0.0895, 4.3951]
 
 [[timing.port]]
 name = ["*"]
