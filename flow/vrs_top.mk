@@ -277,18 +277,26 @@ TOP_GRT_HOLD_FLOOR ?= -15
 top-grt-gate:
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/vrs_top.mk top-corner-timing \
 	  TOP_CORNER_ODB=$(TOP_RESULTS)/5_1_grt.odb TOP_CORNER_GRT=1
-	@awk -v setup_floor=$(TOP_GRT_SETUP_FLOOR) -v hold_floor=$(TOP_GRT_HOLD_FLOOR) ' \
-	  FILENAME ~ /5_1_grt.log$$/ { if (/GRT-0115/) late = 1; if ($$1 == "Total" && $$(NF-1) == "/" && $$(NF-3) == "/") { overflow = $$NF; tables++; late = 0 } next } \
-	  /^corner_timing: slow setup worst/ { setup = $$5; seen++ } \
-	  /^corner_timing: fast hold worst/ { hold = $$5; seen++ } \
-	  /^corner_timing: .* pins over their slew limit/ { slew += $$3; limits += $$9; seen++ } \
-	  END { \
-	    if (seen != 4) { print "top-grt-gate: corner reports incomplete"; exit 1 } \
-	    if (tables == 0) { print "top-grt-gate: no congestion report in the global route log"; exit 1 } \
-	    if (late) { print "top-grt-gate: an incremental route after the last full route left overflow (GRT-0115)"; exit 1 } \
-	    printf "top-grt-gate: overflow %d, setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance pins left for the ECO\n", overflow, setup, hold, slew, limits; \
-	    if (overflow > 0 || setup < setup_floor || hold < hold_floor) { print "top-grt-gate: global route not ready for the detailed route"; exit 1 } \
-	  }' $(TOP_LOGS)/5_1_grt.log $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt
+	@awk -v setup_floor=$(TOP_GRT_SETUP_FLOOR) -v hold_floor=$(TOP_GRT_HOLD_FLOOR) -f $(TOP_ROOT)/flow/vrs_top/grt_gate.awk \
+	  $(TOP_LOGS)/5_1_grt.log $(TOP_WORK)/corner_timing_slow.txt $(TOP_WORK)/corner_timing_fast.txt
+
+# planted cases of the gate: a clean global route passes, overflow left by
+# an incremental route after the last full route fails, and a tile clk pin
+# over the tile's clock edge fails
+TOP_GATE_CASES := $(TOP_ROOT)/tests/cases/grt_gate
+TOP_GATE_AWK = awk -v setup_floor=$(TOP_GRT_SETUP_FLOOR) -v hold_floor=$(TOP_GRT_HOLD_FLOOR) -f $(TOP_ROOT)/flow/vrs_top/grt_gate.awk
+.PHONY: top-grt-gate-cases
+top-grt-gate-cases:
+	@mkdir -p $(TOP_WORK)/grt_gate_cases
+	@cp $(TOP_GATE_CASES)/clean.log $(TOP_WORK)/grt_gate_cases/5_1_grt.log
+	@$(TOP_GATE_AWK) $(TOP_WORK)/grt_gate_cases/5_1_grt.log $(TOP_GATE_CASES)/slow.txt $(TOP_GATE_CASES)/fast.txt \
+	  || { echo "top-grt-gate-cases: the clean case failed"; exit 1; }
+	@if $(TOP_GATE_AWK) $(TOP_WORK)/grt_gate_cases/5_1_grt.log $(TOP_GATE_CASES)/slow.txt $(TOP_GATE_CASES)/fast_edge.txt; then \
+	  echo "top-grt-gate-cases: a tile clk pin over the edge passed"; exit 1; fi
+	@cp $(TOP_GATE_CASES)/late_overflow.log $(TOP_WORK)/grt_gate_cases/5_1_grt.log
+	@if $(TOP_GATE_AWK) $(TOP_WORK)/grt_gate_cases/5_1_grt.log $(TOP_GATE_CASES)/slow.txt $(TOP_GATE_CASES)/fast.txt; then \
+	  echo "top-grt-gate-cases: overflow after the last full route passed"; exit 1; fi
+	@echo "top-grt-gate-cases: the clean case passed and both planted faults failed"
 
 # detailed routing, then fill cells
 # The router runs on its own pinned thread count, the rest of the machine's
@@ -470,6 +478,7 @@ top-corner-timing:
 	  spef=$$(if [ $$corner = slow ]; then echo "$(TOP_CORNER_SPEF_slow)"; else echo "$(TOP_CORNER_SPEF_fast)"; fi); \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vrs_top/corner_timing.tcl RUN_LOG_NAME_STEM=corner_timing_$$corner \
 	    CORNER_NAME=$$corner CORNER_ODB=$(TOP_CORNER_ODB) TOP_SDC_FILE=$(TOP_ROOT)/constraints/vrs_top.sdc \
+	    TILE_SDC_FILE=$(TOP_TILE_SDC) \
 	    CORNER_SPEF=$$spef CORNER_GLOBAL_ROUTE=$(TOP_CORNER_GRT) > $(TOP_WORK)/corner_timing_$$corner.txt 2>&1 \
 	    || { tail -20 $(TOP_WORK)/corner_timing_$$corner.txt; exit 1; }; \
 	  grep "^corner_timing:" $(TOP_WORK)/corner_timing_$$corner.txt; \

@@ -58,6 +58,7 @@ signoff_check() {
   check idle_enable_cases tests/cases/idle_enable_cases.sh build/idle_enable_cases
   check tile_source_cases make --no-print-directory -f flow/vrs_top.mk check-top-tile-source-cases
   check eco_compare_cases make --no-print-directory -f flow/vrs_top.mk eco-top-compare-cases
+  check grt_gate_cases make --no-print-directory -f flow/vrs_top.mk top-grt-gate-cases
 ) &
 
 # top synthesis and early sign-off

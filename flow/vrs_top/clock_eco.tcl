@@ -71,10 +71,7 @@ proc clock_registers {} {
   set tiles [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm clk] getNet]
-    if {$net eq "NULL" || ![regexp {^clk_tiles_(\d)$} [$net getName] -> column]} {
-      error "clock_eco: [$inst getName] clk is not on a clk_tiles net"
-    }
+    set column [tile_column $inst]
     set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
     set times [dict map {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
       expr {[sta::time_sta_ui $time] + [dict get $::tile_means $corner]}

@@ -227,6 +227,20 @@ proc report_clock_layers {prefix clocks layers} {
   return [llength $strays]
 }
 
+# Return the column of the tile INST, whose clk pin hangs on a buffer of
+# its own below the column's clk_tiles net.
+proc tile_column {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net ne "NULL" && [string match clk_pin_* [$net getName]]} {
+    set driver [[net_driver $net] getInst]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL" || ![regexp {^clk_tiles_(\d)$} [$net getName] -> column]} {
+    error "clock_groups: [$inst getName] clk is not below a clk_tiles net"
+  }
+  return $column
+}
+
 # Mean register arrival of each spine group, of each gate's registers, of
 # each column's tiles and of all tiles, by corner, in ps. A tile's registers
 # count as its clk pin plus the tile's own mean (TILE_MEANS, by corner).
@@ -252,10 +266,7 @@ proc measure_groups {tile_means} {
   }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm clk] getNet]
-    if {$net eq "NULL" || ![regexp {^clk_tiles_(\d)$} [$net getName] -> column]} {
-      error "clock_groups: [$inst getName] clk is not on a clk_tiles net"
-    }
+    set column [tile_column $inst]
     set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
     dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
       if {![dict exists $tile_means $corner]} {

@@ -75,6 +75,39 @@ report_checks -path_delay max -group_path_count 3 -format end
 puts [format "corner_timing: %s %d pins over their slew limit, %d over their capacitance limit" $corner \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
+# clock edge at the tiles' clk pins
+# The tile's runs and views take the clock at the transition that its SDC
+# states, so every tile's clk pin must see an edge within it.
+set stream [open $::env(TILE_SDC_FILE)]
+set tile_sdc [read $stream]
+close $stream
+if {![regexp {\nset clk_transition\s+([0-9.]+)} $tile_sdc -> clk_budget]} {
+  error "corner_timing: no clk_transition in $::env(TILE_SDC_FILE)"
+}
+set tile_pins 0
+set worst_pin ""
+set worst_slew 0.0
+set over 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins [$inst getName]/clk]
+  # The property comes in the session's unit, ps.
+  set slew [get_property $pin slew_max]
+  incr tile_pins
+  if {$slew > $clk_budget} {
+    incr over
+  }
+  if {$slew >= $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$tile_pins != 8} {
+  error "corner_timing: $tile_pins tile clk pins, expected 8"
+}
+puts [format "corner_timing: %s tile clk pins over the %.1f ps edge: %d of %d, worst %.1f ps at %s" $corner \
+  $clk_budget $over $tile_pins $worst_slew $worst_pin]
+
 # clock arrival
 # A tile's registers count as its clk pin plus the view's insertion, the
 # midpoint of its shortest and longest clock tree path.

@@ -137,8 +137,8 @@ set center_net [repeaters clk_trunk $trunk_net $port_x $center_x $middle $trunk_
 # taps
 # Behind each branch one buffer drives the tap's net, which padding after
 # the tree delays as a whole. The tap's net feeds the column's two tiles
-# through one buffer and the spine logic through another, whose net the
-# padding delays alone.
+# through one buffer and the spine logic through another, which the padding
+# delays apart.
 set tap_nets {}
 foreach tap_x $tap_xs name $tap_names {
   set branch_net [repeaters clk_${name}_branch $center_net $center_x $tap_x $middle $branch_steps]
@@ -218,12 +218,29 @@ if {[llength [$root_net getITerms]] != 1} {
 }
 
 # tiles
+# Each tile's clk pin gets a buffer of its own beside the pin, in the band,
+# so that the edge there stays within the transition that the tile's runs
+# and views take (clk_transition in its SDC). One BUFx4 at the tap driving
+# both tiles' pins, about 60 um away each, gave 149 ps at FF in run top w1.
+# The column's buffer stays at the tap, where the padding delays both tiles.
+set tile_pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tile_pin_gap [expr {round(1.08 * $units)}]
 foreach tap_net [lrange $tap_nets 0 3] tap_x [lrange $tap_xs 0 3] column {0 1 2 3} {
-  set tile_net [odb::dbNet_create $block clk_tiles_$column]
+  set column_net [odb::dbNet_create $block clk_tiles_$column]
   new_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_tiles_$column \
-    [expr {$tap_x - round(1.0 * $units)}] $middle $tap_net $tile_net
+    [expr {$tap_x - round(1.0 * $units)}] $middle $tap_net $column_net
   foreach inst [dict get $columns $tap_x] {
-    [$inst findITerm clk] connect $tile_net
+    set pin_box [[$inst findITerm clk] getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$tile_pin_master getWidth] / 2}]
+    if {[$inst getOrient] eq "R0"} {
+      set y [expr {[$box yMax] + $tile_pin_gap}]
+    } else {
+      set y [expr {[$box yMin] - $tile_pin_gap - [$tile_pin_master getHeight]}]
+    }
+    set pin_net [odb::dbNet_create $block clk_pin_[$inst getName]]
+    new_buffer $tile_pin_master clk_pin_[$inst getName] $x $y $column_net $pin_net
+    [$inst findITerm clk] connect $pin_net
   }
 }
 

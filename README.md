@@ -193,8 +193,9 @@ placement with its floorplan and scan-chain checks, the top's synthesis,
 `signoff run --early` on each level, the four-state reset check with its
 bad case, the virus run's count cases, and the idle run on two spine faults
 (a registered gate enable and a repeated bank word), the tree stage's
-tile-run check on its planted cases, and the ECO's round comparison on
-planted readings. It takes about 15 minutes.
+tile-run check on its planted cases, the ECO's round comparison on
+planted readings, and the detailed route's gate on its planted cases. It
+takes about 15 minutes.
 
 The RTL is frozen (see the plan, "RTL freeze"). A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -208,7 +209,8 @@ reason from a report, a review or a failing test.
 | `make gds-tile` | the tile's hand-off GDS, its via cells prefixed with the tile's name, which the block merges and both levels sign off |
 | `make synth-top`, `make place-top` | top synthesis with the tile as a black box, floorplan and placement |
 | `make cts-top`, `make grt-top`, `make route-top`, `make final-top` | the top's clock tree, global route with repair, detailed route (only once `top-grt-gate` passes), and final database with the tile's GDS merged |
-| `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow, on setup worse than -47 ps (5% of the period) at SS or on hold worse than -15 ps at FF, and counts slew and capacitance pins for the ECO |
+| `make top-grt-gate` | the top's global route timed one corner a session; fails on overflow (also overflow that an incremental route left after the last full route), on setup worse than -47 ps (5% of the period) at SS, on hold worse than -15 ps at FF or on a tile clk pin over the tile's clock edge, and counts slew and capacitance pins for the ECO |
+| `make top-grt-gate-cases` | the gate on a clean reading and on two planted faults, each of which must fail |
 | `make cts-resume-top` | the top's tree repair again from the balanced tree that the tree stage keeps |
 | `make top-tile-clock-means`, `make check-top-clock-cases` | the tile's mean register arrival at SS and FF from its routed database, and the tree stage's checks on their planted cases |
 | `make check-top-tile-source-cases` | the tree stage's check that the tile's means and views come from one tile database, on its planted mismatches |
