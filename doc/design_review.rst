@@ -652,11 +652,15 @@ and in the flow's own bookkeeping.
        18.5 ps earlier, and hold into the spine's input buffer reads
        +12.2 ps through the view against -6.1 ps flat (-10.9 ps at FF).
      - high
-     - Find where the view and the flat path part (the tile's ``clk`` sees
-       a 132.9 ps transition in the block and an ideal edge when the view
-       is written); until then the block keeps the difference as hold
-       margin on the tiles' outputs and inputs.
-     - the flat checks on the final outputs against sign-off's ``slack``
+     - The tile takes its ``clk`` pin at a 25 ps edge in every run,
+       sign-off session and view, and the block drives each tile's pin from
+       a BUFx16f of its own beside it. Every input's minimum budget in the
+       tile is 12 ps lower, 5% of the tile's insertion at FF (228 ps to its
+       latest registers), which its views' hold checks leave out.
+     - the flat checks on the final outputs against sign-off's ``slack``;
+       the worst edge at the tiles' ``clk`` pins in ``make
+       top-corner-timing`` and the gate before the detailed route, and
+       ``make top-grt-gate-cases``
    * - C37
      - Sign-off counts the tiles at no power. The block merges a copy of the
        tile's GDS with its via cells renamed, so sign-off does not match
@@ -717,6 +721,19 @@ and in the flow's own bookkeeping.
        buffer again from west to east with its chosen cell, as the
        floorplan does.
      - sign-off's ``drc``; ``make check-top-floorplan``
+   * - C42
+     - The global route stage stops on overflow that a full route would
+       clear. Run top w2: the incremental route after the timing repair
+       (71 buffers, 307 resized cells, 7 clones) left overflow of 1 or 2
+       in four GCells of the strip and stopped the stage (GRT-0116),
+       though the stage's full route had reached none.
+     - medium
+     - The incremental routes after each repair allow overflow, the stage
+       reads the router's congestion reports for it, and a full route
+       follows when any is left, which still stops the stage if it cannot
+       clear it. The gate also fails on overflow that an incremental route
+       left after the last full route.
+     - the global route log; ``make top-grt-gate-cases``
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted

@@ -335,7 +335,9 @@ the middle of the strip. Behind each tap one buffer drives the tap's net,
 which feeds the column's two tiles through one buffer and the spine logic
 beside them through another (the two input buffers, request shadows and
 launch registers, and the arbiters or the west end where they are
-nearest). The spine's net feeds one buffer for the tap's clock gates, which
+nearest). Below the column's buffer each tile's ``clk`` pin has a BUFx16f
+of its own beside it in the band, so that the edge at the pin stays within
+the 25 ps that the tile is closed with. The spine's net feeds one buffer for the tap's clock gates, which
 hang high in the branch, and one for its free registers. The builder then
 builds a tree under each of these nets and under each gate. Equal branches
 keep the padding between taps small and a launch word's clock path shared
@@ -490,42 +492,63 @@ um2). APB, the clocks and resets enter at the west end of the band.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The outer-edge ports lie directly under the block's ports, so the tile
-takes the block's budget as time spent outside it, plus 40 ps. Of this,
-30 ps covers a tile's port registers sitting off the block's mean clock
-arrival (the ASAP7 limit for registers on port paths), and 10 ps covers the
-block's port buffer and the short wire to the tile pin. The inner-edge
-budgets split the cycle with the spine.
+Each outer-edge port of the block reaches its tile pin through a buffer in
+the port ring, so the tile takes the block's budget as time spent outside
+it, plus the ring's delay and a window of 15 ps in which the tile's
+registers may sit off the block's mean clock arrival. The maximum takes the
+ring's delay at SS (38.2 ps in, 39.1 ps out) and the whole window. The
+minimum takes the ring's delay at FF (10.7 ps in, 14.1 ps out) less the
+window. The inner-edge budgets split the cycle with the spine.
+
+The block times the tiles through their views, whose hold checks at the
+inputs leave out the 5% late derate on the tile's own clock insertion
+(about 228 ps at FF to its latest registers). Every input's minimum is
+therefore 12 ps lower again, and the tile pads its input paths for it. The
+views and every run of the tile take the clock at a 25 ps edge on the
+``clk`` pin, which the block keeps with a buffer beside each tile's pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 30 17 17 36
 
    * - ports
-     - outside (ps)
+     - maximum (ps)
+     - input minimum (ps)
      - reason
    * - ``exp_``, ``msk_``
-     - 470
-     - block budget 430 plus 40
+     - 483.2 in, 484.1 out
+     - -16.3
+     - block budget 430, ring and window
    * - ``dpr_``, ``dpw_``
-     - 420
-     - block budget 380 plus 40
+     - 433.2 in, 434.1 out
+     - -16.3
+     - block budget 380, ring and window
    * - ``rt_valid``, ``rt_data``
      - 550
+     -
      - leave the output register, so the spine's input buffer keeps time
        for its bank hash
    * - ``rt_ready``
      - 250
+     - -12
      - comes from the input buffer's ready register beside the tile and pops
        the output register in the tile's own cycle
    * - ``cfg_``, ``sts_``
      - 450
+     - -12
      - repeated wires from and to the spine's west end
    * - ``rst_n``
      - 300
+     - -12
      - from the spine's reset pipeline register beside the tile
+   * - ``scan_en`` in shift mode
+     - 4,395.1
+     - 89.5
+     - 40% of the period plus the block's routed ``scan_en`` branch (380.1 ps
+       at SS, 116.5 ps at FF in run top w1) and the window
    * - scan, and every port in shift mode
      - 40% of the period
+     - -16.3 on the outer edge, -12 inside
      - as at the block's ports
 
 Spine size
