@@ -67,7 +67,10 @@ C36). `signoff/pending` lists every open item with its figure.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** It is the commit tagged `release-1.0`.
+**Release 1.0 is not signed off.** It was first tagged `release-1.0` at
+commit 893ff2b. The tag was later moved to a commit with the same flow and
+figures whose views carry no time stamps, and neither the tag nor that
+commit's hash was recorded, so a clone finds the release by 893ff2b.
 It hands over the tile of run "tile r3" and the block of run u2, whose
 final database is its routed one, because no ECO round read better than
 it. The figures in this section come from run u2, routed by the flow at commit
