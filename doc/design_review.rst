@@ -734,6 +734,17 @@ and in the flow's own bookkeeping.
        clear it. The gate also fails on overflow that an incremental route
        left after the last full route.
      - the global route log; ``make top-grt-gate-cases``
+   * - C43
+     - A rebuild from empty does not fit a working day. ``make signoff``
+       took about 32,800 s run straight, and the own checks and views
+       (3,977 s) waited for the block's timing audits (about 2.7 h) though
+       most of them read only the flow's outputs.
+     - low
+     - The tile's sign-off runs beside the block's build, and the own
+       checks on the flow's databases and netlists beside the block's
+       sign-off; the checks on sign-off's outputs and the views follow it.
+       Resuming from the stamps stays.
+     - the step times in ``build/signoff/times.txt`` of the next rebuild
 
 Where these stand after run u1: C26's check passes on tile r3's views and
 means and ``make check-top-tile-source-cases`` fails on each planted

@@ -235,7 +235,7 @@ reason from a report, a review or a failing test.
 | `make check-scan-cases`, `check-block-cases`, `check-virus-cases` | the own checks on their bad inputs, each of which must fail; the virus run's window counts on four injected faults |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner, SDC per mode and timing reports, listed with their SHA-256 in `build/views/views.sha256` |
 | `make top-region-use` | utilization per region of the routed block: the band's fences (from the placed block), each port ring, the band and the strip |
-| `make signoff` | every level from its sources to GDS, `signoff run --release` on each (the whole run and the release bars), the own checks and the views, with each step's run time in `build/signoff/times.txt` |
+| `make signoff` | every level from its sources to GDS, `signoff run --release` on each (the whole run and the release bars), the own checks and the views, with each step's run time in `build/signoff/times.txt`; the tile's sign-off runs beside the block's build, and the own checks on the flow's outputs beside the block's sign-off |
 | `make ci` | the continuous-integration checks |
 
 Stages rerun when the content of their inputs changes, not their dates.
