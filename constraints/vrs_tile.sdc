@@ -70,11 +70,10 @@ if {![info exists ::env(VIEW_NO_DRIVERS)] || !$::env(VIEW_NO_DRIVERS)} {
 source [file join [file dirname [file normalize [file join [lindex [auto_execok signoff] 0] ..]]] sdc.tcl]
 set outside [at_mean_arrival clk]
 
-proc set_port_budget {outside inputs outputs budget} {
-  global insertion_margin
+proc set_port_budget {outside margin inputs outputs budget} {
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min [expr {0 - $insertion_margin}] $inputs
+    set_input_delay {*}$outside -min [expr {0 - $margin}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $budget $outputs
@@ -110,12 +109,11 @@ set insertion_margin 12
 # An outer-edge budget is the block's budget plus the ring's delay at SS
 # and the window. Its minimum is the block's minimum of 0 plus the ring's
 # delay at FF less the window, and for an input less the insertion margin.
-proc set_edge_budget {outside ring window inputs outputs block_budget} {
-  global insertion_margin
+proc set_edge_budget {outside ring window margin inputs outputs block_budget} {
   set_input_delay {*}$outside \
     -max [expr {$block_budget + [dict get $ring in_slow] + $window}] $inputs
   set_input_delay {*}$outside \
-    -min [expr {0 + [dict get $ring in_fast] - $window - $insertion_margin}] $inputs
+    -min [expr {0 + [dict get $ring in_fast] - $window - $margin}] $inputs
   if {[llength $outputs]} {
     set_output_delay {*}$outside \
       -max [expr {$block_budget + [dict get $ring out_slow] + $window}] $outputs
@@ -137,19 +135,19 @@ if {$mode eq "shift"} {
 }
 
 # export and mask write (outer edge)
-set_edge_budget $outside $ring $window \
+set_edge_budget $outside $ring $window $insertion_margin \
   [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mask[*]}] \
   [get_ports {exp_ready msk_ready}] \
   $export_budget
 
 # depth return and depth write (outer edge)
-set_edge_budget $outside $ring $window \
+set_edge_budget $outside $ring $window $insertion_margin \
   [get_ports {dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready}] \
   [get_ports {dpr_ready dpw_valid dpw_depth[*] dpw_mask[*] dpw_tag[*]}] \
   $depth_budget
 
 # scan ports (outer edge)
-set_edge_budget $outside $ring $window \
+set_edge_budget $outside $ring $window $insertion_margin \
   [get_ports {scan_in[*]}] \
   [get_ports {scan_out[*]}] \
   $scan_budget
@@ -171,7 +169,7 @@ set_input_delay {*}$outside \
 
 # inner edge in shift mode
 if {$mode eq "shift"} {
-  set_port_budget $outside \
+  set_port_budget $outside $insertion_margin \
     [get_ports {rt_ready cfg_enable cfg_depth_func[*] cfg_depth_write cfg_hash_select[*] rst_n}] \
     [get_ports {rt_valid rt_data[*] sts_busy sts_error[*]}] \
     $scan_budget
@@ -181,18 +179,18 @@ if {$mode eq "shift"} {
   # the cycle and the spine's input buffer keeps 550 ps for its bank hash.
   # rt_ready comes from the input buffer's ready register beside the tile and
   # pops the output register in its own cycle, so the tile keeps most of it.
-  set_port_budget $outside {} [get_ports {rt_valid rt_data[*]}] 550
-  set_port_budget $outside [get_ports rt_ready] {} 250
+  set_port_budget $outside $insertion_margin {} [get_ports {rt_valid rt_data[*]}] 550
+  set_port_budget $outside $insertion_margin [get_ports rt_ready] {} 250
 
   # configuration and status (inner edge)
   # These cross the spine from its west end on repeated wires.
-  set_port_budget $outside \
+  set_port_budget $outside $insertion_margin \
     [get_ports {cfg_enable cfg_depth_func[*] cfg_depth_write cfg_hash_select[*]}] \
     [get_ports {sts_busy sts_error[*]}] \
     450
 
   # core reset from the spine's last reset pipeline register (inner edge)
-  set_port_budget $outside [get_ports rst_n] {} 300
+  set_port_budget $outside $insertion_margin [get_ports rst_n] {} 300
 }
 
 # scan enable in the flow
