@@ -20,16 +20,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# clock edge at the clk pin
-# The block drives each tile's clk pin from a buffer of its own beside the
-# pin and keeps the edge there within this transition at SS and FF. The
-# tile's runs, sign-off and views all take the clock at this edge, so the
-# views' clock insertion is the one that the block sees. Views written at an
-# ideal edge read about 6 ps early at FF against the flat block, whose tree
-# drove two tiles from one BUFx4 (149 ps at FF in run top w1).
-set clk_transition 25
-set_input_transition $clk_transition [get_ports clk]
-
 # Hold scan_en low in functional sign-off, so that only capture paths are
 # timed at the full clock rate.
 if {$mode eq "func"} {
@@ -51,12 +41,21 @@ set_timing_derate -late -net_delay 1.05
 # port loads and drivers
 # Timing views for the block are written with VIEW_NO_DRIVERS=1, because
 # write_timing_model would count the clock port's driver into every arc.
-# The outer-edge inputs are driven by the port ring's buffers.
+# The views take the clock at a 25 ps edge on the clk pin instead, which the
+# block keeps with a buffer beside each tile's pin. Views written at an ideal
+# edge read the tile's registers early against the flat block, whose tree
+# drove two tiles from one BUFx4 (149 ps at FF in run top w1). The tile's
+# own runs and sign-off drive clk from a BUFx4, which gives about 30 ps at
+# SS and 17 ps at FF on the pin. The outer-edge inputs are driven by the
+# port ring's buffers.
+set clk_transition 25
 set outer_inputs [get_ports {exp_valid exp_data[*] msk_valid msk_slot[*] msk_mask[*]
   dpr_valid dpr_depth[*] dpr_tag[*] dpw_ready scan_en scan_in[*]}]
 set_load 4 [all_outputs]
-if {![info exists ::env(VIEW_NO_DRIVERS)] || !$::env(VIEW_NO_DRIVERS)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {[info exists ::env(VIEW_NO_DRIVERS)] && $::env(VIEW_NO_DRIVERS)} {
+  set_input_transition $clk_transition [get_ports clk]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $outer_inputs
 }
 

@@ -652,9 +652,10 @@ and in the flow's own bookkeeping.
        18.5 ps earlier, and hold into the spine's input buffer reads
        +12.2 ps through the view against -6.1 ps flat (-10.9 ps at FF).
      - high
-     - The tile takes its ``clk`` pin at a 25 ps edge in every run,
-       sign-off session and view, and the block drives each tile's pin from
-       a BUFx16f of its own beside it. Every input's minimum budget in the
+     - The tile's views take its ``clk`` pin at a 25 ps edge (its own runs
+       and sign-off at a BUFx4's, about 30 ps at SS and 17 ps at FF), and
+       the block drives each tile's pin from a BUFx16f of its own beside
+       it. Every input's minimum budget in the
        tile is 12 ps lower, 5% of the tile's insertion at FF (228 ps to its
        latest registers), which its views' hold checks leave out.
      - the flat checks on the final outputs against sign-off's ``slack``;

@@ -337,9 +337,10 @@ beside them through another (the two input buffers, request shadows and
 launch registers, and the arbiters or the west end where they are
 nearest). Below the column's buffer each tile's ``clk`` pin has a BUFx16f
 of its own beside it in the band, so that the edge at the pin stays within
-the 25 ps that the tile is closed with. The spine's net feeds one buffer for the tap's clock gates, which
-hang high in the branch, and one for its free registers. The builder then
-builds a tree under each of these nets and under each gate. Equal branches
+the 25 ps that the tile's views are written with. The spine's net feeds
+one buffer for the tap's clock gates, which hang high in the branch, and
+one for its free registers. The builder then builds a tree under each of
+these nets and under each gate. Equal branches
 keep the padding between taps small and a launch word's clock path shared
 up to the middle of the band. A trunk that ran east past each tap in turn
 left about 1,300 ps of clock path unshared between the first column and
@@ -504,8 +505,10 @@ The block times the tiles through their views, whose hold checks at the
 inputs leave out the 5% late derate on the tile's own clock insertion
 (about 228 ps at FF to its latest registers). Every input's minimum is
 therefore 12 ps lower again, and the tile pads its input paths for it. The
-views and every run of the tile take the clock at a 25 ps edge on the
-``clk`` pin, which the block keeps with a buffer beside each tile's pin.
+views take the clock at a 25 ps edge on the ``clk`` pin, which the block
+keeps with a buffer beside each tile's pin. The tile's own runs and
+sign-off drive ``clk`` from a BUFx4, about 30 ps at SS and 17 ps at FF on
+the pin.
 
 .. list-table::
    :header-rows: 1

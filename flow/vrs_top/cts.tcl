@@ -219,8 +219,8 @@ if {[llength [$root_net getITerms]] != 1} {
 
 # tiles
 # Each tile's clk pin gets a buffer of its own beside the pin, in the band,
-# so that the edge there stays within the transition that the tile's runs
-# and views take (clk_transition in its SDC). One BUFx4 at the tap driving
+# so that the edge there stays within the transition that the tile's views
+# take (clk_transition in its SDC). One BUFx4 at the tap driving
 # both tiles' pins, about 60 um away each, gave 149 ps at FF in run top w1.
 # The column's buffer stays at the tap, where the padding delays both tiles.
 set tile_pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
