@@ -24,20 +24,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the stage (GRT-0116), though the full route before the repairs had
 # reached none. The incremental route writes its overflow to the report
 # file of the stage's first route, so every report file is read for it.
-set congestion_reports [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_full.rpt]
-set congested_after {}
+# The stage sources this hook inside a procedure, so its state is global.
+set ::congestion_reports [list $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_full.rpt]
+set ::congested_after {}
 proc legalize_repair {stage} {
-  global congestion_reports congested_after
   set moved [expr {[move_repeaters_off_tiles] + [move_cells_out_of_ring]}]
   global_route -start_incremental
   detailed_placement -max_displacement {60 120}
   set report $::env(REPORTS_DIR)/congestion_post_$stage.rpt
-  lappend congestion_reports $report
-  file delete -force {*}$congestion_reports
+  lappend ::congestion_reports $report
+  file delete -force {*}$::congestion_reports
   global_route -end_incremental -allow_congestion -congestion_report_file $report
-  foreach file $congestion_reports {
+  foreach file $::congestion_reports {
     if {[file exists $file] && [string match "*violation type*" [read_file $file]]} {
-      lappend congested_after $stage
+      lappend ::congested_after $stage
       puts "grt_check: overflow left after $stage's incremental route ([file tail $file])"
       break
     }
@@ -55,12 +55,11 @@ proc read_file {name} {
 # Route every net again when an incremental route left overflow. This full
 # route stops the stage if it cannot clear the overflow either.
 proc full_route_if_congested {} {
-  global congested_after
-  if {![llength $congested_after]} {
+  if {![llength $::congested_after]} {
     return
   }
-  puts "grt_check: full global route after overflow left by $congested_after"
-  set congested_after {}
+  puts "grt_check: full global route after overflow left by $::congested_after"
+  set ::congested_after {}
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   puts "grt_check: full global route ended with no overflow"
 }
