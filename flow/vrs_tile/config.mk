@@ -43,10 +43,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # put about 1,840 more scan inputs behind a hold buffer than 8 ps did.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
-# Slew is repaired 20% under each pin's limit, at placement and at global
-# route. On run tile r4, ten pins of one 115-load net read 278.7 ps at
-# global route and up to 327.5 ps at FF once extracted, against 320 ps.
-export SLEW_MARGIN = 20
+# Slew is repaired 30% under each pin's limit, at placement and at global
+# route, because routed slews come out up to about 1.4 times the global
+# route's estimate, as in the block. On run tile r4, ten pins of one 115-load
+# net read 278.7 ps at global route and up to 327.5 ps at FF once extracted,
+# against 320 ps. At 20%, run tile r8 still left 13 loads of one 69-load net
+# at up to 329.7 ps at FF, where even a BUFx24 driver gives 322.5 ps, so the
+# net's wire and not its driver must change.
+export SLEW_MARGIN = 30
 
 # floorplan
 # The scan netlist's 4,708 um2 at 58% gives a core of 8,122 um2, here
