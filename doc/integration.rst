@@ -737,8 +737,12 @@ the block through the tile's views and passes those inputs, but the flat
 read of both netlists misses them at FF by up to 17.5 ps. The views are
 written at an ideal clock edge and leave out the derate of the tile's own
 insertion delay, while the block drives each tile's ``clk`` pin with a
-slow edge (the design review, C36). Until this is closed, hold every edge
-input of a tile at least 18 ps past its block budget's minimum at FF.
+slow edge (the design review, C36). The tile's constraints now give every
+input 12 ps more hold margin and write the views at a 25 ps clock edge,
+and the block's tree drives each tile's ``clk`` pin from a buffer beside
+it, but no block built on such a tile has been routed. Until one is signed
+off, hold every edge input of a tile at least 18 ps past its block
+budget's minimum at FF.
 
 .. list-table::
    :header-rows: 1

@@ -634,7 +634,7 @@ produce the figure.
      - block on the current RTL, round 8
    * - top w2
      - top
-     - from synthesis with every fix of round 8 (ring straps over their end pads, ring buffers packed beside their ports, clock layers, repeated slew repair, port nets and nets into fixed cells kept from repair); the tree stage's first try stopped on RSZ-3009 and the global route's first try on RSZ-3006; floorplan check passes on its placement; figures after the tree's repair on placement parasitics, the global route started again with the RSZ-3006 fix
+     - from synthesis with every fix of round 8 (ring straps over their end pads, ring buffers packed beside their ports, clock layers, repeated slew repair, port nets and nets into fixed cells kept from repair); the tree stage's first try stopped on RSZ-3009 and the global route's first try on RSZ-3006; floorplan check passes on its placement; figures after the tree's repair on placement parasitics; the global route's second try stopped on GRT-0116 after its timing repair (overflow in four GCells), its third on the new hook's scoping; not routed
      - -19.5
      - -2,385.1
      - +4.7
@@ -642,3 +642,33 @@ produce the figure.
      - -
      - 111,754 (die)
      - block on the current RTL, round 8
+   * - tile r7
+     - tile
+     - from synthesis with the inputs' hold budgets 12 ps lower, the views at a 25 ps clock edge and the routed ``scan_en`` budget; first try stopped in the tree stage's hook (the margin read as a global); whole sign-off run SIGNOFF FAIL (26 passed; failed: sdc, for ``clk`` without a driving cell, and record)
+     - +20.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,489
+     - tile with the block's clock edge and insertion margin, round 5
+   * - tile r8
+     - tile
+     - as tile r7 with ``clk`` driven by a BUFx4 in the flow and sign-off and the 25 ps edge in the views alone; whole sign-off run SIGNOFF FAIL (26 passed; failed: electrical, 13 pins of one 69-load net up to 329.7 ps at FF, and record)
+     - +17.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,494
+     - tile with the block's clock edge and insertion margin, round 5
+   * - top x1
+     - top
+     - from synthesis on tile r7's views with a BUFx16f beside each tile's clk pin; tree stage's repair on placement parasitics; global route not finished when this row was written; not to be routed, because tile r7 does not sign off
+     - -13.5
+     - -821.5
+     - +4.5
+     - -
+     - -
+     - 111,754 (die)
+     - block on the current RTL, round 9

@@ -65,3 +65,36 @@ arrival is 362.1 and 215.4 ps with the driver against 350.3 and 211.8 ps at
 the 25 ps edge. The record check compares the run's figures with the
 tile's row in ``runs/signoff.csv``, which holds run tile r3's, and the
 hold buffers added 4% of wire.
+
+Run tile r8
+-----------
+
+Run tile r8 at commit 2e48922 drives ``clk`` from a BUFx4 in the flow and
+sign-off and writes its views at the 25 ps edge. It built in 72 minutes
+with 0 router violations. The tree stage's hold repair inserted 4,562
+buffers and the global route's 199, so run tile r7's smaller count came
+from its clock edge, not from the margin. The ECO left 13 pins over their
+slew limit::
+
+  eco before: SS setup -5.3 ps (tns -13.5), hold 29.8 ps (tns 0.0)
+  eco before: 11 pins over their slew limit
+  eco slew pass 1: 1 drivers faster, 0 given back for hold
+  eco edited: SS setup 18.2 ps (tns 0.0), hold 29.8 ps (tns 0.0)
+  eco edited: FF setup 158.8 ps (tns 0.0), hold 8.6 ps (tns 0.0)
+  eco edited: 13 pins over their slew limit
+  views: slow, clock insertion 349.9 ps at the registers
+  views: fast, clock insertion 211.6 ps at the registers
+
+Its whole sign-off run passed ``sdc`` and failed ``electrical``::
+
+  SIGNOFF FAIL vrs_tile (not signed off): 26 passed; failed: electrical, record
+  fail slew/func/FF: 13 pins over; worst _32007_/B 0.3297 ns (at most 0.32), _32002_/B 0.3294 ns (at most 0.32)
+
+The 13 pins are loads of ``net3845``, which a BUFx10 in SLVT drives to 69
+loads. Trying other drivers on the ECO's database in a session at FF
+gave 331.7 ps (LVT), 326.9 ps (BUFx12f), 324.3 ps (BUFx16f) and 322.5 ps
+(BUFx24), so the wire sets the edge and no swap of the driver can mend it.
+Run tile r4 had the same kind of net (278.7 ps at global route, 327.5 ps
+routed). The tile's repairs now aim 30% under each limit, as the block's
+do for routed slews up to about 1.4 times the global route's estimate, and
+run tile r9 rebuilds the tile with that.

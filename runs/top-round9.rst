@@ -1,0 +1,80 @@
+Block on the current RTL, round 9
+=================================
+
+This round takes the flat hold misses at the tiles' inputs (design review,
+C36) into the tile and the block's tree, and mends the global route
+stage, which stopped run top w2 (C42). The tile's side is in record "Tile
+with the block's clock edge and insertion margin, round 5".
+
+Global route of run top w2
+--------------------------
+
+Run top w2's second global route (record "Block on the current RTL,
+round 8") ended after 52 minutes::
+
+  [INFO RSZ-0032] Inserted 5 hold buffers.
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  Error: global_route.tcl, 121 GRT-0116
+
+The stage's full route had reached no overflow after 28 of its 30 extra
+iterations. The incremental route after the timing repair (71 buffers,
+307 resized cells, 7 clones) then left overflow of 1 or 2 in four GCells,
+three of them in the strip's crossbar columns beside the strip clock's
+padding nets, and the router stops on any overflow that an incremental
+route leaves. The incremental routes now allow overflow, the hook reads
+the router's congestion reports for it, and a full route follows the
+timing repair and each slew pass whenever any is left; that route still
+stops the stage if it cannot clear it. The gate before the detailed route
+also fails on a GRT-0115 warning after the last congestion table, and
+``make top-grt-gate-cases`` shows it failing on a planted log.
+
+The first try of the fix stopped at the same place on ``can't read
+"congested_after"``: the stage sources its hook inside a procedure, so the
+hook's bookkeeping must be global. A test in a procedure with the router's
+calls stubbed now runs the overflow path and the full route. In the
+third try (commit f4704bd's hook on run top w2's tree) the incremental
+route after the slew repair already left overflow in the same four
+GCells, and the timing repair then started from setup -187.9 ps at SS
+(-72.6 ps in the second try).
+
+Clock edge at the tiles
+-----------------------
+
+One BUFx4 at each column's tap drove both of its tiles' ``clk`` pins,
+about 35 um west and 25 um north and south of it, and run top w1's global
+route gave those pins 149 ps of transition at FF. The tile's views are now
+written at a 25 ps edge (``clk_transition`` in its SDC), so the tree stage
+puts a BUFx16f of its own beside each tile's pin, 1.08 um into the band,
+below the column's buffer, which the padding still delays for both tiles.
+``make top-corner-timing`` reports the worst edge at the eight pins
+against the tile's figure, and the gate fails on any pin over it.
+
+A trial of the tree stage on run top w2's placement with tile r6's views
+(a checkout of its own, stopped during the tree's repair) gave on the
+balanced tree with placement parasitics::
+
+  corner_timing: slow tile clk pins over the 25.0 ps edge: 0 of 8, worst 16.8 ps at u_tile_1/clk
+  corner_timing: fast tile clk pins over the 25.0 ps edge: 0 of 8, worst 9.7 ps at u_tile_1/clk
+
+A BUFx12 beside the pin gave 20.5 ps at SS, with 90 ps on its input from
+the column's BUFx4, so the stronger cell was taken. The balance padded the
+spine as before (9 or 10 BUFx12 per column), and the columns' tiles lay
+790.9 to 806.9 ps at SS and 496.6 to 507.3 ps at FF on the tree's global
+route, against 789.5 to 822.6 ps and 510.1 to 520.3 ps in run top w2.
+
+Run top x1
+----------
+
+Run top x1 builds the block from synthesis on run tile r7's views with
+the new tree. Its tree stage, on its own global route::
+
+  clock_balance: 337 clock nets above the leaves, wire by layer (um): M2 573.5, M4 5862.4, M5 2547.3, M6 0.5
+  post_cts: slow setup -13.5 ps, tns -821.5 ps, hold 14.3 ps, hold tns 0.0 ps
+  post_cts: fast setup 184.0 ps, tns 0.0 ps, hold 4.5 ps, hold tns 0.0 ps
+
+The columns' tiles lie 791.3 to 809.2 ps at SS (17.9 ps apart) and 498.3
+to 509.4 ps at FF (11.1 ps apart), still over the plan's 10 ps at SS,
+because one pad on a tap moves it by about 22 ps there. Its global route
+also left overflow after the slew repair's incremental route. Run tile r7
+did not sign off (its clock had no driving cell), so run top x1 serves
+only to judge the tree and the global route stage and is not routed.

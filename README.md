@@ -51,19 +51,36 @@ figures under "Targets" are of that layout:
   top v1's stale pending row (port-register skew 20.5 ps against 47.2 ps)
   and `levels` only because the tile's whole run was not yet in the build
   folder (it passes run on its own).
-- Run "top w2" takes every fix of the round from synthesis, with the ring
+- Run "top w2" takes every fix of that round from synthesis, with the ring
   straps that cover their end pads and the ring buffers packed beside
-  their ports. Its placement passes the floorplan check, and it has not
-  been routed yet.
+  their ports. Its placement passes the floorplan check. Its global route
+  stopped on overflow that an incremental route left after the timing
+  repair (design review, C42), and it has not been routed.
 
 **The block is not signed off on the current RTL.** The own flat timing
-check reads hold -17.5 ps at FF on 1,612 endpoints, worst at the ports
-into the tiles' input registers (`exp_data[83]` into `u_tile_0`), which
-sign-off passes through the tile's views. Run top v1's late strip most
-likely hid this. The tile's views are written at an ideal clock edge, while the
-block drives each tile's `clk` pin with a slow edge, and the views leave
-out the derate of the tile's own insertion delay (the design review,
-C36). `signoff/pending` lists every open item with its figure.
+check on run top w1 reads hold -17.5 ps at FF on 1,612 endpoints, worst at
+the ports into the tiles' input registers (`exp_data[83]` into
+`u_tile_0`), which sign-off passes through the tile's views. The views
+were written at an ideal clock edge while the block drove each tile's
+`clk` pin with a slow edge, and they leave out the derate of the tile's
+own insertion delay (the design review, C36). The mend is in the flow but
+not yet in a signed-off layout (records "Tile with the block's clock edge
+and insertion margin, round 5" and "Block on the current RTL, round 9"):
+
+- The tile's inputs get 12 ps more hold margin, its views take `clk` at a
+  25 ps edge, and its `scan_en` shift budget comes from run top w1's
+  routed branch. Runs "tile r7" and "tile r8" were built with these and
+  failed their whole sign-off runs (r7 on `clk` without a driving cell, r8
+  on 13 slew pins of one net at FF). Run "tile r9", with the repairs
+  aiming 30% under the slew limit, was building when this was written.
+- The block's tree puts a BUFx16f beside each tile's `clk` pin (16.8 ps
+  at SS and 9.7 ps at FF on a trial placement, against the tile's 25 ps),
+  and the gate before the detailed route fails on a pin over the edge.
+  Run "top x1", on tile r7's views, judged this tree and the mended global
+  route stage and is not routed.
+
+The figures under "Targets" are still those of run tile r6 and run top
+w1. `signoff/pending` lists every open item with its figure.
 
 ## Release 1.0
 
