@@ -74,4 +74,4 @@ wait
 passed=$(grep -l pass "$out"/*.result | wc -l)
 failed=$(grep -l fail "$out"/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
