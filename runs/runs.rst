@@ -672,3 +672,23 @@ produce the figure.
      - -
      - 111,754 (die)
      - block on the current RTL, round 9
+   * - tile r9
+     - tile
+     - as tile r8 with the repairs aiming 30% under the slew limit; 0 slew pins; whole sign-off run SIGNOFF FAIL (27 passed; failed: record, whose row held run tile r3's figures)
+     - +18.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,502
+     - tile with the block's clock edge and insertion margin, round 5
+   * - top x3
+     - top
+     - from synthesis on tile r9's views with every fix of round 9; placement and tree stage were running when this row was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 111,754 (die)
+     - block on the current RTL, round 9

@@ -98,3 +98,35 @@ Run tile r4 had the same kind of net (278.7 ps at global route, 327.5 ps
 routed). The tile's repairs now aim 30% under each limit, as the block's
 do for routed slews up to about 1.4 times the global route's estimate, and
 run tile r9 rebuilds the tile with that.
+
+Run tile r9
+-----------
+
+Run tile r9 at commit 952ffcd repairs slew 30% under the limit. Its
+global route's repair buffered two nets with three buffers (run tile r8:
+one net), and it built in 74 minutes with 0 router violations and no pin
+over its slew limit::
+
+  eco before: SS setup 9.0 ps (tns 0.0), hold 30.8 ps (tns 0.0)
+  eco before: FF setup 166.4 ps (tns 0.0), hold 8.8 ps (tns 0.0)
+  eco before: 0 pins over their slew limit
+  eco edited: SS setup 18.4 ps (tns 0.0), hold 30.8 ps (tns 0.0)
+  eco edited: FF setup 175.4 ps (tns 0.0), hold 8.8 ps (tns 0.0)
+  routed: shift fast setup 5649.2 ps, tns 0.0 ps, hold 13.5 ps, hold tns 0.0 ps
+  views: slow, clock insertion 350.0 ps at the registers
+  views: fast, clock insertion 211.7 ps at the registers
+
+The tree stage's hold repair inserted 4,562 buffers and the global
+route's 203, as in run tile r8.
+
+Its whole sign-off run (``-j 4``, 885 s) passes every check but the
+record, whose row in ``runs/signoff.csv`` still held run tile r3's
+figures::
+
+  SIGNOFF FAIL vrs_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  fail wire_length_um: 2.0273e+05, recorded as 1.9402e+05 (within 3.88e+03)
+  figures: ... cell_area_um2=5502.4 wire_length_um=2.0273e+05 power_mw=5.819 period_ns=0.9434 setup_slack_ns=0.018532 hold_slack_ns=0.008938 ...
+
+Against run tile r6, the margin and the wider slew repair cost 62.5 um2
+of cells (1.1%), 7,540 um of wire (3.9%) and 0.075 mW (1.3%), and setup
+moved from +17.7 to +18.5 ps and hold from +9.9 to +8.9 ps at FF.

@@ -35,7 +35,9 @@ calls stubbed now runs the overflow path and the full route. In the
 third try (commit f4704bd's hook on run top w2's tree) the incremental
 route after the slew repair already left overflow in the same four
 GCells, and the timing repair then started from setup -187.9 ps at SS
-(-72.6 ps in the second try).
+(-72.6 ps in the second try). That try was stopped during its timing
+repair to free the machine for the tile's runs, because run top x1 below
+exercised the same path.
 
 Clock edge at the tiles
 -----------------------
@@ -75,6 +77,21 @@ the new tree. Its tree stage, on its own global route::
 The columns' tiles lie 791.3 to 809.2 ps at SS (17.9 ps apart) and 498.3
 to 509.4 ps at FF (11.1 ps apart), still over the plan's 10 ps at SS,
 because one pad on a tap moves it by about 22 ps there. Its global route
-also left overflow after the slew repair's incremental route. Run tile r7
+exercised the mended stage::
+
+  grt_check: overflow left after repair_design's incremental route (congestion.rpt)
+  grt_check: overflow left after repair_timing's incremental route (congestion.rpt)
+  grt_check: full global route after overflow left by repair_design repair_timing
+  grt_check: full global route ended with no overflow
+  grt_check: before slew repair 1, 94 slew and 0 capacitance pins over the limit
+  grt_check: overflow left after repair_design_1's incremental route (congestion_full.rpt)
+  grt_check: full global route after overflow left by repair_design_1
+
+The full route clears what the incremental routes leave, but it moves
+every net, and 94 pins were over their slew limit after it. An
+incremental route that allows overflow seems to leave it where the same
+route without that option cleared it (run top w2's second try cleared the
+slew repair's incremental route and stopped only after the timing repair),
+so each slew pass now costs a full route of about 20 minutes. Run tile r7
 did not sign off (its clock had no driving cell), so run top x1 serves
 only to judge the tree and the global route stage and is not routed.

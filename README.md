@@ -72,12 +72,15 @@ and insertion margin, round 5" and "Block on the current RTL, round 9"):
   routed branch. Runs "tile r7" and "tile r8" were built with these and
   failed their whole sign-off runs (r7 on `clk` without a driving cell, r8
   on 13 slew pins of one net at FF). Run "tile r9", with the repairs
-  aiming 30% under the slew limit, was building when this was written.
+  aiming 30% under the slew limit, passes every check of its whole run
+  but the record, whose committed figures are still run tile r3's
+  (setup +18.5 ps, hold +8.9 ps, 5.819 mW).
 - The block's tree puts a BUFx16f beside each tile's `clk` pin (16.8 ps
   at SS and 9.7 ps at FF on a trial placement, against the tile's 25 ps),
   and the gate before the detailed route fails on a pin over the edge.
   Run "top x1", on tile r7's views, judged this tree and the mended global
-  route stage and is not routed.
+  route stage and is not routed. Run "top x3" builds the block on tile
+  r9's views and was in its placement when this was written.
 
 The figures under "Targets" are still those of run tile r6 and run top
 w1. `signoff/pending` lists every open item with its figure.
