@@ -733,8 +733,13 @@ and in the flow's own bookkeeping.
        reads the router's congestion reports for it, and a full route
        follows when any is left, which still stops the stage if it cannot
        clear it. The gate also fails on overflow that an incremental route
-       left after the last full route.
-     - the global route log; ``make top-grt-gate-cases``
+       left after the last full route. As built, the full routes came after
+       the timing repair and moved every wire: run top x1's gate read setup
+       -279.0 ps at SS. A full route must precede the timing repair, and
+       the overflow's place (the strip's padding buffers, which the tree
+       stage stacks at their driver) is to be cleared at the tree.
+     - the global route log; ``make top-grt-gate-cases``; the gate's setup
+       after the global route
    * - C43
      - A rebuild from empty does not fit a working day. ``make signoff``
        took about 32,800 s run straight, and the own checks and views

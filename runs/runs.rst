@@ -664,11 +664,11 @@ produce the figure.
      - tile with the block's clock edge and insertion margin, round 5
    * - top x1
      - top
-     - from synthesis on tile r7's views with a BUFx16f beside each tile's clk pin; tree stage's repair on placement parasitics; global route not finished when this row was written; not to be routed, because tile r7 does not sign off
-     - -13.5
-     - -821.5
-     - +4.5
-     - -
+     - from synthesis on tile r7's views with a BUFx16f beside each tile's clk pin; the global route's incremental routes left overflow four times and each full route that cleared it moved every wire after the timing repair; stopped by the gate before the detailed route (setup -279.0 ps at SS, hold -1.2 ps at FF, tile clk edges 18.2 and 11.2 ps)
+     - -279.0
+     - -19,898.6
+     - -1.2
+     - 0
      - -
      - 111,754 (die)
      - block on the current RTL, round 9

@@ -92,6 +92,28 @@ every net, and 94 pins were over their slew limit after it. An
 incremental route that allows overflow seems to leave it where the same
 route without that option cleared it (run top w2's second try cleared the
 slew repair's incremental route and stopped only after the timing repair),
-so each slew pass now costs a full route of about 20 minutes. Run tile r7
+so each slew pass now costs a full route of about 20 minutes. The stage
+took 6,470 s in the hook, with four full routes, and the gate then read::
+
+  corner_timing: slow setup spine       1019 failing, worst -279.0 ps, total -19898.6 ps
+  corner_timing: slow tile clk pins over the 25.0 ps edge: 0 of 8, worst 18.2 ps at u_tile_4/clk
+  corner_timing: fast hold spine          4 failing, worst -1.2 ps, total -2.9 ps
+  corner_timing: fast tile clk pins over the 25.0 ps edge: 0 of 8, worst 11.2 ps at u_tile_4/clk
+  top-grt-gate: overflow 0, setup -279.0 ps at SS, hold -1.2 ps at FF, 14 slew and 0 capacitance pins left for the ECO
+  top-grt-gate: global route not ready for the detailed route
+
+The new tree keeps every tile pin inside the 25 ps edge, and no path into
+or out of the tiles misses hold at FF (run top w1's gate: -7.7 ps into
+column 0's tiles). But the full routes came after the timing repair and
+moved every wire, so setup fell to -279.0 ps at a bank counter's snapshot
+register in the west end and -122.6 ps at bank 0's queue. The fallback as
+built is therefore wrong: a full route must come before the timing
+repair, not after it. The overflow itself stands in the same four GCells
+in runs top w2 and x1, three in the strip's crossbar columns, whose
+sources include the strip clock's padding nets (``clk_strip_pad_net_2`` to
+``_6``). The tree stage puts every pad of a net at its driver's place, so
+a tap's pads stack up in one spot of the strip and the legalizer spreads
+them into the crossbar's busiest columns. Run top x1 was stopped at the
+gate. Run tile r7
 did not sign off (its clock had no driving cell), so run top x1 serves
 only to judge the tree and the global route stage and is not routed.

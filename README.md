@@ -79,7 +79,11 @@ and insertion margin, round 5" and "Block on the current RTL, round 9"):
   at SS and 9.7 ps at FF on a trial placement, against the tile's 25 ps),
   and the gate before the detailed route fails on a pin over the edge.
   Run "top x1", on tile r7's views, judged this tree and the mended global
-  route stage and is not routed. Run "top x3" builds the block on tile
+  route stage: every tile pin's edge stayed inside 25 ps (18.2 ps at SS)
+  and no path into or out of the tiles missed hold at FF, but the global
+  route's full routes after its timing repair left setup at -279.0 ps, so
+  the gate stopped it and that stage is to be mended again (design review,
+  C42). Run "top x3" builds the block on tile
   r9's views and was in its placement when this was written.
 
 The figures under "Targets" are still those of run tile r6 and run top
