@@ -130,3 +130,8 @@ figures::
 Against run tile r6, the margin and the wider slew repair cost 62.5 um2
 of cells (1.1%), 7,540 um of wire (3.9%) and 0.075 mW (1.3%), and setup
 moved from +17.7 to +18.5 ps and hold from +9.9 to +8.9 ps at FF.
+
+``signoff run signoff/vrs_tile.toml --record`` on the same database then
+wrote run tile r9's figures into ``runs/signoff.csv``::
+
+  SIGNOFF PASS vrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
