@@ -674,7 +674,7 @@ produce the figure.
      - block on the current RTL, round 9
    * - tile r9
      - tile
-     - as tile r8 with the repairs aiming 30% under the slew limit; 0 slew pins; whole sign-off run SIGNOFF FAIL (27 passed; failed: record, whose row held run tile r3's figures)
+     - as tile r8 with the repairs aiming 30% under the slew limit; 0 slew pins; whole sign-off run SIGNOFF FAIL (27 passed; failed: record, whose row held run tile r3's figures); after ``--record``, ``--release`` SIGNOFF PASS (28 passed)
      - +18.5
      - 0
      - +8.9

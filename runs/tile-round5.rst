@@ -135,3 +135,11 @@ moved from +17.7 to +18.5 ps and hold from +9.9 to +8.9 ps at FF.
 wrote run tile r9's figures into ``runs/signoff.csv``::
 
   SIGNOFF PASS vrs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/vrs_tile.toml --release`` with those figures
+committed, as ``make signoff`` runs it::
+
+  SIGNOFF PASS vrs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Run tile r9 is the tile on the current RTL and constraints. No block has
+been routed on its views yet.
